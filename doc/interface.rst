@@ -176,8 +176,8 @@ rule that applies decides its fate.
 "At or behind" and "after" are taken on the signed 8-bit difference
 ``(tag - bin) mod 256`` in the range -128 to 127. With current bin ``B`` and
 closing latency ``L``, the accepted tags are ``B - L + 1`` to ``B + AHEAD``.
-Every record that passes the malformed check is counted in the noise filter,
-masked or not.
+Every record that passes the tag window is counted in the noise filter,
+masked or not, and the aligning record is judged by the mask like any other.
 
 Flow control
 ~~~~~~~~~~~~
@@ -237,6 +237,26 @@ with the weights of register ``WEIGHTS``. The layer sum is
 ``E[2l] + E[2l+1]``. The tower sum is the sum of all layer sums. The shower
 start is the lowest layer ``l`` (0 to ``LAYERS`` - 2) for which both layer
 sums ``l`` and ``l + 1`` are greater than ``SHOWER_THRESHOLD``.
+
+The layer sums are compared without saturation. ``WEIGHTS`` and
+``SHOWER_THRESHOLD`` apply from the first bin that closes after the write
+has taken effect.
+
+Noise filter
+------------
+
+Each pad has a 15-bit count, saturating at 32767, and a mask bit. The first
+rate period starts when ``STATUS.ready`` rises, and every period lasts
+``RATE_PERIOD`` x 1024 core cycles, read at the start of the period. At the
+end of each period a scan visits every word of both noise memories, in
+address order, in cycles that no hit uses. For each pad of the word it sets
+the mask to (count > ``NOISE_LIMIT``) and clears the count. A hit is counted
+in the period of the scan that follows it in the noise queue, so a hit on a
+word that the scan has already visited counts towards the next period. The
+scan of a memory that took no hit and holds no mask in that period is
+skipped. A scan takes at least 512 core cycles. ``NOISE_LIMIT`` and
+``CTRL.mask_en`` apply from the next hit or scan after the write has taken
+effect.
 
 Trigger port
 ------------
@@ -451,13 +471,18 @@ Resets and restarts
 ``STATUS.ready`` and ``tx_busy`` show the end of each clear. The chip is
 ready within 600 core cycles (5.3 us) after ``rst_n`` rises. During a
 restart and after ``mbist_en`` falls, records are discarded and no trigger
-word is sent. A restart does not emit trigger words for bins that were open
-when it was written.
+word is sent. A restart sends the words of bins that closed before it took
+effect, and none for bins that were still open. The end of the memory test
+applies ``WINDOW`` as a restart does. ``BIN`` keeps its last value until the
+timer aligns again. Bits of a read-write register that the table does not
+name read 0.
 
 Memory test
 -----------
 
-While ``mbist_en`` is high the chip runs a March C- test of all ten SRAMs in
+When ``mbist_en`` rises the bin timer stops, so no bin closes until the
+timer aligns again after the test. ``STATUS.ready`` is 0 from then until
+the clear after the test has ended. While ``mbist_en`` is high the chip runs a March C- test of all ten SRAMs in
 parallel through their BIST ports, accepts no record and keeps ``tx_busy``
 high. The test takes 5,200 core cycles. ``STATUS.mbist_done`` then rises and
 ``MBIST_RESULT`` holds the failing macros. Lowering ``mbist_en`` returns to

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers with no part in it, each working concrete cases through it. A
+second reading of the plan added cases S1 to S5. Each row gives the failing
+case, its severity, the fix, and the bench run, model or flow run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hit of the closing bin accepted one cycle before the close is
+       still in the noise pipeline when the window read runs, so the sum
+       misses it and the later read-and-clear subtracts it.
+     - serious
+     - The merge sends a close marker down the hit path. Each bank queues
+       its window commands when the marker arrives.
+     - ``same_word``, Murphi protocol and pipeline models
+   * - R2
+     - The SRAMs hold random data after power-up, a core reset or the
+       memory test, so every pad reads masked and every count 1023.
+     - serious
+     - All ten macros are cleared through port B after each core reset and
+       each ``mbist`` exit, with the ports closed and ``tx_busy`` high.
+     - ``resets``, ``mbist``, gate-level runs from random and all-ones
+       starts
+   * - R3
+     - A synchronized SPI reset needs two SCK edges to release, so the
+       first frame after reset loses two bits.
+     - serious
+     - The SPI shift register and bit counter are reset asynchronously
+       while ``spi_cs_n`` is high.
+     - ``spi``
+   * - R4
+     - Changing the window length or closing latency while bins are open
+       leaves bins added and never subtracted, or skips closes.
+     - serious
+     - Both take effect only at a restart, which drains the queues,
+       clears the accumulation memories and zeroes the sums.
+     - ``window``
+   * - R5
+     - After a core reset alone the timer restarts at bin 0 while the tags
+       are elsewhere, so every record is dropped.
+     - serious
+     - The first accepted record after reset aligns the timer to its tag.
+       The core clock is frequency-locked at 23 cycles per bin.
+     - ``resets``, ``records``
+   * - R6
+     - The transmit registers on ``clk_half`` shift at half the scan rate,
+       and the divider makes ``clk_half`` follow scan data.
+     - serious
+     - ``test_mode`` selects ``clk`` for the ``clk_half`` domain, and the
+       divider stays out of the chains.
+     - scan shift simulation on the final netlist (pending)
+   * - R7
+     - A noise row at the north edge left its channel only a 19.5 um slot
+       beside the keep-out for at least 156 bank result wires.
+     - serious
+     - The noise row faces a north band that needs no east exit. The banks
+       face channels C1 and C2, which open into the east column.
+     - first placed floorplan, ``runs/``
+   * - R8
+     - A MISO bit launched on the falling SCK edge has 5 ns against about
+       5.4 ns of pad and clock delay.
+     - serious
+     - MISO changes on the rising edge one bit after the sampling edge,
+       with the first bit driven when ``spi_cs_n`` falls.
+     - ``spi``, ``spi_miso`` timing in sign-off
+   * - R9
+     - A 0.5 ns macro clock lead leaves several hundred macro input pins
+       short of the 1.0 ns hold at the slow corner.
+     - serious
+     - The macro clock lead is about 0.9 ns at the slow corner and 0.4 ns
+       at the fast one.
+     - first routed run (pending)
+   * - R10
+     - One occupancy flag decided both window commands, so a bin could
+       leave the window without being subtracted.
+     - minor
+     - Each window command is gated by its own bin's flag.
+     - ``same_word`` (window 2, hits in one bin)
+   * - R11
+     - The latency goal looked only at the workload run, while the longest
+       wait is in the one-layer run.
+     - minor
+     - Every run with traffic prints its worst latency, and the goal is the
+       maximum over runs.
+     - all bench runs with traffic
+   * - R12
+     - BIST_EN could change with enables active during a reset in the
+       memory test or while scan shifts.
+     - minor
+     - Enables are forced low in reset and test mode, BIST_EN is held in
+       shift mode and changes only with both enables low around it.
+     - ``mbist``
+   * - R13
+     - Receive data is valid 1.0 ns after ``rx_clk`` while the clock path
+       to the capture registers is about 1.35 ns, so hold fails.
+     - minor
+     - A planned delay on each receive input, or capture registers placed
+       where the wire supplies the delay.
+     - receive port hold in sign-off (pending)
+   * - R14
+     - The cell ceiling of 64,000 is twice the estimate.
+     - minor
+     - No change. The ceiling allows for synthesis settings. The count is
+       tracked from the first synthesis.
+     - ``runs/`` cell counts
+   * - S1
+     - A restart that lowers the closing latency from 4 to 1 leaves bins
+       17 to 19 with hits and flags that never close, and their later
+       subtraction drives a sum below the truth.
+     - serious
+     - A restart clears every accumulation word and every occupancy flag,
+       not only the old window's bins, and realigns the timer.
+     - ``window``
+   * - S2
+     - Loading the bin timer with tag plus latency closes the first bin one
+       boundary after its first record, whatever the latency.
+     - serious
+     - The timer is loaded with the first accepted tag itself. Tags up to
+       ``AHEAD`` bins after the current bin are accepted.
+     - ``records``, Python model tests
+   * - S3
+     - The trigger port has no start marker, so a receiver cannot tell
+       0x050000, 0x000500 and 0x000005 apart among idle zeros.
+     - serious
+     - Bit 23 of every word is a start bit that is always 1, and idle
+       beats are 0x00.
+     - every bench run that checks trigger words
+   * - S4
+     - Leaving the memory test clears the SRAMs but keeps the old window
+       sums, which stay too high until a reset.
+     - serious
+     - An ``mbist`` exit also resets the queues, flags, sums and bin timer
+       alignment before ``tx_busy`` falls.
+     - ``mbist``
+   * - S5
+     - Metal fill can enter the analog keep-out after the only check of
+       it, which runs on the placed design.
+     - serious
+     - The fill step leaves the keep-out empty, and the final GDS is
+       checked for any Metal1 to Metal5 shape inside it.
+     - GDS keep-out check (pending, with the first GDS)

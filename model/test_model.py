@@ -1,0 +1,359 @@
+# Reference model tests
+
+import pytest
+
+import butterwort_model as bw
+from butterwort_model import Chip, encode_record
+from check_bench_log import check
+
+ALIGN_CYCLE = 1000
+
+# The reset value of RATE_PERIOD holds for the first period after ready
+FIRST_SCAN = bw.READY_CYCLES + 100 * bw.RATE_UNIT
+
+
+def tag_at(cycle, tag=0x10, origin=ALIGN_CYCLE):
+    return (tag + (cycle - origin) // bw.CYCLES_PER_BIN) & 0xFF
+
+
+def aligned_chip(tag=0x10, layers=8, window=None, origin=ALIGN_CYCLE, **registers):
+    chip = Chip(layers=layers)
+    for address, value in registers.items():
+        chip.write(700, getattr(bw, address), value)
+    cycle = 710
+    if window is not None:
+        chip.write(cycle, bw.WINDOW, window)
+        chip.write(cycle, bw.CTRL, 0x0007)
+        cycle += bw.CLEAR_CYCLES
+    assert cycle < origin
+    chip.record(origin, encode_record(7, 3, 63, 1, tag))
+    return chip
+
+
+def close_of(chip, bin_number):
+    matches = [close for close in chip.closes if close.tag == bin_number]
+    assert len(matches) == 1, f"bin {bin_number:#x} closed {len(matches)} times"
+    return matches[0]
+
+
+def tower(chip, bin_number):
+    return close_of(chip, bin_number).word & 0xFFFF
+
+
+# Window sums
+
+
+def test_window_sums_slide_over_four_bins():
+    chip = Chip()
+    chip.record(1000, encode_record(0, 0, 0, 1, 0x10))
+    chip.record(1030, encode_record(2, 2, 0, 3, 0x11))
+    chip.record(1050, encode_record(1, 0, 0, 2, 0x12))
+    chip.advance(1200)
+
+    # Closes start one bin after alignment, at tag - L + 1
+    assert [close.cycle for close in chip.closes] == [1023 + 23 * k for k in range(8)]
+    assert [close.tag for close in chip.closes] == list(range(0x0F, 0x17))
+    assert [close.word & 0xFFFF for close in chip.closes] == [0, 1, 4, 6, 6, 5, 2, 0]
+    assert chip.closes[3].word == 0x820006
+
+
+@pytest.mark.parametrize("length", [1, 2, 8])
+def test_one_hit_stays_for_exactly_the_window_length(length):
+    chip = aligned_chip(tag=0x10, window=0x0220 | (length - 1), origin=2000)
+    chip.advance(2000 + 23 * 20)
+
+    # Aligning record of bin 0x10 stays in exactly the window length of words
+    counted = [close.tag for close in chip.closes if close.word & 0xFFFF]
+    assert counted == [0x10 + k for k in range(length)]
+    assert chip.closes[0].tag == 0x10 - 2 + 1
+
+
+def test_bin_field_carries_low_bits_of_closed_bin():
+    chip = aligned_chip(tag=0x2D)
+    chip.advance(1000 + 23 * 3)
+    assert [(close.word >> 16) & 0x7 for close in chip.closes] == [0x4, 0x5, 0x6]
+
+
+# Saturation
+
+
+def test_count_saturates_at_1023_per_threshold():
+    chip = aligned_chip(tag=0x40)
+    for _ in range(1100):
+        chip.record(1001, encode_record(1, 0, 9, 1, 0x40))
+    chip.record(1002, encode_record(1, 1, 9, 2, 0x40))
+    chip.advance(1100)
+
+    # Aligning record sits in layer 7, bin 0x40, threshold 1
+    assert tower(chip, 0x40) == 1023 + 1 + 2
+
+
+def test_tower_saturates_at_65535():
+    chip = aligned_chip(tag=0x40, WEIGHTS=0x0FFF)
+    for half in range(5):
+        for _ in range(1023):
+            chip.record(1001, encode_record(half >> 1, (half & 1) << 1, 0, 3, 0x40))
+    chip.advance(1100)
+
+    word = close_of(chip, 0x40).word
+    assert word & 0xFFFF == 0xFFFF
+    assert close_of(chip, 0x40).layer_sums[0] == 2 * 1023 * 15
+    assert word >> 19 == 0b11000
+
+
+# Tag window
+
+
+def test_tag_window_edges_at_default_latency_and_ahead():
+    chip = aligned_chip(tag=0x10)
+    outcomes = {tag: chip.record(1001, encode_record(0, 0, 1, 1, tag)).outcome for tag in range(0x0D, 0x15)}
+    assert outcomes == {
+        0x0D: "late", 0x0E: "late", 0x0F: "accepted", 0x10: "accepted",
+        0x11: "accepted", 0x12: "accepted", 0x13: "early", 0x14: "early",
+    }
+    assert chip.read(1001, bw.DROP_LATE) == 2
+    assert chip.read(1001, bw.DROP_EARLY) == 2
+    assert chip.read(1001, bw.RECORDS) == 5
+
+
+def test_hit_on_closing_edge_is_late():
+    chip = aligned_chip(tag=0x10)
+    assert chip.record(1022, encode_record(0, 0, 1, 1, 0x0F)).outcome == "accepted"
+    assert chip.record(1023, encode_record(0, 0, 1, 1, 0x0F)).outcome == "late"
+    assert chip.record(1023, encode_record(0, 0, 1, 1, 0x13)).outcome == "accepted"
+    assert tower(chip, 0x0F) == 1
+
+
+def test_tag_difference_wraps_at_256():
+    chip = aligned_chip(tag=0x01)
+    assert chip.record(1001, encode_record(0, 0, 1, 1, 0xFF)).outcome == "late"
+    assert chip.record(1001, encode_record(0, 0, 1, 1, 0x00)).outcome == "accepted"
+    assert chip.record(1001, encode_record(0, 0, 1, 1, 0x80)).outcome == "early"
+    assert chip.record(1001, encode_record(0, 0, 1, 1, 0x81)).outcome == "late"
+
+
+def test_malformed_records_are_dropped_first():
+    chip = Chip(layers=6)
+    assert chip.record(1000, encode_record(0, 0, 0, 0, 0x10)).outcome == "malformed"
+    assert chip.record(1000, encode_record(0, 0, 0, 1, 0x10) | 0x1).outcome == "malformed"
+    assert chip.record(1000, encode_record(0, 0, 0, 1, 0x10) | 0x10000).outcome == "malformed"
+    assert chip.record(1000, encode_record(6, 0, 0, 1, 0x10)).outcome == "malformed"
+    assert chip.read(1000, bw.DROP_MALFORMED) == 4
+    assert chip.read(1000, bw.STATUS) & bw.STATUS_ALIGNED == 0
+
+
+# Shower start
+
+
+def shower_chip(threshold):
+    chip = aligned_chip(tag=0x30, SHOWER_THRESHOLD=threshold)
+    hits = [(0, 0, 3), (1, 0, 1), (2, 0, 1), (2, 2, 2), (3, 3, 3)]
+    for layer, chip_number, code in hits:
+        chip.record(1001, encode_record(layer, chip_number, 0, code, 0x31))
+    chip.advance(1100)
+    return close_of(chip, 0x31)
+
+
+def test_shower_start_is_lowest_pair_over_threshold():
+    close = shower_chip(2)
+
+    # Aligning record of bin 0x30 adds 1 to layer 7
+    assert close.layer_sums == [3, 1, 3, 3, 0, 0, 0, 1]
+    assert close.word == 0x800000 | 1 << 22 | 2 << 19 | 1 << 16 | 11
+
+
+def test_shower_start_needs_sums_above_threshold():
+    close = shower_chip(3)
+    assert close.word == 0x800000 | 1 << 16 | 11
+
+
+def test_shower_search_stops_at_last_layer_pair():
+    chip = Chip(layers=6)
+    chip.record(1000, encode_record(4, 0, 0, 3, 0x30))
+    for layer in (4, 5):
+        for _ in range(6):
+            chip.record(1001, encode_record(layer, 0, 0, 3, 0x30))
+    chip.advance(1100)
+    assert close_of(chip, 0x30).word >> 19 == 0b11100
+
+
+# Alignment, restart and reset
+
+
+def test_alignment_after_reset():
+    chip = Chip()
+    assert chip.record(500, encode_record(0, 0, 0, 1, 0x55)).outcome == "discarded"
+    assert chip.record(700, encode_record(0, 0, 0, 1, 0x55) | 0x2).outcome == "malformed"
+    assert chip.read(701, bw.STATUS) == bw.STATUS_READY
+    chip.record(710, encode_record(0, 0, 0, 1, 0x80))
+    assert chip.read(711, bw.STATUS) == bw.STATUS_READY | bw.STATUS_ALIGNED
+    assert chip.read(711, bw.BIN) == 0x80
+    chip.advance(733)
+    assert [(close.cycle, close.tag) for close in chip.closes] == [(733, 0x7F)]
+    assert chip.read(733, bw.BIN) == 0x81
+    assert chip.read(733, bw.RECORDS) == 1
+
+
+def test_restart_applies_window_and_realigns():
+    chip = aligned_chip(tag=0x10)
+    chip.record(1001, encode_record(0, 0, 0, 1, 0x11))
+    chip.write(1050, bw.WINDOW, 0x0131)
+    chip.advance(1080)
+    assert chip.read(1080, bw.WINDOW) == 0x0131
+    closes_before = len(chip.closes)
+
+    # Restart drops the open bins and accepts nothing while it clears
+    chip.write(1080, bw.CTRL, 0x0007)
+    assert chip.read(1080, bw.CTRL) == 0x0006
+    assert chip.record(1100, encode_record(0, 0, 0, 1, 0x13)).outcome == "discarded"
+    chip.advance(1080 + bw.CLEAR_CYCLES + 100)
+    assert len(chip.closes) == closes_before
+
+    chip.record(1700, encode_record(0, 0, 0, 1, 0x20))
+    chip.advance(1700 + 23 * 3)
+    assert [close.tag for close in chip.closes[closes_before:]] == [0x1E, 0x1F, 0x20]
+    assert [close.word & 0xFFFF for close in chip.closes[closes_before:]] == [0, 0, 1]
+    assert chip.read(1800, bw.RECORDS) == 3
+
+
+def test_reset_restores_registers_and_clears_counters():
+    chip = aligned_chip(tag=0x10, WEIGHTS=0x0111)
+    chip.record(1001, encode_record(0, 0, 0, 1, 0x01))
+    chip.reset(1200, asserted=1100)
+    assert chip.read(1201, bw.WEIGHTS) == 0x0321
+    assert chip.read(1201, bw.DROP_LATE) == 0
+    assert chip.read(1201, bw.STATUS) == bw.STATUS_TX_BUSY
+    assert max(close.cycle for close in chip.closes) < 1100
+    assert chip.read(1200 + bw.READY_CYCLES, bw.STATUS) == bw.STATUS_READY
+
+
+def test_memory_test_keeps_registers_and_clears_masks():
+    chip = aligned_chip(tag=0x10, NOISE_LIMIT=0)
+    chip.advance(FIRST_SCAN)
+    assert chip.noise_mask[(7 << 8) | (3 << 6) | 63]
+    chip.mbist_start(FIRST_SCAN + 1000)
+    assert chip.read(FIRST_SCAN + 1000, bw.STATUS) == bw.STATUS_TX_BUSY
+    assert chip.record(FIRST_SCAN + 1100, encode_record(0, 0, 0, 1, 0x20)).outcome == "discarded"
+    assert chip.read(FIRST_SCAN + 1000 + bw.MBIST_CYCLES, bw.STATUS) & bw.STATUS_MBIST_DONE
+    chip.mbist_end(FIRST_SCAN + 7000)
+    assert not any(chip.noise_mask)
+    assert chip.read(FIRST_SCAN + 7000, bw.NOISE_LIMIT) == 0
+    assert chip.read(FIRST_SCAN + 7000, bw.RECORDS) == 1
+    ready = FIRST_SCAN + 7000 + bw.CLEAR_CYCLES
+    assert chip.read(ready, bw.STATUS) == bw.STATUS_READY | bw.STATUS_MBIST_DONE
+
+
+# Noise masking
+
+
+def noisy_run(ctrl=0x0006):
+    chip = aligned_chip(tag=0x10, RATE_PERIOD=1, NOISE_LIMIT=3, CTRL=ctrl)
+    noisy = encode_record(2, 1, 17, 1, 0)
+    outcomes = []
+
+    # Four hits in a 1024-cycle period, two in the next, one in the third
+    hits = [FIRST_SCAN + 100 + k for k in range(4)] + [FIRST_SCAN + 1124, FIRST_SCAN + 1125, FIRST_SCAN + 2148]
+    for cycle in hits:
+        outcomes.append(chip.record(cycle, noisy | tag_at(cycle) << 8).outcome)
+    return chip, outcomes
+
+
+def test_pad_over_limit_is_masked_for_one_period():
+    chip, outcomes = noisy_run()
+    assert outcomes == ["accepted"] * 4 + ["masked", "masked", "accepted"]
+    assert chip.read(FIRST_SCAN + 3000, bw.DROP_MASKED) == 2
+
+
+def test_mask_needs_mask_enable():
+    chip, outcomes = noisy_run(ctrl=0x0002)
+    assert outcomes == ["accepted"] * 7
+    assert chip.noise_mask[(2 << 8) | (1 << 6) | 17] is False
+
+
+def test_no_scan_keeps_counting():
+    chip, outcomes = noisy_run(ctrl=0x0004)
+    assert outcomes == ["accepted"] * 7
+    assert chip.noise_count[(2 << 8) | (1 << 6) | 17] == 7
+
+
+# Registers
+
+
+def test_register_map_after_reset():
+    chip = Chip()
+    expected = {0x00: 0xB7D1, 0x01: 0x0006, 0x02: 0x0223, 0x03: 0x0321, 0x04: 0x0010,
+                0x05: 0x03E8, 0x06: 0x0064, 0x07: 0, 0x11: 0, 0x12: 0, 0x7F: 0}
+    assert {address: chip.read(10, address) for address in expected} == expected
+    chip.write(20, bw.ID, 0x1234)
+    chip.write(20, bw.NOISE_LIMIT, 0xFFFF)
+    chip.write(20, 0x7F, 0xFFFF)
+    assert chip.read(30, bw.ID) == 0xB7D1
+    assert chip.read(30, bw.NOISE_LIMIT) == 0x7FFF
+    assert chip.read(30, 0x7F) == 0
+
+
+def test_counter_clear_wins_over_increment_in_same_cycle():
+    chip = aligned_chip(tag=0x10)
+    chip.record(1001, encode_record(0, 0, 0, 1, 0x10))
+    chip.write(1005, bw.RECORDS, 0)
+    chip.record(1005, encode_record(0, 0, 0, 1, 0x10))
+    assert chip.read(1005, bw.RECORDS) == 0
+    chip.record(1006, encode_record(0, 0, 0, 1, 0x10))
+    assert chip.read(1006, bw.RECORDS) == 1
+
+
+# Bench log checker
+
+
+def model_log(pin_records, end=1300, words=None):
+    chip = Chip()
+    chip.reset(10, asserted=0)
+    chip.mark_ready(620)
+    for cycle, value in pin_records:
+        chip.record(cycle + 3, value)
+    records = chip.read(end - 100, bw.RECORDS)
+    chip.advance(end)
+
+    # Words leave 20 cycles after their close
+    lines = ["RESET 0 10", "READY 620"]
+    lines += [f"REC {cycle} A {value:08x}" for cycle, value in pin_records]
+    for close, value in zip(chip.closes, words or chip.words()):
+        if close.cycle + 20 <= end:
+            lines.append(f"WORD {close.cycle + 20} {value:06x}")
+    lines.append(f"READ {end - 100} 08 {records:04x}")
+    lines.append(f"END {end}")
+    return lines, chip
+
+
+TRAFFIC = [(1000, encode_record(0, 0, 0, 1, 0x10)), (1010, encode_record(3, 2, 5, 2, 0x11)),
+           (1040, encode_record(5, 0, 1, 3, 0x11))]
+
+
+def test_checker_accepts_model_log():
+    lines, _ = model_log(TRAFFIC)
+    report = check(lines)
+    assert report.passed, report.problems
+    assert report.words_checked == 12
+
+
+def test_checker_finds_wrong_word():
+    _, chip = model_log(TRAFFIC)
+    words = chip.words()
+    words[3] ^= 0x1
+    lines, _ = model_log(TRAFFIC, words=words)
+    report = check(lines)
+    assert len(report.problems) == 1
+    assert "expected" in report.problems[0]
+
+
+@pytest.mark.parametrize("counted", [True, False])
+def test_checker_allows_either_reading_at_a_close(counted):
+    late = (1022, encode_record(1, 0, 0, 1, 0x0F))
+    lines, chip = model_log(TRAFFIC[:1] + [late])
+    words = chip.words()
+    if not counted:
+        words = [word - 1 if 0x0F <= close.tag <= 0x12 else word for word, close in zip(words, chip.closes)]
+        lines, _ = model_log(TRAFFIC[:1] + [late], words=words)
+    report = check(lines)
+    assert report.passed, report.problems
+    assert report.ambiguous_records == 1
