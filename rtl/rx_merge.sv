@@ -1,0 +1,308 @@
+// Record merge and bin timer
+
+module rx_merge
+  import butterwort_pkg::*;
+#(
+  parameter int LAYERS = 8
+) (
+  input  logic              clk,
+  input  logic              clk_free,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              ingest_wake,
+
+  input  logic              fifo_a_valid,
+  input  logic [31:0]       fifo_a_data,
+  output logic              fifo_a_pop,
+  input  logic              fifo_b_valid,
+  input  logic [31:0]       fifo_b_data,
+  output logic              fifo_b_pop,
+
+  input  logic              ready,
+  input  logic              flush,
+  input  logic [3:0]        latency,
+  input  logic [2:0]        ahead,
+  input  logic              scan_enable,
+  input  logic [15:0]       rate_period,
+
+  input  logic [LAYERS-1:0] bank_release,
+  input  logic [LAYERS-1:0] masked_release,
+
+  output logic              hit_valid,
+  output hit_t              hit,
+  output logic              marker,
+  output logic              scan_tick,
+
+  output logic              event_malformed,
+  output logic              event_late,
+  output logic              event_early,
+
+  output logic              aligned,
+  output logic [7:0]        current_bin,
+  output logic [7:0]        close_bin,
+  output logic              busy
+);
+
+  // Open every gate during reset
+  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
+  // them. In silicon the asynchronous reset alone would do.
+  logic resetting;
+
+  assign resetting = !rst_n;
+
+  // Mirror the ingest gate enable
+  // A record is popped only in a cycle whose closing edge reaches the merge registers. The FIFO read side
+  // runs on the free clock, so a pop without that edge would lose the record.
+  logic running;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b1;
+    end else begin
+      running <= ingest_wake;
+    end
+  end
+
+  // Select a FIFO head
+  // The ports take turns when both have a record.
+  logic        prefer_b;
+  logic        take_b;
+  logic        head_valid;
+  logic [31:0] head;
+  hit_t        head_hit;
+  logic        head_malformed;
+
+  assign take_b = fifo_b_valid && (!fifo_a_valid || prefer_b);
+  assign head_valid = fifo_a_valid || fifo_b_valid;
+  assign head = take_b ? fifo_b_data : fifo_a_data;
+  assign head_hit = '{layer: head[31:29], chip: head[28:27], pad: head[26:21], threshold: head[20:19], tag: head[15:8]};
+
+  // Check the fields
+  assign head_malformed = head[18:16] != 3'd0
+                       || head[7:0] != 8'd0
+                       || head[20:19] == 2'd0
+                       || 32'(head[31:29]) >= LAYERS;
+
+  // Check the tag window
+  // The distance is the signed 8-bit difference from the current bin. Accepted tags run from B - L + 1 to B + AHEAD.
+  logic              check_valid;
+  hit_t              check_hit;
+  logic              check_malformed;
+  logic [7:0]        tag_offset;
+  logic signed [8:0] tag_distance;
+  logic signed [8:0] latency_signed;
+  logic signed [8:0] ahead_signed;
+  logic              late;
+  logic              early;
+  logic              accept;
+
+  assign tag_offset = check_hit.tag - current_bin;
+  assign tag_distance = {tag_offset[7], tag_offset};
+  assign latency_signed = {5'd0, latency};
+  assign ahead_signed = {6'd0, ahead};
+  assign late = aligned && tag_distance + latency_signed <= 9'sd0;
+  assign early = aligned && tag_distance > ahead_signed;
+  assign accept = ready && !check_malformed && !late && !early;
+
+  // Check the bank credit
+  // An accepted record waits in the check stage until its bank has room. Records that arrive while the core
+  // is not ready are popped and dropped without a count.
+  logic [LAYERS-1:0][3:0] credits;
+  logic                   credit_free;
+  logic                   check_leaves;
+  logic                   pop;
+  logic                   load;
+  logic                   send;
+
+  assign credit_free = credits[check_hit.layer] != 4'(BANK_CREDITS);
+  assign check_leaves = !accept || credit_free;
+  assign pop = running && head_valid && (!ready || !check_valid || check_leaves);
+  assign load = pop && ready;
+  assign send = check_valid && accept && credit_free;
+  assign fifo_a_pop = pop && !take_b;
+  assign fifo_b_pop = pop && take_b;
+
+  // Hold one record for the check
+  logic check_clock;
+
+  clock_gate u_gate_check (
+    .clk_in      (clk),
+    .enable      (load || resetting),
+    .test_enable (scan_en),
+    .clk_out     (check_clock)
+  );
+
+  always_ff @(posedge check_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      check_hit <= '0;
+      check_malformed <= 1'b0;
+    end else begin
+      check_hit <= head_hit;
+      check_malformed <= head_malformed;
+    end
+  end
+
+  // Register the accepted hit
+  logic hit_clock;
+
+  clock_gate u_gate_hit (
+    .clk_in      (clk),
+    .enable      (send || resetting),
+    .test_enable (scan_en),
+    .clk_out     (hit_clock)
+  );
+
+  always_ff @(posedge hit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= '0;
+    end else begin
+      hit <= check_hit;
+    end
+  end
+
+  // Register the outputs and events
+  logic close_pulse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_b <= 1'b0;
+      check_valid <= 1'b0;
+      hit_valid <= 1'b0;
+      marker <= 1'b0;
+      event_malformed <= 1'b0;
+      event_late <= 1'b0;
+      event_early <= 1'b0;
+    end else begin
+      if (pop) begin
+        prefer_b <= !take_b;
+      end
+      check_valid <= !flush && (load || (check_valid && ready && !check_leaves));
+      hit_valid <= send && !flush;
+      marker <= close_pulse && !flush;
+      event_malformed <= check_valid && ready && check_malformed;
+      event_late <= check_valid && ready && !check_malformed && late;
+      event_early <= check_valid && ready && !check_malformed && !late && early;
+    end
+  end
+
+  // Count hits in flight per bank
+  // A credit is taken when a hit leaves the merge and returned when its bank issues it or its pad is masked.
+  logic [LAYERS-1:0] bank_release_reg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_release_reg <= '0;
+      credits <= '0;
+    end else if (flush) begin
+      bank_release_reg <= '0;
+      credits <= '0;
+    end else begin
+      bank_release_reg <= bank_release;
+      for (int bank = 0; bank < LAYERS; bank++) begin
+        credits[bank] <= credits[bank]
+                       + 4'(send && 32'(check_hit.layer) == bank)
+                       - 4'(bank_release_reg[bank])
+                       - 4'(masked_release[bank]);
+      end
+    end
+  end
+
+  // Run the bin timer
+  // The first accepted record loads B with its own tag and starts the 23-cycle count in that cycle.
+  logic [4:0] phase;
+  logic       align_request;
+  logic       boundary;
+  logic       timer_clock;
+
+  assign align_request = !aligned && ready && head_valid && !head_malformed;
+  assign boundary = aligned && phase == 5'(BIN_CYCLES - 1);
+
+  clock_gate u_gate_timer (
+    .clk_in      (clk_free),
+    .enable      (aligned || align_request || close_pulse || resetting),
+    .test_enable (scan_en),
+    .clk_out     (timer_clock)
+  );
+
+  always_ff @(posedge timer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      phase <= '0;
+      current_bin <= '0;
+      close_bin <= '0;
+      close_pulse <= 1'b0;
+    end else begin
+      close_pulse <= boundary && ready;
+      if (!ready) begin
+        aligned <= 1'b0;
+      end else if (align_request) begin
+        aligned <= 1'b1;
+        phase <= '0;
+        current_bin <= head_hit.tag;
+      end else if (boundary) begin
+        phase <= '0;
+        current_bin <= current_bin + 8'd1;
+        close_bin <= current_bin + 8'd1 - 8'(latency);
+      end else if (aligned) begin
+        phase <= phase + 5'd1;
+      end
+    end
+  end
+
+  // Divide the rate period
+  logic [9:0]  prescaler;
+  logic [15:0] period_count;
+  logic        period_last;
+  logic        period_clock;
+
+  assign period_last = period_count + 16'd1 >= rate_period;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      prescaler <= '0;
+      scan_tick <= 1'b0;
+    end else begin
+      prescaler <= prescaler + 10'd1;
+      scan_tick <= prescaler == 10'd1023 && period_last && scan_enable;
+    end
+  end
+
+  clock_gate u_gate_period (
+    .clk_in      (clk_free),
+    .enable      (prescaler == 10'd1023 || resetting),
+    .test_enable (scan_en),
+    .clk_out     (period_clock)
+  );
+
+  always_ff @(posedge period_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      period_count <= '0;
+    end else if (period_last) begin
+      period_count <= '0;
+    end else begin
+      period_count <= period_count + 16'd1;
+    end
+  end
+
+  // Request clock edges
+  // The close marker and the scan tick are known a few cycles ahead, which covers the gate enable flop.
+  logic close_soon;
+  logic scan_soon;
+
+  assign close_soon = aligned && phase >= 5'(BIN_CYCLES - 3);
+  assign scan_soon = prescaler >= 10'd1020 && period_last && scan_enable;
+
+  assign busy = check_valid
+             || hit_valid
+             || marker
+             || event_malformed
+             || event_late
+             || event_early
+             || bank_release_reg != '0
+             || credits != '0
+             || close_soon
+             || close_pulse
+             || scan_soon
+             || scan_tick;
+
+endmodule

@@ -1,0 +1,283 @@
+// Window engine and core control
+
+module window_engine
+  import butterwort_pkg::*;
+#(
+  parameter int LAYERS = 8
+) (
+  input  logic                   clk,
+  input  logic                   clk_free,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   restart_pulse,
+  input  logic                   mbist_active,
+  input  logic                   mbist_exit_pulse,
+  input  logic [2:0]             cfg_window_len,
+  input  logic [3:0]             cfg_latency,
+  input  logic [2:0]             cfg_ahead,
+  input  logic                   ingest_busy,
+  input  logic [LAYERS-1:0]      bank_busy,
+  input  logic                   sweeping,
+
+  output logic                   ready,
+  output logic                   flush_ingest,
+  output logic                   flush_window,
+  output logic                   sweep_start_noise,
+  output logic                   sweep_start_accum,
+  output logic [2:0]             window_len,
+  output logic [3:0]             latency,
+  output logic [2:0]             ahead,
+  output logic                   control_busy,
+
+  input  logic [LAYERS-1:0]      bank_done,
+  input  logic [LAYERS-1:0][19:0] bank_layer_sum,
+  input  logic [2:0]             close_bin,
+  input  logic [15:0]            shower_threshold,
+
+  output logic                   word_valid,
+  output logic [23:0]            word,
+  output logic                   busy
+);
+
+  typedef enum logic [2:0] {
+    STATE_SWEEP,
+    STATE_READY,
+    STATE_DRAIN,
+    STATE_FLUSH,
+    STATE_MBIST
+  } state_t;
+
+  // Open every gate during reset
+  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
+  // them. In silicon the asynchronous reset alone would do.
+  logic resetting;
+
+  assign resetting = !rst_n;
+
+  // Sequence resets, restarts and the memory test
+  // The guard covers the cycles in which a start pulse or a closed port is still on its way to the units,
+  // so that their busy flags are not read too early.
+  state_t     state;
+  logic [1:0] guard;
+  logic       restart_pending;
+  logic       drained;
+  logic       flush_entry;
+
+  assign drained = !ingest_busy && bank_busy == '0 && !busy;
+  assign flush_entry = state == STATE_DRAIN && !mbist_active && guard == 2'd0 && drained;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_SWEEP;
+      guard <= 2'd3;
+      restart_pending <= 1'b0;
+      ready <= 1'b0;
+      flush_ingest <= 1'b0;
+      flush_window <= 1'b0;
+      sweep_start_noise <= 1'b0;
+      sweep_start_accum <= 1'b0;
+      window_len <= WINDOW_LEN_RESET;
+      latency <= LATENCY_RESET;
+      ahead <= AHEAD_RESET;
+    end else begin
+      flush_window <= 1'b0;
+      sweep_start_noise <= 1'b0;
+      sweep_start_accum <= 1'b0;
+      restart_pending <= restart_pulse || (restart_pending && !flush_entry);
+      if (guard != 2'd0) begin
+        guard <= guard - 2'd1;
+      end
+
+      case (state)
+        STATE_SWEEP: begin
+          if (mbist_active) begin
+            state <= STATE_MBIST;
+            flush_ingest <= 1'b1;
+          end else if (guard == 2'd0 && !sweeping) begin
+            state <= STATE_READY;
+            ready <= 1'b1;
+          end
+        end
+
+        STATE_READY: begin
+          if (mbist_active) begin
+            state <= STATE_MBIST;
+            ready <= 1'b0;
+            flush_ingest <= 1'b1;
+          end else if (restart_pending) begin
+            state <= STATE_DRAIN;
+            ready <= 1'b0;
+            guard <= 2'd3;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (mbist_active) begin
+            state <= STATE_MBIST;
+            flush_ingest <= 1'b1;
+          end else if (flush_entry) begin
+            state <= STATE_FLUSH;
+            flush_window <= 1'b1;
+            sweep_start_accum <= 1'b1;
+            window_len <= cfg_window_len;
+            latency <= cfg_latency;
+            ahead <= cfg_ahead;
+          end
+        end
+
+        STATE_FLUSH: begin
+          state <= STATE_SWEEP;
+          guard <= 2'd3;
+        end
+
+        // Hold the datapath clear until the test has ended
+        STATE_MBIST: begin
+          if (mbist_exit_pulse || !mbist_active) begin
+            state <= STATE_SWEEP;
+            guard <= 2'd3;
+            flush_ingest <= 1'b0;
+            sweep_start_noise <= 1'b1;
+            sweep_start_accum <= 1'b1;
+          end
+        end
+
+        default: begin
+          state <= STATE_SWEEP;
+        end
+      endcase
+    end
+  end
+
+  assign control_busy = state != STATE_READY;
+
+  // Collect the layer sums
+  // Each bank reports once per close. A restart drains the closes already under way, so their words are
+  // still sent, while the memory test and a reset cut them off.
+  logic                    flush;
+  logic [LAYERS-1:0]       captured;
+  logic [LAYERS-1:0][19:0] layer_sums;
+  logic                    all_captured;
+
+  assign flush = flush_ingest || flush_window;
+  assign all_captured = captured == '1;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_capture
+    logic        capture_clock;
+    logic [19:0] stored;
+
+    clock_gate u_gate_capture (
+      .clk_in      (clk),
+      .enable      (bank_done[layer] || resetting),
+      .test_enable (scan_en),
+      .clk_out     (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= bank_layer_sum[layer];
+      end
+    end
+
+    assign layer_sums[layer] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else if (flush) begin
+      captured <= '0;
+    end else begin
+      captured <= (all_captured ? '0 : captured) | bank_done;
+    end
+  end
+
+  // Sum the tower and compare each layer
+  logic [22:0]       tower_total;
+  logic [LAYERS-1:0] layer_over;
+  logic [22:0]       tower_reg;
+  logic [LAYERS-1:0] over_reg;
+  logic [2:0]        bin_reg;
+  logic              total_valid;
+  logic              total_clock;
+
+  always_comb begin
+    tower_total = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      tower_total = tower_total + 23'(layer_sums[layer]);
+      layer_over[layer] = layer_sums[layer] > 20'(shower_threshold);
+    end
+  end
+
+  clock_gate u_gate_total (
+    .clk_in      (clk),
+    .enable      (all_captured || resetting),
+    .test_enable (scan_en),
+    .clk_out     (total_clock)
+  );
+
+  always_ff @(posedge total_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tower_reg <= '0;
+      over_reg <= '0;
+      bin_reg <= '0;
+    end else begin
+      tower_reg <= tower_total;
+      over_reg <= layer_over;
+      bin_reg <= close_bin;
+    end
+  end
+
+  // Find the shower start
+  // The loop runs downwards so that the lowest qualifying layer wins.
+  logic       found;
+  logic [2:0] start_layer;
+  logic [15:0] tower_saturated;
+
+  always_comb begin
+    found = 1'b0;
+    start_layer = '0;
+    for (int layer = LAYERS - 2; layer >= 0; layer--) begin
+      if (over_reg[layer] && over_reg[layer + 1]) begin
+        found = 1'b1;
+        start_layer = 3'(layer);
+      end
+    end
+  end
+
+  assign tower_saturated = tower_reg > 23'd65535 ? 16'hFFFF : tower_reg[15:0];
+
+  // Form the trigger word
+  logic word_clock;
+
+  clock_gate u_gate_word (
+    .clk_in      (clk),
+    .enable      (total_valid || resetting),
+    .test_enable (scan_en),
+    .clk_out     (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= {1'b1, found, start_layer, bin_reg, tower_saturated};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      total_valid <= all_captured && !flush;
+      word_valid <= total_valid && !flush;
+    end
+  end
+
+  // Request clock edges
+  assign busy = captured != '0 || total_valid || word_valid;
+
+endmodule
