@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers with no part in it, each working concrete cases through it. A
-second reading of the plan added cases S1 to S5. Each row gives the failing
+second reading of the plan added cases S1 to S5, and rows from F1 on are
+changes to the plan that later measurements called for. Each row gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -150,3 +151,15 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The fill step leaves the keep-out empty, and the final GDS is
        checked for any Metal1 to Metal5 shape inside it.
      - GDS keep-out check (pending, with the first GDS)
+   * - F1
+     - With the planned FIFO depth of 8, a sender may start five more
+       records after the FIFO reaches the mark, so the mark can be at most
+       3. A write-side count of 3 is reached at full rate with the FIFO
+       nearly empty (14.4 records per bin), and a read-side count of 3
+       starves the one-layer bank after each busy period (18.69 hits per
+       bin).
+     - serious
+     - Each receive FIFO holds 16 records, and ``tx_busy`` rises at a
+       read-side count of 8, which leaves room for the eight records that
+       can still arrive.
+     - ``workload``, ``one_layer``, ``overflow``, unit test ``rx_fifo_tb``

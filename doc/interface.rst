@@ -183,8 +183,8 @@ Flow control
 ~~~~~~~~~~~~
 
 ``tx_busy`` is high while the core is in reset, while the SRAMs are being
-cleared, in ``mbist`` and shift mode, and while either receive FIFO holds 3
-or more records. A sender samples ``tx_busy`` on each rising edge of
+cleared, in ``mbist`` and shift mode, and while either receive FIFO holds 8
+or more of its 16 records. A sender samples ``tx_busy`` on each rising edge of
 ``tx_clk``. After it samples ``tx_busy`` high it completes the record that it
 has started and starts no new one until it samples ``tx_busy`` low. A sender
 that keeps to this rule loses no record. Records that arrive while the core
@@ -213,7 +213,7 @@ alignment, and a hit of bin ``b`` is accepted until ``L`` boundaries after
 ``b`` became current. ``L`` is the closing latency (``WINDOW.latency``).
 
 The aligning core clock edge follows the ``rx_clk`` edge that samples the
-aligning record's second beat at the pins by 2 to 4 core cycles (the receive
+aligning record's second beat at the pins by 3 to 5 core cycles (the receive
 FIFO crossing). Bin ``tag0 - L + k`` closes at the aligning edge plus
 ``23 * k`` core cycles, for ``k`` = 1, 2 and so on. The trigger latency of a
 bin is counted from its closing edge to the falling ``tx_clk`` edge that

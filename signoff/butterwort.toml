@@ -11,6 +11,22 @@ gds = "build/flow/results/ihp-sg13g2/butterwort/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# pad cells at each corner's core and I/O supply
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/butterwort_func.sdc"]

@@ -1,0 +1,62 @@
+// Trigger port receiver
+
+module trigger_monitor (
+  input logic       rst_n,
+  input logic       tx_clk,
+  input logic [7:0] tx_data,
+  input logic       tx_busy
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import butterwort_tb_pkg::*;
+
+  bit enabled;
+  int beats;
+  bit [23:0] word;
+  real last_fall;
+
+  initial begin
+    enabled = 0;
+    beats = 0;
+    word = '0;
+    last_fall = 0.0;
+  end
+
+  // wait for the first reset
+  always @(posedge rst_n) enabled = 1;
+
+  // drop a word cut by reset
+  always @(negedge rst_n) begin
+    beats = 0;
+    model.busy_sampled = 1;
+  end
+
+  always @(negedge tx_clk) last_fall = $realtime;
+
+  always @(posedge tx_clk) begin
+    if (enabled && rst_n && !model.chip_in_reset) begin
+
+      // sample flow control
+      model.busy_sampled = tx_busy;
+      if (tx_busy && model.ready) model.busy_high_samples++;
+
+      // collect three beats
+      if (beats == 0) begin
+        if (tx_data[7]) begin
+          word[23:16] = tx_data;
+          beats = 1;
+        end else if (tx_data != 8'h00) begin
+          fail($sformatf("tx_data 0x%02x outside a word", tx_data));
+        end
+      end else if (beats == 1) begin
+        word[15:8] = tx_data;
+        beats = 2;
+      end else begin
+        word[7:0] = tx_data;
+        beats = 0;
+        $display("WORD %0d %06x", model.cycle_at($realtime), word);
+        model.word_received(word, last_fall);
+      end
+    end
+  end
+endmodule
