@@ -1,0 +1,13 @@
+# Board and variation
+
+# Drive every input from the board buffer
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Load every output with the board trace
+set_load 8.0 [all_outputs]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
