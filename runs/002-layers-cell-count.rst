@@ -39,9 +39,9 @@ Each layer adds about 3,100 logic cells and 455 flops. ``LAYERS`` = 8 comes
 nearest the planned 32,000 cells and is the only value that gives the ten
 macros of the plan, so the chip is built with 8.
 
-The jump in buffers from 6 to 7 layers comes from ABC's buffering of the
-wider window engine tree and the longer broadcast nets, which the flow
-removes again (``REMOVE_ABC_BUFFERS``). To repeat a row::
+The number of synthesis buffers jumps between 6 and 7 layers. Its cause was
+not looked into, since the flow removes these buffers again
+(``REMOVE_ABC_BUFFERS``). To repeat a row::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk \
       DESIGN_NAME=butterwort_core "VERILOG_TOP_PARAMS=LAYERS 6" \
