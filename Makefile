@@ -23,7 +23,8 @@ lint:
 
 # Unit tests
 unit:
-	BUILD_DIR=$(CURDIR)/build/unit tests/unit/run.sh
+	BUILD_DIR=$(CURDIR)/build/unit tests/unit/run_accum_bank.sh
+	BUILD_DIR=$(CURDIR)/build/unit tests/unit/run_periphery.sh
 
 # Chip testbench
 bench:
