@@ -5,8 +5,8 @@ Butterwort-HDT is seen from outside through four groups of pins: two receive
 ports that carry hit records from the front-end chips, a trigger port that
 carries one word per closed time bin, an SPI slave for the registers, and the
 clock, reset and test pins. This page gives everything that a user or a
-testbench can observe at those pins. The internal structure is in the
-specification (``specification.rst``).
+testbench can observe at those pins. How the chip does it is described in
+the specification (Butterwort-HDT specification).
 
 All core timing is counted in cycles of ``clk`` (115 MHz, 8.696 ns). A time
 bin is 23 core cycles (200 ns). The core clock must be frequency-locked to
@@ -81,8 +81,9 @@ Receive ports
 
 Each port carries 16-bit beats on the rising edge of ``rx_clk``. A record is
 two beats. The frame line is high on the first beat and low on the second.
-Data is valid from 1.0 ns before to 1.0 ns after the rising edge of
-``rx_clk`` at the pins, with 4.0 ns of maximum input delay.
+Data and frame change between 1.0 ns and 4.0 ns after a rising edge of
+``rx_clk`` at the pins and are sampled on the next rising edge, so they are
+valid from 6.0 ns before to 1.0 ns after the sampling edge.
 
 .. list-table:: Pairing of beats
    :header-rows: 1
@@ -128,7 +129,7 @@ The first beat is record bits 31 to 16 and the second is bits 15 to 0.
      - Pad within the chip, 0 to 63.
    * - 20:19
      - ``threshold``
-     - Threshold code. 1, 2 and 3 are the three thresholds; 0 is not a hit.
+     - Threshold code. 1, 2 and 3 are the three thresholds, and 0 is not a hit.
    * - 18:16
      - reserved
      - Must be 0.
@@ -179,18 +180,32 @@ closing latency ``L``, the accepted tags are ``B - L + 1`` to ``B + AHEAD``.
 Every record that passes the tag window is counted in the noise filter,
 masked or not, and the aligning record is judged by the mask like any other.
 
+A record shows in its counter within 14 core cycles after the ``rx_clk``
+edge that samples its second beat, unless it waits in the merge for a bank
+credit (see Flow control).
+
 Flow control
 ~~~~~~~~~~~~
 
-``tx_busy`` is high while the core is in reset, while the SRAMs are being
-cleared, in ``mbist`` and shift mode, and while either receive FIFO holds 8
-or more of its 16 records. A sender samples ``tx_busy`` on each rising edge of
-``tx_clk``. After it samples ``tx_busy`` high it completes the record that it
-has started and starts no new one until it samples ``tx_busy`` low. A sender
-that keeps to this rule loses no record. Records that arrive while the core
-is not ready (``STATUS.ready`` low) are discarded without a count. A record
-that arrives at a full FIFO while the core is ready is discarded and counted
-in ``DROP_OVERFLOW``.
+``tx_busy`` is high while either receive FIFO holds 8 or more of its 16
+records and while ``STATUS.ready`` is low, and it follows both within 4 core
+cycles. ``STATUS.ready`` is low from a core reset, a restart or the start of
+the memory test until the SRAM clear that follows has ended, so ``tx_busy``
+then stays high for at least 512 core cycles after ``rst_n`` rises, after a
+restart takes effect and after ``mbist_en`` falls. At a core reset
+``tx_busy`` rises asynchronously as soon as ``rst_n`` falls. A simulation
+that starts with ``rst_n`` already low sees it high from the 4th rising
+``clk`` edge at the latest. While ``test_mode`` is high the transmit pins
+belong to the scan test, and ``tx_busy`` carries scan data while
+``scan_en`` is high.
+
+A sender samples ``tx_busy`` on each rising edge of ``tx_clk``. After it
+samples ``tx_busy`` high it completes the record that it has started and
+starts no new one until it samples ``tx_busy`` low. A sender that keeps to
+this rule loses no record. Records that arrive while the core is not ready
+(``STATUS.ready`` low) are discarded without a count, and none of them is
+counted in ``DROP_OVERFLOW`` either. A record that arrives at a full FIFO
+while the core is ready is discarded and counted in ``DROP_OVERFLOW``.
 
 At full rate both ports together deliver 20 records per bin, and the core
 takes one record per core cycle, so with hits spread over the layers
@@ -202,7 +217,8 @@ Bin timer
 
 The bin timer holds the current bin ``B`` (8 bits) and a count of 23 core
 cycles. After a core reset, a window restart or the end of the memory test
-the timer is not aligned, no bin closes and no trigger word is sent.
+the timer is not aligned, no bin closes and no trigger word is sent until
+it aligns again.
 
 The first record that passes the malformed check aligns the timer: ``B`` is
 loaded with the record's own tag and the 23-cycle count starts at 0 in that
@@ -212,13 +228,18 @@ to close after alignment is therefore ``tag0 - L + 1``, one bin time after
 alignment, and a hit of bin ``b`` is accepted until ``L`` boundaries after
 ``b`` became current. ``L`` is the closing latency (``WINDOW.latency``).
 
-The aligning core clock edge follows the ``rx_clk`` edge that samples the
-aligning record's second beat at the pins by 3 to 5 core cycles (the receive
-FIFO crossing). Bin ``tag0 - L + k`` closes at the aligning edge plus
-``23 * k`` core cycles, for ``k`` = 1, 2 and so on. The trigger latency of a
-bin is counted from its closing edge to the falling ``tx_clk`` edge that
-launches the last beat of its word. A testbench that takes the earliest
-possible aligning edge overstates the latency by at most 2 cycles.
+The aligning edge is the 6th or 7th rising ``clk`` edge after the ``rx_clk``
+edge that samples the aligning record's second beat at the pins (44.8 to
+53.5 ns later, depending on the phase between the two clocks). It comes one
+edge later when a synchronizer flop resolves late. It comes one edge earlier
+when the record arrives in the last few cycles of a rate period while
+``CTRL.scan_en`` is set, because the merge is then already awake.
+
+Bin ``tag0 - L + k`` closes at the aligning edge plus ``23 * k`` core
+cycles, for ``k`` = 1, 2 and so on. The trigger latency of a bin is counted
+from its closing edge to the falling ``tx_clk`` edge that launches the last
+beat of its word. If your testbench takes the 6th edge as the aligning
+edge, it overstates the latency by at most one cycle.
 
 Window and shower start
 -----------------------
@@ -240,23 +261,36 @@ sums ``l`` and ``l + 1`` are greater than ``SHOWER_THRESHOLD``.
 
 The layer sums are compared without saturation. ``WEIGHTS`` and
 ``SHOWER_THRESHOLD`` apply from the first bin that closes after the write
-has taken effect.
+has taken effect. The word of a bin that closed less than 20 core cycles
+before the write took effect may use either the old or the new value.
+
+The count saturation at 1023 cannot be reached through the pins. A bin
+accepts hits while ``L + AHEAD`` bins pass (22 at most), and the chip takes
+at most one record per core cycle, so one word receives at most 506 hits.
+The tower sum, with one record per core cycle over at most 30 bins at
+weight 15, stays at or below 10,350 and never reaches its saturation at 65535.
 
 Noise filter
 ------------
 
-Each pad has a 15-bit count, saturating at 32767, and a mask bit. The first
-rate period starts when ``STATUS.ready`` rises, and every period lasts
-``RATE_PERIOD`` x 1024 core cycles, read at the start of the period. At the
-end of each period a scan visits every word of both noise memories, in
-address order, in cycles that no hit uses. For each pad of the word it sets
-the mask to (count > ``NOISE_LIMIT``) and clears the count. A hit is counted
-in the period of the scan that follows it in the noise queue, so a hit on a
-word that the scan has already visited counts towards the next period. The
-scan of a memory that took no hit and holds no mask in that period is
-skipped. A scan takes at least 512 core cycles. ``NOISE_LIMIT`` and
-``CTRL.mask_en`` apply from the next hit or scan after the write has taken
-effect.
+Each pad has a 15-bit count, saturating at 32767, and a mask bit. Rate
+periods are counted in steps of 1024 core cycles from the end of a core
+reset, and neither a restart nor the memory test moves them. A period ends
+at the first step at which it has lasted at least ``RATE_PERIOD`` steps.
+``RATE_PERIOD`` is read at every step, so a write also changes the length of
+the running period.
+
+At the end of each period, while ``CTRL.scan_en`` is set, a scan visits
+every word of each noise memory, in address order, in cycles that no hit
+uses. For each pad of the word it sets the mask to (count > ``NOISE_LIMIT``)
+and clears the count. A hit is counted in the period of the scan that
+follows it in the noise queue, so a hit on a word that the scan has already
+visited counts towards the next period. The scan of a memory that took no
+hit and holds no mask in that period is skipped, and so is the scan of a
+memory whose previous scan is still running. A scan takes at least 512 core
+cycles. ``NOISE_LIMIT`` and ``CTRL.mask_en`` apply from the next hit or scan
+after the write has taken effect. The count saturates only after 32767 hits
+on one pad in one rate period.
 
 Trigger port
 ------------
@@ -331,11 +365,22 @@ frames. A frame that ends early (``spi_cs_n`` rising before the 32nd edge)
 has no effect. The shift logic is held in reset while ``spi_cs_n`` is high,
 so the first frame after a reset needs no extra SCK edges.
 
+``rst_n`` does not reset a frame in progress. It only clears the hand-over
+of reads and writes to the core, from the moment it falls until 5 core
+cycles after it rises. A read whose 8th edge or a write whose 32nd edge
+falls in that time is lost, and the lost read returns 0. Any other frame may
+span a core reset: a write whose 32nd edge comes later takes effect after the
+reset, over the reset value. A write whose 32nd edge comes before ``rst_n``
+falls never takes effect after the reset, even when the reset comes before
+the write has reached its register. Registers can be read and written during
+the SRAM clear that follows a reset.
+
 Registers
 ---------
 
-Addresses are 7 bits. Unused addresses read 0 and ignore writes. Reset
-values apply after a core reset. A memory test keeps every register.
+Addresses are 7 bits. Unused addresses read 0 and ignore writes, and bits of
+a read-write register that the table does not name read 0. Reset values
+apply after a core reset. A memory test keeps every register.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +400,7 @@ values apply after a core reset. A memory test keeps every register.
      - ``CTRL``
      - RW
      - 0x0006
-     - [0] ``restart``: write 1 to restart the window engine; reads 0.
+     - [0] ``restart``: write 1 to restart the window engine. Reads 0.
        [1] ``scan_en``: noise scans run. [2] ``mask_en``: masked pads are
        dropped.
    * - 0x02
@@ -364,7 +409,7 @@ values apply after a core reset. A memory test keeps every register.
      - 0x0223
      - [2:0] window length - 1 (``W`` = 1 to 8). [7:4] closing latency
        ``L``, 1 to 15 (0 acts as 1). [10:8] ``AHEAD``, 0 to 7. Takes effect
-       at the next restart or core reset.
+       at the next restart.
    * - 0x03
      - ``WEIGHTS``
      - RW
@@ -459,35 +504,54 @@ Resets and restarts
      - registers, traffic
    * - ``CTRL.restart``
      - one write
-     - queues drained, the accumulation SRAMs cleared (512 cycles),
-       window sums, occupancy flags, bin timer alignment; new ``WINDOW``
-       applied
+     - the queues (drained first), the accumulation SRAMs (512 cycles),
+       window sums, occupancy flags and bin timer alignment. The new
+       ``WINDOW`` is applied.
      - registers, counters, noise counts and masks
    * - ``mbist_en`` falling
-     - the memory test must be done
+     - none (see Memory test)
      - queues, sums, flags, alignment, then all ten SRAMs (512 cycles)
-     - registers, counters, ``MBIST_RESULT``
+     - registers, counters, ``MBIST_RESULT``, the applied ``WINDOW``
 
 ``STATUS.ready`` and ``tx_busy`` show the end of each clear. The chip is
-ready within 600 core cycles (5.3 us) after ``rst_n`` rises. During a
-restart and after ``mbist_en`` falls, records are discarded and no trigger
-word is sent. A restart sends the words of bins that closed before it took
-effect, and none for bins that were still open. The end of the memory test
-applies ``WINDOW`` as a restart does. ``BIN`` keeps its last value until the
-timer aligns again. Bits of a read-write register that the table does not
-name read 0.
+ready within 600 core cycles (5.3 us) after ``rst_n`` rises or ``mbist_en``
+falls. ``BIN`` keeps its last value until the timer aligns again.
+
+A restart takes effect, and ``STATUS.ready`` falls, within 12 core cycles
+after the 32nd edge of the ``CTRL`` write. Every bin that closes before then
+gets its word, and no bin closes after it until the timer aligns again. A
+record whose second beat reaches the pins more than 10 core cycles before
+the restart takes effect is judged as usual, unless it waits in the merge
+for a bank credit. A record that arrives later may be discarded, and one that
+arrives after the restart has taken effect is discarded, in both cases
+without a count.
+
+A core reset clears the trigger transmitter at once and can cut a word
+short after its first or second beat. The word of a bin that closed less
+than 34 core cycles before ``rst_n`` falls, or before ``mbist_en`` rises,
+may be lost. The words of all older bins have left the chip by then.
 
 Memory test
 -----------
 
-When ``mbist_en`` rises the bin timer stops, so no bin closes until the
-timer aligns again after the test. ``STATUS.ready`` is 0 from then until
-the clear after the test has ended. While ``mbist_en`` is high the chip runs a March C- test of all ten SRAMs in
-parallel through their BIST ports, accepts no record and keeps ``tx_busy``
-high. The test takes 5,200 core cycles. ``STATUS.mbist_done`` then rises and
-``MBIST_RESULT`` holds the failing macros. Lowering ``mbist_en`` returns to
-functional use through the clear above. Raising ``rst_n`` low during the test
-aborts it.
+When ``mbist_en`` rises, ``STATUS.ready`` falls within 6 core cycles and
+the bin timer stops, so no bin closes until the timer aligns again after
+the test. A word that is already being sent completes. While ``mbist_en``
+is high the chip runs a March C- test of all ten SRAMs in parallel through
+their BIST ports. Records that arrive during the test are discarded without
+a count. ``STATUS.mbist_done`` rises within 5,200 core cycles after
+``mbist_en`` rises, and ``MBIST_RESULT`` then holds the failing macros.
+``STATUS.mbist_done``, ``STATUS.mbist_fail`` and ``MBIST_RESULT`` keep their
+values after ``mbist_en`` falls, until the next test starts, which clears
+them, or until a core reset.
+
+Lowering ``mbist_en`` returns to functional use through the clear in the
+table above. It keeps the applied ``WINDOW``, so a ``WINDOW`` written since
+the last restart needs a restart to take effect. Lowering ``mbist_en``
+before ``STATUS.mbist_done`` has risen ends the test early, with
+``mbist_done`` low. Pulling ``rst_n`` low during the test aborts it. If
+``mbist_en`` is still high when a core reset ends, the test starts again
+from the beginning.
 
 Requests that meet
 ------------------
@@ -502,7 +566,7 @@ Requests that meet
      - every hit is counted, saturating at 1023 per threshold
    * - a hit and the close of its bin
      - a hit accepted by the merge before the close is in that bin's window
-       sum; from the close cycle on, it is dropped as late
+       sum. From the close cycle on, it is dropped as late.
    * - a noise scan and a hit on one noise word
      - ordered by the noise queue: a hit queued before the scan command for
        its word counts in the old period, a later one in the new period and
@@ -514,7 +578,7 @@ Requests that meet
    * - a receive FIFO full
      - the arriving record is discarded and counted in ``DROP_OVERFLOW``
    * - a bank queue full
-     - the record stream stalls, the FIFOs fill and ``tx_busy`` rises; no
-       record is lost
+     - the record stream stalls, the FIFOs fill and ``tx_busy`` rises. No
+       record is lost.
    * - both ports deliver a record in the same cycle
      - the merge takes them in turn, order is free between ports

@@ -10,10 +10,14 @@ shower starts. The chip is built in IHP SG13G2 at 115 MHz as one flat level
 with its pad ring, ten two-port 512x32 SRAM macros and about 32,000
 standard cells.
 
-The pins, the record and word layouts, the registers and everything else
-that can be observed from outside are in ``interface.rst``. This page
-describes how the chip does it, with the budgets that the implementation is
-held to.
+Everything that can be observed at the pins, including the record and word
+layouts and the registers, is specified in the interface specification
+(Butterwort-HDT interface). This page is the plan of the implementation,
+with the budgets that it is held to. How each unit is built is described in
+two chapters, `Butterwort-HDT datapath`_ and `Butterwort-HDT periphery`_.
+
+.. _Butterwort-HDT datapath: datapath.rst
+.. _Butterwort-HDT periphery: periphery.rst
 
 Data flow
 ---------
@@ -40,14 +44,14 @@ every layer memory, updates the window sums, and forms the trigger word.
    * - ``rx_fifo``
      - 2
      - ``rx_clk`` to ``clk``
-     - Asynchronous FIFO of 8 records with Gray pointers. Its write side
-       raises the high-water flag at 3 records.
+     - Asynchronous FIFO of 16 records with Gray pointers. Its read side
+       raises the high-water flag at a count of 8.
    * - ``rx_merge``
      - 1
      - ``clk``
-     - Takes one record per cycle from the two FIFOs, checks the fields and
-       the tag window, aligns the bin timer, counts drops and sends the
-       close marker down the hit path.
+     - Registers each FIFO head, takes one record per cycle, checks the
+       fields and the tag window, runs the bin timer, counts drops, holds
+       the bank credits and sends the close marker down the hit path.
    * - ``noise_bank``
      - 2
      - ``clk``
@@ -57,13 +61,12 @@ every layer memory, updates the window sums, and forms the trigger word.
      - ``LAYERS``
      - ``clk``
      - Command queue, read-modify-write of three 10-bit counts per hit,
-       window reads and clears, occupancy flags, and the two half-layer
-       window sums.
+       window reads and clears, occupancy flags, the window sums and the
+       weighted layer sum.
    * - ``window_engine``
      - 1
      - ``clk``
-     - Bin timer, bin close, weighting, tower sum, shower start search and
-       the trigger word.
+     - Core control, tower sum, shower start search and the trigger word.
    * - ``trigger_tx``
      - 1
      - ``clk``, ``clk_half``
@@ -88,13 +91,11 @@ The size parameter ``LAYERS`` (6 to 8, default 8) sets the number of
 accumulation banks. The chip is built with ``LAYERS`` = 8, which gives the
 ten macros of the plan.
 
-Addressing
-~~~~~~~~~~
-
 The pad index ``{layer, chip, pad}`` has 11 bits. Bit 10 selects the noise
-memory, bits 9 to 1 the word and bit 0 the half-word. A noise word holds
-two pads: bits 15 and 31 are the masks, bits 14 to 0 and 30 to 16 the
-counts.
+memory, bits 9 to 1 the word and bit 0 the half-word. Bit 10 is layer bit 2,
+so noise memory 0 serves layers 0 to 3 and noise memory 1 the others, and
+no separate dispatch is needed. A noise word holds two pads: bits 15 and 31
+are the masks, bits 14 to 0 and 30 to 16 the counts.
 
 The accumulation address is ``{half_layer, bin}`` with the half-layer bit
 in front. An accumulation word holds the counts of thresholds 1, 2 and 3 in
@@ -103,103 +104,157 @@ bits 9 to 0, 19 to 10 and 29 to 20. Bits 31 and 30 are written 0.
 Bank pipeline
 -------------
 
-Every bank, noise or accumulation, runs one command queue in order. Port A
-of the macro reads and port B writes. A command is issued in cycle ``j``,
-its read data is registered beside the macro pins at edge ``j + 1``, and
-its write happens at edge ``j + 2``. In cycle ``j + 1`` the update stage
-compares the command's address with the two writes still in flight, takes
-the newest matching value, applies the command (increment the count that
-the threshold selects, saturating at 1023; add to or subtract from the
-window sums; write 0) and drives port B. A read that falls on the same edge
-as a write to the same word is not issued, since the macro has no conflict
+Every bank, noise or accumulation, runs one command queue in order through
+three stages. Port A of the macro reads and port B writes. A command is
+issued in cycle ``j``, its read data is registered beside the macro pins at
+edge ``j + 1``, and its write happens at edge ``j + 2``. In cycle ``j + 1``
+the update stage takes the newest value of the word from the read data or
+from the two writes still in flight, applies the command and drives port B.
+The issue stage registers the address compare with those two writes, so the
+update stage selects with registered selects. A read is not issued when
+either older command writes the same word, since the macro has no conflict
 handling and the forwarded value replaces it.
 
 .. list-table:: Bank commands
    :header-rows: 1
 
    * - Command
+     - Bank
      - Port A
      - Port B
      - Effect
    * - hit
+     - both
      - read
      - write
-     - count + 1 (noise: 15-bit count, then mask test)
+     - count + 1, saturating at 1023 (noise: 32767, then the mask test)
    * - window read
+     - accumulation
      - read
      -
-     - add the word's counts to the half-layer's sums
+     - add the three counts to the layer's window sums
    * - read and clear
+     - accumulation
      - read
      - write 0
-     - subtract the word's counts from the half-layer's sums
-   * - clear
-     -
-     - write 0
-     - post-reset and restart sweep
-   * - scan (noise only)
+     - subtract the three counts from the layer's window sums
+   * - scan
+     - noise
      - read
      - write
-     - mask = count > limit, count = 0, both pads
+     - both pads: mask = count > ``NOISE_LIMIT``, count = 0
 
-The close marker travels in order with the hits, through the merge, both
-noise queues and the dispatch. When it reaches an accumulation bank, the
-bank queues the window commands of the closing bin and of the leaving bin
-(closing bin - ``W``). Window commands follow every hit that was ahead of
-the marker and may pass hits of later bins. The two reads of the closing
-bin run only when that bin's occupancy flag is set, and the two
-read-and-clears of the leaving bin only when that bin's own flag is set, so
-an idle chip leaves its macros alone. The flags form a ring of 32 entries
-indexed by bin bits 4 to 0. Because ``L + AHEAD + W`` is at most 30, no two
-live bins share an entry.
+The clear after a reset, a restart or the memory test is not a queue
+command. Each bank has its own 512-cycle sweep that owns port B, starts only
+with the pipeline empty, and starts from reset by itself, so no pulse has to
+reach a bank whose clock is still stopped. The flush, the sweep start and
+the close marker come from across the die, so each accumulation bank
+registers them on arrival and acts on them one cycle later.
+
+The merge holds eight credits per accumulation bank. It takes one when a hit
+leaves its check stage and gets it back when the bank issues the hit or the
+noise bank drops it as masked. The loop from the merge to the bank queue and
+back is eight cycles, so each bank queue has eight entries and eight credits,
+which lets one bank take a hit every cycle. A record whose bank has no credit
+waits in the merge, the FIFOs fill and ``tx_busy`` rises. The noise pipeline
+and the banks never stall, so no ready signal runs backwards through a
+memory pipeline.
+
+At each bin boundary the merge sets a close marker beside the hit it accepts
+in that cycle, ordered ahead of that hit. The marker travels with the hits
+through the noise pipeline. When it reaches an accumulation bank, the bank
+registers it together with the closing bin, the window length and the
+weights, and then owes the window commands of the closing bin and of the
+leaving bin (closing bin - ``W``). They follow every hit that was ahead of
+the marker and may pass hits of later bins, which touch other words. The two
+reads of the closing bin run only when that bin's occupancy flag is set, and
+the two read-and-clears of the leaving bin only when the leaving bin's own
+flag is set, so an idle chip leaves its macros alone.
+
+The occupancy flags form a ring of 32 entries indexed by bin bits 4 to 0.
+The live bins run from the leaving bin to the newest acceptable tag, which
+spans ``W + L + AHEAD + 1`` entries, at most 31 with the register limits,
+so no two live bins share an entry.
+
+Only layer sums reach the trigger word, so each bank keeps three 14-bit
+window sums, one per threshold, summed over both half-layers. Sixteen words
+of 1023 fit in 14 bits. After a close the bank weighs the three sums and
+adds them into a registered 20-bit layer sum. The bus from each bank to the
+window engine is therefore 21 bits wide instead of 78.
 
 Bin timer and window
 --------------------
 
-The bin timer and the window rules are given in ``interface.rst``. The core
-clock is frequency-locked to the front-ends' bin clock at 23 cycles per bin,
-so the timer needs no correction once aligned. Alignment takes the first
-accepted record's own tag (design review R5), so the closing latency keeps
-its full margin for late delivery. ``WINDOW`` takes effect only at a
-restart (R4). A restart clears every accumulation word and occupancy flag,
-so that no bin that was open under the old latency can leave the window
-later without having been added (R4 and the restart case with a shorter
-latency).
+The bin timer lives in the merge. The core clock is frequency-locked to the
+front-ends' bin clock at 23 cycles per bin, so the timer needs no correction
+once aligned. The first well-formed record after a reset, a restart or the
+memory test aligns it by loading its own tag (design review R5 and S2), so
+the closing latency keeps its full margin for late records. ``WINDOW`` takes
+effect only at a restart (R4). A restart clears every accumulation word and
+occupancy flag, so that no bin that was open under the old latency can leave
+the window later without having been added (S1).
 
 Trigger latency budget
 ----------------------
 
 A bin's word must leave within 32 core cycles of its close, the last beat
-included. The budget below is the longest case, one bank receiving every
-hit with its queue full.
+included. The table follows the close marker of a bin that closes at edge
+``c``, the edge at which the bin timer advances ``B``. Four window commands
+are owed and no hit is ahead of the marker in the bank queue. Each edge is
+the one that registers the stage's result.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Edge
      - Cycles
-   * - close marker into the merge output
+   * - close marker in the merge output register
+     - c + 1
      - 1
-   * - merge to the noise queues
-     - 1
-   * - noise pipeline and dispatch
-     - 5
-   * - hits ahead of the marker in the bank queue
-     - 4
-   * - four window commands issued
-     - 4
-   * - read, register and sum update of the last command
+   * - noise pipeline (issue, read, update) to its result register
+     - c + 4
      - 3
-   * - bank result to the window engine, weighting, sums, shower start
+   * - marker registered at the accumulation bank, with the closing bin,
+       the window length and the weights
+     - c + 5
+     - 1
+   * - occupancy flags read, window commands owed
+     - c + 6
+     - 1
+   * - four window commands issued, one per cycle
+     - c + 10
      - 4
-   * - hand-over to ``trigger_tx`` and alignment to ``clk_half``
+   * - read data of the last command registered
+     - c + 11
+     - 1
+   * - window sums updated
+     - c + 12
+     - 1
+   * - weighted products, then the layer sum
+     - c + 14
      - 2
-   * - three beats at ``clk``/2
-     - 6
-   * - total
-     - 30
+   * - layer sums captured, tower sum and compare, trigger word
+     - c + 17
+     - 3
+   * - hand-over, transmit gate wake and first beat on ``clk_half``
+     - c + 19 or c + 20
+     - 2 or 3
+   * - two more beats at ``clk``/2
+     - c + 23 or c + 24
+     - 4
 
-The bench measures the latency in every run and reports the worst bin.
+A hit still ahead of the marker in the bank queue delays the window commands
+by one cycle. With eight credits and one issue per cycle while the marker
+travels, at most three are left when the marker arrives, so the longest
+case is 27 cycles, 5 below the limit. A bin without hits in the window skips
+the four reads and leaves after 17 or 18 cycles.
+
+The bench measures the latency in every run with traffic and reports at most
+29 cycles. It places the aligning edge at the 2nd rising ``clk`` edge after
+the ``rx_clk`` edge that samples the aligning record's second beat, four or
+five edges ahead of the edge at which the timer aligns, so in the same runs
+the chip's own latency is at most 24 cycles.
 
 Clocks
 ------
@@ -228,7 +283,7 @@ Clocks
      - 17.392 ns
      - ``func``, ``mbist``
    * - ``tx_clk``
-     - ``clk_half`` forwarded to its pin
+     - ``clk_half`` inverted to its pin
      - 17.392 ns
      - ``func``, ``mbist``
 
@@ -244,11 +299,14 @@ half a ``tx_clk`` period. MISO changes on the rising SCK edge one bit after
 the edge that samples it (R8), which leaves 55 ns inside the chip against
 the 45 ns budget.
 
-The macro clock pins are driven from their own early branch, about 0.9 ns
-ahead of the bank registers at the slow corner and 0.4 ns at the fast one
-(R9). The read path gains that lead against a clock-to-output of 6.6 to
-6.9 ns, and the lead covers the macro's address and data hold of up to
-1.0 ns without delay cells in the pin fields.
+The macro clock pins are on ``clk_free``, the ungated root, and are driven
+from their own early branch, about 0.9 ns ahead of the bank registers at the
+slow corner and 0.4 ns at the fast one (R9). The read path gains that lead
+against a clock-to-output of 6.6 to 6.9 ns, and the lead covers the macro's
+address and data hold of up to 1.0 ns without delay cells in the pin fields.
+The FIFO read sides and the hand-over registers of ``trigger_tx`` are also
+on ``clk_free``, so that a FIFO head or a word pulse is seen without waiting
+for a gate.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -262,6 +320,12 @@ them for each noise and accumulation bank, and register-group gates below
 those. At least 90% of the flops are behind a gate. In ``shift`` mode
 ``scan_en`` opens every gate.
 
+The receive gate's wake is tied high, because the capture registers must
+see every frame, and a port that slept while the core was not ready would
+pair a stale first beat after it woke. The merge, noise, accumulation and
+window units share one wake request, the OR of the FIFO valid flags and
+every unit's busy flag.
+
 Resets
 ------
 
@@ -271,10 +335,12 @@ bypassed. The SPI shift register and bit counter are reset asynchronously
 while ``spi_cs_n`` is high (R3), and ``rst_n`` reaches the SPI domain only
 through the register file and the handshake.
 
-After every core reset and every exit from ``mbist`` all ten macros are
-cleared in parallel through port B in 512 cycles (R2). The receive ports
-accept no record and ``tx_busy`` stays high until the sweep ends. The
-minimum reset length and the ready time are in ``interface.rst``.
+After every core reset, every restart and every exit from ``mbist`` the
+macros are cleared in parallel through port B in 512 cycles (R2). A restart
+clears only the accumulation macros, the others clear all ten. The receive
+ports accept no record and ``tx_busy`` stays high until the sweep ends. The
+minimum reset length and the ready time are given in the interface
+specification, section Resets and restarts.
 
 Modes
 -----
@@ -304,8 +370,9 @@ datasheet requires (R12).
 Floorplan
 ---------
 
-The floorplan, with its derivation from the first synthesis, is in
-``floorplan.rst``. The pad list is in ``pads.rst``.
+The floorplan, with its derivation from the first synthesis, is given in the
+floorplan document (Butterwort-HDT floorplan), and the pads in the pad ring
+document (Butterwort-HDT pad ring).
 
 Power
 -----
@@ -319,3 +386,23 @@ least 99% of idle cycles. A noise scan is skipped for a memory that took no
 hit and holds no mask in that rate period. Static IR drop must stay within
 2% per rail at 1.25 times full-load power, which is 1.6% at the workload's
 power.
+
+Open points
+-----------
+
+* The reset net also feeds the group gate enables in ``rx_merge``,
+  ``window_engine`` and ``reg_file``, so that a simulation whose reset net
+  starts low still resets every flop. The reset tree must therefore be timed
+  to those gate enables as well as to the reset pins. The noise and
+  accumulation banks drive theirs from a local flop instead.
+* The two assertions in ``accum_bank`` reach Yosys as ``$check`` cells. A
+  netlist written for timing must drop them first (``chformal -remove``),
+  since OpenSTA cannot read the ``assert`` statements that they become.
+* The Verilog models of the kit's I/O cells declare the ``pad`` pins as
+  ``inout`` and leave the supply pins open, so Verilator lint of
+  ``butterwort_chip`` needs ``ASSIGNIN`` and ``PINMISSING`` waived. The
+  Liberty views declare the pins as input and output, and synthesis reads
+  those.
+* The flow-control margin assumes an output pad delay of about 4 ns into
+  8 pF. It must be confirmed from the pad's timing once the pad ring is
+  placed.

@@ -1,0 +1,248 @@
+Butterwort-HDT datapath
+=======================
+
+The datapath takes records from the two receive FIFOs, checks them in the
+merge, counts them in the two noise banks, accumulates them in one bank per
+layer and forms one trigger word per closed bin. This chapter of the
+specification describes how these units are built. Their behaviour at the
+pins is the one given in the interface specification.
+
+Hit path
+--------
+
+A record moves through the units below. Edges are counted from the cycle in
+which the merge fetches the record from a FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Edge
+     - Work
+   * - ``rx_merge``
+     - 1
+     - The FIFO head is registered in the hold register of its port, since
+       the FIFO read logic lies far from the merge.
+   * - ``rx_merge``
+     - 2
+     - The select stage takes one held record per cycle, alternating when
+       both ports have one, and checks the reserved bits, the threshold code
+       and the layer. The record moves into the check stage.
+   * - ``rx_merge``
+     - 3
+     - The check stage judges the tag against the bin timer and the bank
+       credit. An accepted record moves into the output register (``hit``).
+   * - ``noise_bank``
+     - 4 to 6
+     - Issue from the output register, read, update. The update stage
+       increments the pad count, judges the mask and registers the hit for
+       its accumulation bank.
+   * - ``accum_bank``
+     - 7
+     - The hit enters the bank queue and sets the occupancy flag of its bin.
+   * - ``accum_bank``
+     - 7 and later
+     - Issue, read and update as in the noise bank.
+
+The two noise banks never emit a result in the same cycle, because their
+pipelines have equal length and the merge sends one hit per cycle. The
+record and mask counters therefore take a plain OR of the two banks' pulses.
+
+Bank pipeline
+-------------
+
+Both bank types run one command per cycle through the same three stages.
+
+#. Issue. The head command drives ``A_ADDR`` and ``A_MEN`` combinationally
+   from flops. The macro samples them at the end of the cycle.
+#. Read. ``A_DOUT`` is registered beside the macro at the end of the cycle.
+#. Update. The stage takes the newest value of the word, applies the
+   command and drives port B combinationally, so the write happens at the
+   end of the cycle.
+
+The issue stage compares the command's address with the commands in the read
+and update stages, which are the two writes still in flight when its update
+runs. The result is registered with the command. A read is skipped whenever
+either older command writes the same word, which covers the read that would
+fall on the edge of a write to the same word and also saves the access.
+``A_MEN`` and ``B_MEN`` are low whenever a bank has no command, so a stopped
+bank leaves its macro idle.
+
+Close marker and window commands
+--------------------------------
+
+At each boundary the bin timer raises a close pulse, and the merge sets the
+marker bit in its output register in the next cycle. Each accumulation bank
+takes the marker from the noise bank of its group, which carries every hit
+for that bank.
+
+As the marker arrives, the bank latches the closing bin, the applied window
+length and the three weights, so a ``WEIGHTS`` write applies to every close
+whose marker reaches the bank after it. One cycle later, from its registered
+copy of the marker, the bank records how many queued hits are ahead, latches
+the leaving bin, looks up both occupancy flags and clears the leaving bin's
+flag. It then owes up to four window commands: two reads of the closing bin
+if its flag is set and two read-and-clears of the leaving bin if its own
+flag is set. Once the hits ahead have issued, the window commands take the
+issue slot and pass the hits that came after the marker. When the last
+window command has left the update stage, the bank weighs its sums and
+reports its layer sum with a done pulse. The leaving flag is cleared a few
+cycles after the close, well before the next boundary admits a new bin.
+
+Credit loop
+-----------
+
+Edges in the table are counted from the cycle in which the check stage sends
+the hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - check stage sends the hit, credit taken
+     - 1
+   * - noise read, update and result registers
+     - 2 to 4
+   * - bank queue
+     - 5
+   * - bank issues the hit, release register
+     - 6
+   * - release register at the merge
+     - 7
+   * - credit returned
+     - 8
+
+Noise bank and scan
+-------------------
+
+A hit is dropped as masked when the mask it reads is set and
+``CTRL.mask_en`` is 1, after its count has been written back. Its credit is
+then returned from the noise bank.
+
+The period counter in the merge divides the free-running core clock by 1024
+and then by ``RATE_PERIOD``, from the end of a core reset. At each period
+start a noise bank begins a scan of its 512 words if it took a hit since its
+last scan began or if its last scan left a mask set. Scan commands fill only
+the cycles without a hit for that bank, so the scan costs no throughput. A
+period start that finds the previous scan still running is skipped. A scan
+and a hit on the same word are ordered by the issue slot.
+
+Bin timer and alignment
+-----------------------
+
+The bin timer runs on the free-running clock behind its own clock gate,
+which is open while the timer is aligned. Alignment is taken from the held
+record that the select stage will take next, in the first cycle in which it
+is valid and well formed. The aligning edge is therefore the second core
+edge after the record's write pointer has crossed, or the third when the
+ingest clock was stopped, as it is before the first record. The select
+stage may take the record a cycle later, and it is then judged against a
+timer that already holds its tag.
+
+The applied ``WINDOW`` fields are latched from the register file when a
+restart flushes the datapath, and take their reset values after a core
+reset. The end of the memory test does not apply them.
+
+Weighting and trigger word
+--------------------------
+
+``E[2l] + E[2l+1]`` equals ``w1*S1 + w2*S2 + w3*S3`` with each ``S`` summed
+over both half-layers, which is why a bank keeps one sum per threshold and
+not one per half-layer. When a close has finished, the bank registers the
+three weighted products and adds them in the next cycle into its layer sum.
+This halves the multipliers and keeps each stage short. The window engine
+captures each layer sum as its done pulse arrives. When every bank has
+reported, it adds the tower sum and compares each layer with
+``SHOWER_THRESHOLD``, and in the next cycle it finds the shower start and
+registers the word.
+
+Core control
+------------
+
+The window engine holds the core control, a small state machine on the
+free-running clock. ``STATUS.ready`` is its ``ready`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Behaviour
+   * - sweep
+     - Ports closed. Every bank that was told to sweep clears its memory.
+       The state is entered from reset, after a restart flush and at the end
+       of the memory test, and leaves for ready when no bank is sweeping.
+   * - ready
+     - Normal operation.
+   * - drain
+     - Entered from a restart. Ports closed, FIFO contents dropped without a
+       count, the timer unaligned so that no bin closes. Hits already
+       accepted, closes already under way and their trigger words complete.
+   * - flush
+     - One cycle. Clears the accumulation queues, flags and sums and the
+       window engine, latches ``WINDOW`` and starts the accumulation sweep.
+       The noise banks keep their counts, masks and any running scan.
+   * - memory test
+     - Entered whenever ``mbist_active`` rises, also from the sweep after a
+       reset. Holds the whole datapath cleared, which stops every functional
+       macro access before ``BIST_EN`` rises. At the end it starts the sweep
+       of all ten macros.
+
+A restart written during another sequence is kept and taken as soon as the
+core is ready again. A close under way when the memory test starts gets no
+word, because the flush clears the window engine.
+
+Clock gating
+------------
+
+The wake request of the merge, the noise banks, the accumulation banks and
+the window engine is the OR of the FIFO valid flags and every unit's busy
+flag, where each busy flag is an OR of valid registers. The close marker and
+the scan start are known a few cycles ahead and are part of the merge's busy
+flag, which covers the cycle of the gate's enable flop. The merge keeps a
+copy of the ingest enable flop on the free-running clock and pops a FIFO
+only when the next edge reaches its registers.
+
+Each bank has its own gate below the unit gate, and register groups (queue
+entries, flags, latched bins, read data, write history, sums, products,
+layer sum) have gates below that. Every gate in these units is also open
+while reset is asserted, so that a simulation whose reset net starts low
+still resets every flop. The banks take this from a local flop that reset
+sets and the first edge after it clears, which keeps the reset tree out of
+their gate enable paths. The merge and the window engine take it from the
+reset net itself. About 35 flops run on the free-running clock: the
+core control, the period prescaler and the copy of the ingest enable. In the
+idle bench run no macro enable rises and the unit gates stay closed after
+ready.
+
+Unit test
+---------
+
+The unit testbench of ``accum_bank`` runs with Verilator and the kit's macro
+model. You start it with ``tests/unit/run_accum_bank.sh``, which builds into
+``build/unit`` unless ``BUILD_DIR`` is set. It checks every memory word and
+every layer sum against a model in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - sweep after reset, from random memory contents
+     - pass
+   * - 1,090 hits back to back on four words, saturation at 1023
+     - pass
+   * - hits of the closing bin just ahead of the marker
+     - pass
+   * - read-and-clear as bins leave the window
+     - pass
+   * - 100 closes with random hits at up to one per cycle, windows 4 and 8
+     - pass
+   * - flush and sweep of a restart
+     - pass
+
+Disabling either forwarding path or the wait for hits ahead of the marker
+makes the test fail. Reading a bin whose flag is clear is not detected,
+since it only costs power.
