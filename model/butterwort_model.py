@@ -8,6 +8,9 @@ TOWER_LIMIT = 65535
 COUNTER_LIMIT = 65535
 NOISE_COUNT_LIMIT = 32767
 PADS = 2048
+NOISE_MEMORIES = 2
+NOISE_WORDS = 512
+PADS_PER_MEMORY = PADS // NOISE_MEMORIES
 RATE_UNIT = 1024
 READY_CYCLES = 600
 CLEAR_CYCLES = 512
@@ -68,6 +71,7 @@ OUTCOME_COUNTER = {
     "early": DROP_EARLY,
     "malformed": DROP_MALFORMED,
     "masked": DROP_MASKED,
+    "overflow": DROP_OVERFLOW,
 }
 
 
@@ -102,6 +106,14 @@ class Record:
 
 def encode_record(layer, chip, pad, threshold, tag):
     return (layer << 29) | (chip << 27) | (pad << 21) | (threshold << 19) | ((tag & 0xFF) << 8)
+
+
+def noise_memory(pad_index):
+    return pad_index >> 10
+
+
+def noise_word(pad_index):
+    return (pad_index >> 1) & (NOISE_WORDS - 1)
 
 
 @dataclass(frozen=True)
@@ -183,6 +195,31 @@ class Fate:
     outcome: str
     epoch: int
     key: tuple = None
+    pad: int = None
+    window_key: tuple = None
+    mask: bool = False
+    mask_enable: bool = False
+
+
+@dataclass
+class Scan:
+    """One pass of the noise scan over one memory, with the pads it changed or cleared."""
+    memory: int
+    step: int
+    limit: int
+    visits: list = field(default_factory=list)
+    pads: dict = field(default_factory=dict)
+    end: int = None
+    aborted: bool = False
+
+
+@dataclass
+class NoiseMemory:
+    count: list = field(default_factory=lambda: [0] * PADS_PER_MEMORY)
+    mask: list = field(default_factory=lambda: [False] * PADS_PER_MEMORY)
+    took_hit: bool = False
+    scan: Scan = None
+    cursor: int = 0
 
 
 @dataclass
@@ -191,8 +228,11 @@ class Chip:
     ready_cycles: int = READY_CYCLES
     clear_cycles: int = CLEAR_CYCLES
     mbist_cycles: int = MBIST_CYCLES
+    auto_ready: bool = True
     closes: list = field(default_factory=list)
     fates: list = field(default_factory=list)
+    scans: list = field(default_factory=list)
+    skipped_scans: list = field(default_factory=list)
 
     def __post_init__(self):
         self.now = 0
@@ -200,10 +240,11 @@ class Chip:
         self.in_reset = False
         self.ready = False
         self.ready_at = None
-        self.next_scan = None
+        self.next_step = None
         self.mbist_done_at = None
         self.aligned = False
         self.registers = dict(RESET_VALUES)
+        self.memories = []
         self.reset(0)
 
     # Resets and restarts
@@ -212,36 +253,45 @@ class Chip:
         if asserted is not None:
             self.assert_reset(asserted)
         self.advance(cycle)
-        self.registers = dict(RESET_VALUES)
-        self.counters = {address: 0 for address in COUNTERS}
-        self.cleared_in = {}
-        self.noise_count = [0] * PADS
-        self.noise_mask = [False] * PADS
-        self.mbist_active = False
-        self.mbist_done = False
-        self.mbist_done_at = None
-        self.bin_register = 0
+        self._clear_state()
         self.in_reset = False
+        self.next_step = cycle + RATE_UNIT
+        self.period_steps = 0
         self._stop_window_engine()
         self._begin_clear(cycle, self.ready_cycles)
 
     def assert_reset(self, cycle):
         self.advance(cycle)
+        self._clear_state()
         self.in_reset = True
-        self._stop_window_engine()
+        self.next_step = None
+
+    def _clear_state(self):
+        for memory in getattr(self, "memories", []):
+            self._abort_scan(memory)
+        self.registers = dict(RESET_VALUES)
+        self.counters = {address: 0 for address in COUNTERS}
+        self.cleared_in = {}
+        self.memories = [NoiseMemory() for _ in range(NOISE_MEMORIES)]
+        self.mbist_active = False
+        self.mbist_done = False
+        self.mbist_done_at = None
+        self.mbist_done_unsure = False
+        self.bin_register = 0
         self.ready = False
         self.ready_at = None
-        self.next_scan = None
+        self._stop_window_engine()
 
     def restart(self, cycle):
         self.advance(cycle)
         self._stop_window_engine()
-        self._begin_clear(cycle, self.clear_cycles, new_rate_period=False)
+        self._begin_clear(cycle, self.clear_cycles)
 
     def mark_ready(self, cycle):
         self.advance(cycle)
-        if not self.ready and self.ready_at is not None:
-            self._become_ready(cycle)
+        if not self.ready and not self.in_reset and not self.mbist_active:
+            self.ready = True
+            self.ready_at = None
 
     def _stop_window_engine(self, apply_window=True):
         self.aligned = False
@@ -249,17 +299,13 @@ class Chip:
         if apply_window:
             self.window = WindowSetting.from_register(self.registers[WINDOW])
 
-    def _begin_clear(self, cycle, length, new_rate_period=True):
+    def _begin_clear(self, cycle, length):
         self.ready = False
-        self.ready_at = cycle + length
-        if new_rate_period:
-            self.next_scan = None
+        self.ready_at = cycle + length if self.auto_ready else None
 
     def _become_ready(self, cycle):
         self.ready = True
         self.ready_at = None
-        if self.next_scan is None:
-            self.next_scan = cycle + self._rate_period()
 
     # Memory test
 
@@ -268,26 +314,31 @@ class Chip:
         self.mbist_active = True
         self.mbist_done = False
         self.mbist_done_at = cycle + self.mbist_cycles
+        self.mbist_done_unsure = True
         self.ready = False
         self.ready_at = None
-        self.next_scan = None
+        for memory in self.memories:
+            self._abort_scan(memory)
+
+        # The applied window setting survives the test, since only a restart applies WINDOW.
         self._stop_window_engine(apply_window=False)
 
     def mbist_end(self, cycle):
         self.advance(cycle)
+        if not self.mbist_active:
+            return
         self.mbist_active = False
         self.mbist_done_at = None
-        self.noise_count = [0] * PADS
-        self.noise_mask = [False] * PADS
-
-        # Keep the window setting, because WINDOW takes effect only at a restart or a core reset.
+        self.memories = [NoiseMemory() for _ in range(NOISE_MEMORIES)]
         self._stop_window_engine(apply_window=False)
         self._begin_clear(cycle, self.clear_cycles)
 
-    # Time
+    def _finish_mbist(self, cycle):
+        self.mbist_done = True
+        self.mbist_done_at = None
+        self.mbist_done_unsure = False
 
-    def _rate_period(self):
-        return max(1, self.registers[RATE_PERIOD]) * RATE_UNIT
+    # Time
 
     def _next_boundary(self):
         if not self.aligned:
@@ -301,29 +352,92 @@ class Chip:
             pending = [
                 (self.ready_at, 0, self._become_ready),
                 (self.mbist_done_at, 1, self._finish_mbist),
-                (self.next_scan, 2, self._scan),
+                (self.next_step, 2, self._step),
                 (self._next_boundary(), 3, self._close),
             ]
             pending = [item for item in pending if item[0] is not None and item[0] <= cycle]
             if not pending:
                 break
             when, _, action = min(pending, key=lambda item: (item[0], item[1]))
+            self._advance_scans(when)
             self.now = when
             action(when)
+        if not self.in_reset:
+            self._advance_scans(cycle)
         self.now = cycle
-
-    def _finish_mbist(self, cycle):
-        self.mbist_done = True
-        self.mbist_done_at = None
 
     # Noise scan
 
-    def _scan(self, cycle):
-        if self.registers[CTRL] & CTRL_SCAN_ENABLE:
-            limit = self.registers[NOISE_LIMIT]
-            self.noise_mask = [count > limit for count in self.noise_count]
-            self.noise_count = [0] * PADS
-        self.next_scan = cycle + self._rate_period()
+    def _step(self, cycle):
+        self.next_step = cycle + RATE_UNIT
+        self.period_steps += 1
+        if self.period_steps < max(1, self.registers[RATE_PERIOD]):
+            return
+        self.period_steps = 0
+        for number, memory in enumerate(self.memories):
+            self._end_period(number, memory, cycle)
+
+    def _end_period(self, number, memory, cycle):
+        took_hit = memory.took_hit
+        memory.took_hit = False
+        if not self.registers[CTRL] & CTRL_SCAN_ENABLE or self.mbist_active:
+            return
+        if memory.scan is not None:
+            self.skipped_scans.append((number, cycle))
+            return
+        if not took_hit and not any(memory.mask):
+            return
+        memory.scan = Scan(number, cycle, self.registers[NOISE_LIMIT])
+        memory.cursor = cycle
+        self.scans.append(memory.scan)
+
+    def _advance_scans(self, until):
+        for memory in self.memories:
+            self._advance_scan(memory, until)
+
+    def _advance_scan(self, memory, until):
+        scan = memory.scan
+        while scan is not None and memory.cursor < until:
+            word = len(scan.visits)
+            for half in (0, 1):
+                slot = (word << 1) | half
+                pad = (scan.memory << 10) | slot
+                count = memory.count[slot]
+                before = memory.mask[slot]
+                after = count > scan.limit
+                if count or before or after:
+                    scan.pads[pad] = (count, before, after)
+                memory.mask[slot] = after
+                memory.count[slot] = 0
+            scan.visits.append(memory.cursor)
+            memory.cursor += 1
+            if len(scan.visits) == NOISE_WORDS:
+                scan.end = scan.visits[-1]
+                memory.scan = scan = None
+
+    def _abort_scan(self, memory):
+        if memory.scan is not None:
+            memory.scan.aborted = True
+            memory.scan = None
+
+    def _count_hit(self, pad, cycle):
+        memory = self.memories[noise_memory(pad)]
+        slot = pad & (PADS_PER_MEMORY - 1)
+
+        # Take the cycle from the scan, which runs only in cycles that no hit uses
+        self._advance_scan(memory, cycle)
+        if memory.scan is not None:
+            memory.cursor = max(memory.cursor, cycle + 1)
+
+        memory.count[slot] = min(memory.count[slot] + 1, NOISE_COUNT_LIMIT)
+        memory.took_hit = True
+        return memory.mask[slot]
+
+    def noise_mask(self, pad):
+        return self.memories[noise_memory(pad)].mask[pad & (PADS_PER_MEMORY - 1)]
+
+    def noise_count(self, pad):
+        return self.memories[noise_memory(pad)].count[pad & (PADS_PER_MEMORY - 1)]
 
     # Bin close
 
@@ -358,55 +472,56 @@ class Chip:
             value &= 0xFFFF
         self.counters[address] = min(value, COUNTER_LIMIT)
 
-    def _judge(self, record, cycle):
-        """Outcome and accumulation key of a checked record at a cycle of the current alignment."""
+    def tag_outcome(self, value, cycle):
+        """Tag window outcome ("late", "early" or "window") and accumulation key at a cycle, without side effects."""
+        record = Record.decode(value)
         current = self.origin_bin + (cycle - self.origin_cycle) // CYCLES_PER_BIN
         difference = signed_bin_difference(record.tag, current & 0xFF)
+        key = (record.half_layer, current + difference, record.threshold)
         if difference <= -self.window.latency:
-            return "late", None
+            return "late", key
         if difference > self.window.ahead:
-            return "early", None
-        if self.noise_mask[record.pad_index] and self.registers[CTRL] & CTRL_MASK_ENABLE:
-            return "masked", None
-        return "accepted", (record.half_layer, current + difference, record.threshold)
+            return "early", key
+        return "window", key
 
     def malformed(self, record):
         return record.reserved != 0 or record.threshold == 0 or record.layer >= self.layers
 
-    def outcome_at(self, value, cycle):
-        """Outcome that a record would meet at another cycle, without side effects."""
-        record = Record.decode(value)
-        if self.in_reset or not self.ready or self.mbist_active:
-            return "discarded", None
-        if self.malformed(record):
-            return "malformed", None
-        if not self.aligned:
-            return "aligning", None
-        return self._judge(record, cycle)
+    def accepting(self):
+        return not self.in_reset and self.ready and not self.mbist_active
 
     def record(self, cycle, value, port="A"):
         self.advance(cycle)
         record = Record.decode(value)
-        key = None
+        fate = Fate(cycle, port, value, "discarded", self.epoch, pad=record.pad_index)
 
         # Check the record
-        if self.in_reset or not self.ready or self.mbist_active:
-            outcome = "discarded"
+        if not self.accepting():
+            pass
         elif self.malformed(record):
-            outcome = "malformed"
+            fate.outcome = "malformed"
         else:
-            pad = record.pad_index
-            self.noise_count[pad] = min(self.noise_count[pad] + 1, NOISE_COUNT_LIMIT)
             if not self.aligned:
                 self._align(cycle, record.tag)
-            outcome, key = self._judge(record, cycle)
+            fate.epoch = self.epoch
+            window, key = self.tag_outcome(value, cycle)
+            fate.window_key = key
+            if window != "window":
+                fate.outcome = window
+            else:
+                fate.mask = self._count_hit(record.pad_index, cycle)
+                fate.mask_enable = bool(self.registers[CTRL] & CTRL_MASK_ENABLE)
+                if fate.mask and fate.mask_enable:
+                    fate.outcome = "masked"
+                else:
+                    fate.outcome = "accepted"
+                    fate.key = key
 
         # Count and accumulate
-        if outcome in OUTCOME_COUNTER:
-            self._bump(OUTCOME_COUNTER[outcome])
-        if key is not None:
-            self.counts[key] = self.counts.get(key, 0) + 1
-        fate = Fate(cycle, port, value, outcome, self.epoch, key)
+        if fate.outcome in OUTCOME_COUNTER:
+            self._bump(OUTCOME_COUNTER[fate.outcome])
+        if fate.key is not None:
+            self.counts[fate.key] = self.counts.get(fate.key, 0) + 1
         self.fates.append(fate)
         return fate
 
@@ -420,7 +535,7 @@ class Chip:
 
     def fifo_overflow(self, cycle):
         self.advance(cycle)
-        if self.ready and not self.mbist_active:
+        if self.accepting():
             self._bump(DROP_OVERFLOW)
 
     # Registers
@@ -440,6 +555,8 @@ class Chip:
 
     def read(self, cycle, address):
         self.advance(cycle)
+        if self.in_reset:
+            return 0
         if address == ID:
             return CHIP_ID
         if address in self.registers:
@@ -454,7 +571,7 @@ class Chip:
                 status |= STATUS_ALIGNED
             if self.mbist_done:
                 status |= STATUS_MBIST_DONE
-            if self.in_reset or not self.ready or self.mbist_active:
+            if not self.ready:
                 status |= STATUS_TX_BUSY
             return status
         if address == MBIST_RESULT:
@@ -462,6 +579,15 @@ class Chip:
         if address == BIN:
             return self.bin_register
         return 0
+
+    def unsure_bits(self, address):
+        """Bits of a read that the model cannot predict at this cycle."""
+        if address != STATUS:
+            return 0
+        bits = STATUS_TX_BUSY
+        if self.mbist_done_unsure:
+            bits |= STATUS_MBIST_DONE
+        return bits
 
     # Results
 

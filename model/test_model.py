@@ -8,8 +8,8 @@ from check_bench_log import check
 
 ALIGN_CYCLE = 1000
 
-# The reset value of RATE_PERIOD holds for the first period after ready
-FIRST_SCAN = bw.READY_CYCLES + 100 * bw.RATE_UNIT
+# A chip built here leaves reset at cycle 0, so its rate period steps fall on multiples of 1024
+FIRST_STEP = bw.RATE_UNIT
 
 
 def tag_at(cycle, tag=0x10, origin=ALIGN_CYCLE):
@@ -61,8 +61,6 @@ def test_window_sums_slide_over_four_bins():
 def test_one_hit_stays_for_exactly_the_window_length(length):
     chip = aligned_chip(tag=0x10, window=0x0220 | (length - 1), origin=2000)
     chip.advance(2000 + 23 * 20)
-
-    # Aligning record of bin 0x10 stays in exactly the window length of words
     counted = [close.tag for close in chip.closes if close.word & 0xFFFF]
     assert counted == [0x10 + k for k in range(length)]
     assert chip.closes[0].tag == 0x10 - 2 + 1
@@ -94,7 +92,6 @@ def test_tower_saturates_at_65535():
         for _ in range(1023):
             chip.record(1001, encode_record(half >> 1, (half & 1) << 1, 0, 3, 0x40))
     chip.advance(1100)
-
     word = close_of(chip, 0x40).word
     assert word & 0xFFFF == 0xFFFF
     assert close_of(chip, 0x40).layer_sums[0] == 2 * 1023 * 15
@@ -227,53 +224,125 @@ def test_reset_restores_registers_and_clears_counters():
     assert chip.read(1200 + bw.READY_CYCLES, bw.STATUS) == bw.STATUS_READY
 
 
-def test_memory_test_keeps_registers_and_clears_masks():
-    chip = aligned_chip(tag=0x10, NOISE_LIMIT=0)
-    chip.advance(FIRST_SCAN)
-    assert chip.noise_mask[(7 << 8) | (3 << 6) | 63]
-    chip.mbist_start(FIRST_SCAN + 1000)
-    assert chip.read(FIRST_SCAN + 1000, bw.STATUS) == bw.STATUS_TX_BUSY
-    assert chip.record(FIRST_SCAN + 1100, encode_record(0, 0, 0, 1, 0x20)).outcome == "discarded"
-    assert chip.read(FIRST_SCAN + 1000 + bw.MBIST_CYCLES, bw.STATUS) & bw.STATUS_MBIST_DONE
-    chip.mbist_end(FIRST_SCAN + 7000)
-    assert not any(chip.noise_mask)
-    assert chip.read(FIRST_SCAN + 7000, bw.NOISE_LIMIT) == 0
-    assert chip.read(FIRST_SCAN + 7000, bw.RECORDS) == 1
-    ready = FIRST_SCAN + 7000 + bw.CLEAR_CYCLES
-    assert chip.read(ready, bw.STATUS) == bw.STATUS_READY | bw.STATUS_MBIST_DONE
+# Memory test
 
 
-# Noise masking
+def test_memory_test_keeps_the_applied_window():
+    chip = aligned_chip(tag=0x10)
+    chip.write(1050, bw.WINDOW, 0x0220)
+    chip.mbist_start(1100)
+    assert chip.read(1100, bw.STATUS) == bw.STATUS_TX_BUSY
+    assert chip.unsure_bits(bw.STATUS) & bw.STATUS_MBIST_DONE
+    assert chip.record(1200, encode_record(0, 0, 0, 1, 0x20)).outcome == "discarded"
+    assert chip.read(1100 + bw.MBIST_CYCLES, bw.STATUS) & bw.STATUS_MBIST_DONE
+    chip.mbist_end(7000)
+    chip.advance(7000 + bw.CLEAR_CYCLES)
+    assert chip.read(7000 + bw.CLEAR_CYCLES, bw.STATUS) == bw.STATUS_READY | bw.STATUS_MBIST_DONE
+
+    # A WINDOW written before the test still waits for a restart
+    chip.record(8000, encode_record(0, 0, 0, 1, 0x40))
+    chip.advance(8000 + 23 * 6)
+    assert [close.word & 0xFFFF for close in chip.closes if close.cycle > 8000] == [0, 1, 1, 1, 1, 0]
 
 
-def noisy_run(ctrl=0x0006):
+def test_memory_test_clears_noise_masks():
+    chip = aligned_chip(tag=0x10, NOISE_LIMIT=0, RATE_PERIOD=1)
+    pad = (7 << 8) | (3 << 6) | 63
+    chip.advance(FIRST_STEP + bw.NOISE_WORDS + 10)
+    assert chip.noise_mask(pad)
+    chip.mbist_start(3000)
+    chip.mbist_end(9000)
+    assert not chip.noise_mask(pad)
+
+
+# Noise filter
+
+
+NOISY = encode_record(2, 1, 17, 1, 0)
+NOISY_PAD = (2 << 8) | (1 << 6) | 17
+
+
+def noisy_chip(ctrl=0x0006):
     chip = aligned_chip(tag=0x10, RATE_PERIOD=1, NOISE_LIMIT=3, CTRL=ctrl)
-    noisy = encode_record(2, 1, 17, 1, 0)
-    outcomes = []
-
-    # Four hits in a 1024-cycle period, two in the next, one in the third
-    hits = [FIRST_SCAN + 100 + k for k in range(4)] + [FIRST_SCAN + 1124, FIRST_SCAN + 1125, FIRST_SCAN + 2148]
-    for cycle in hits:
-        outcomes.append(chip.record(cycle, noisy | tag_at(cycle) << 8).outcome)
-    return chip, outcomes
+    return chip
 
 
-def test_pad_over_limit_is_masked_for_one_period():
-    chip, outcomes = noisy_run()
-    assert outcomes == ["accepted"] * 4 + ["masked", "masked", "accepted"]
-    assert chip.read(FIRST_SCAN + 3000, bw.DROP_MASKED) == 2
+def noisy_scans(chip):
+    return [scan.step for scan in chip.scans if scan.memory == bw.noise_memory(NOISY_PAD)]
+
+
+def hit(chip, cycle):
+    return chip.record(cycle, NOISY | tag_at(cycle) << 8).outcome
+
+
+def test_rate_period_counts_from_the_end_of_reset():
+    chip = noisy_chip()
+    outcomes = [hit(chip, 1001 + k) for k in range(4)]
+    chip.advance(FIRST_STEP + bw.NOISE_WORDS + 10)
+    outcomes.append(hit(chip, FIRST_STEP + bw.NOISE_WORDS + 20))
+    assert outcomes == ["accepted"] * 4 + ["masked"]
+    assert chip.scans[0].step == FIRST_STEP
+
+
+def test_scan_visits_words_in_address_order():
+    chip = noisy_chip()
+    for k in range(4):
+        hit(chip, 1001 + k)
+    visit = FIRST_STEP + bw.noise_word(NOISY_PAD)
+
+    # A hit queued before the scan reaches its word still counts in the old period
+    assert hit(chip, visit - 5) == "accepted"
+    assert chip.noise_count(NOISY_PAD) == 5
+    assert hit(chip, visit + 5) == "masked"
+    assert chip.noise_count(NOISY_PAD) == 1
+    assert chip.scans[0].pads[NOISY_PAD] == (5, False, True)
+
+
+def test_rate_period_is_read_at_every_step():
+    chip = aligned_chip(tag=0x10, RATE_PERIOD=4, NOISE_LIMIT=3)
+    hit(chip, 1001)
+    chip.write(2100, bw.RATE_PERIOD, 2)
+    chip.advance(5000)
+    assert noisy_scans(chip) == [3 * bw.RATE_UNIT]
+
+
+def test_restart_keeps_the_rate_period_steps():
+    chip = noisy_chip()
+    hit(chip, 1001)
+    chip.write(1010, bw.CTRL, 0x0007)
+    chip.advance(1700)
+    chip.record(1700, encode_record(0, 0, 0, 1, 0x50))
+    chip.record(1710, NOISY | 0x50 << 8)
+    chip.advance(2500)
+    assert noisy_scans(chip) == [FIRST_STEP, 2 * bw.RATE_UNIT]
+
+
+def test_idle_memory_is_not_scanned():
+    chip = noisy_chip()
+    chip.advance(5000)
+    assert noisy_scans(chip) == []
+    assert [scan.step for scan in chip.scans] == [FIRST_STEP]
+
+
+def test_late_records_are_not_counted_in_the_noise_filter():
+    chip = noisy_chip()
+    assert chip.record(1001, NOISY | 0x01 << 8).outcome == "late"
+    assert chip.noise_count(NOISY_PAD) == 0
 
 
 def test_mask_needs_mask_enable():
-    chip, outcomes = noisy_run(ctrl=0x0002)
-    assert outcomes == ["accepted"] * 7
-    assert chip.noise_mask[(2 << 8) | (1 << 6) | 17] is False
+    chip = noisy_chip(ctrl=0x0002)
+    outcomes = [hit(chip, 1001 + k) for k in range(4)]
+    outcomes.append(hit(chip, FIRST_STEP + bw.NOISE_WORDS + 20))
+    assert outcomes == ["accepted"] * 5
+    assert chip.noise_mask(NOISY_PAD)
 
 
 def test_no_scan_keeps_counting():
-    chip, outcomes = noisy_run(ctrl=0x0004)
-    assert outcomes == ["accepted"] * 7
-    assert chip.noise_count[(2 << 8) | (1 << 6) | 17] == 7
+    chip = noisy_chip(ctrl=0x0004)
+    for cycle in (1001, 1002, 1003, 1004, 2200, 3300):
+        assert hit(chip, cycle) == "accepted"
+    assert chip.noise_count(NOISY_PAD) == 6
 
 
 # Registers
@@ -305,22 +374,28 @@ def test_counter_clear_wins_over_increment_in_same_cycle():
 # Bench log checker
 
 
-def model_log(pin_records, end=1300, words=None):
-    chip = Chip()
+CROSSING = 6
+WORD_DELAY = 20
+
+
+def bench_log(pin_records, end=1400, words=None, writes=(), reads=(), header=("RESET 0 10", "READY 620")):
+    """Log of a chip that meets the interface exactly, with words WORD_DELAY cycles after their close."""
+    chip = Chip(auto_ready=False)
     chip.reset(10, asserted=0)
     chip.mark_ready(620)
-    for cycle, value in pin_records:
-        chip.record(cycle + 3, value)
-    records = chip.read(end - 100, bw.RECORDS)
+    actions = [(cycle + CROSSING, 1, lambda c=cycle + CROSSING, v=value: chip.record(c, v)) for cycle, value in pin_records]
+    actions += [(cycle + 12, 0, lambda c=cycle + 12, a=address, v=value: chip.write(c, a, v)) for cycle, address, value in writes]
+    for _, _, action in sorted(actions, key=lambda action: action[:2]):
+        action()
     chip.advance(end)
 
-    # Words leave 20 cycles after their close
-    lines = ["RESET 0 10", "READY 620"]
+    lines = list(header)
     lines += [f"REC {cycle} A {value:08x}" for cycle, value in pin_records]
+    lines += [f"WRITE {cycle} {address:02x} {value:04x}" for cycle, address, value in writes]
+    lines += [f"READ {cycle} {address:02x} {value:04x}" for cycle, address, value in reads]
     for close, value in zip(chip.closes, words or chip.words()):
-        if close.cycle + 20 <= end:
-            lines.append(f"WORD {close.cycle + 20} {value:06x}")
-    lines.append(f"READ {end - 100} 08 {records:04x}")
+        if close.cycle + WORD_DELAY <= end:
+            lines.append(f"WORD {close.cycle + WORD_DELAY} {value:06x}")
     lines.append(f"END {end}")
     return lines, chip
 
@@ -330,17 +405,17 @@ TRAFFIC = [(1000, encode_record(0, 0, 0, 1, 0x10)), (1010, encode_record(3, 2, 5
 
 
 def test_checker_accepts_model_log():
-    lines, _ = model_log(TRAFFIC)
+    lines, _ = bench_log(TRAFFIC, reads=[(1300, bw.RECORDS, 3)])
     report = check(lines)
     assert report.passed, report.problems
-    assert report.words_checked == 12
+    assert report.words_checked == 16
 
 
 def test_checker_finds_wrong_word():
-    _, chip = model_log(TRAFFIC)
+    _, chip = bench_log(TRAFFIC)
     words = chip.words()
     words[3] ^= 0x1
-    lines, _ = model_log(TRAFFIC, words=words)
+    lines, _ = bench_log(TRAFFIC, words=words)
     report = check(lines)
     assert len(report.problems) == 1
     assert "expected" in report.problems[0]
@@ -348,12 +423,71 @@ def test_checker_finds_wrong_word():
 
 @pytest.mark.parametrize("counted", [True, False])
 def test_checker_allows_either_reading_at_a_close(counted):
-    late = (1022, encode_record(1, 0, 0, 1, 0x0F))
-    lines, chip = model_log(TRAFFIC[:1] + [late])
+    late = (1000 + 23 - 2, encode_record(1, 0, 0, 1, 0x0F))
+    lines, chip = bench_log(TRAFFIC[:1] + [late])
     words = chip.words()
     if not counted:
         words = [word - 1 if 0x0F <= close.tag <= 0x12 else word for word, close in zip(words, chip.closes)]
-        lines, _ = model_log(TRAFFIC[:1] + [late], words=words)
+        lines, _ = bench_log(TRAFFIC[:1] + [late], words=words)
     report = check(lines)
     assert report.passed, report.problems
     assert report.ambiguous_records == 1
+
+
+@pytest.mark.parametrize("after, value, good", [(2, 0, True), (2, 1, True), (15, 0, False), (15, 1, True)])
+def test_records_count_within_14_cycles_of_the_pins(after, value, good):
+    lines, _ = bench_log(TRAFFIC[:1], reads=[(1000 + after, bw.RECORDS, value)])
+    assert check(lines).passed == good
+
+
+@pytest.mark.parametrize("value, good", [(0x0321, True), (0x0A5A, False)])
+def test_write_just_before_a_reset_is_not_applied_after_it(value, good):
+    lines = ["RESET 0 10", "READY 620", "WRITE 700 03 0a5a", "RESET 704 716", "READY 1320",
+             f"READ 1400 03 {value:04x}", "END 1500"]
+    assert check(lines).passed == good
+
+
+@pytest.mark.parametrize("cycle, value, good", [(712, 0x0000, True), (712, 0xB7D1, False), (730, 0xB7D1, True)])
+def test_read_during_reset_handover_returns_zero(cycle, value, good):
+    lines = ["RESET 0 10", "READY 620", "RESET 700 716", f"READ {cycle} 00 {value:04x}", "READY 1320", "END 1500"]
+    assert check(lines).passed == good
+
+
+@pytest.mark.parametrize("value, good", [(2, True), (3, True), (1, False)])
+def test_records_in_flight_at_a_restart_may_be_discarded(value, good):
+    records = [(1000, encode_record(0, 0, 0, 1, 0x10)), (1020, encode_record(1, 0, 0, 1, 0x11)),
+               (1042, encode_record(2, 0, 0, 1, 0x11))]
+    lines, _ = bench_log(records, writes=[(1050, bw.CTRL, 0x0007)], reads=[(1700, bw.RECORDS, value)], end=1800)
+    lines.append("READY 1600")
+    assert check(lines).passed == good
+
+
+@pytest.mark.parametrize("masked, good", [(2, True), (0, False)])
+def test_noise_period_starts_at_the_end_of_reset(masked, good):
+
+    # Steps fall at 1034 and 2058, and word 0 of the pad is visited at the first of them
+    pad = (0, 0, 0, 1)
+    records = [(900, encode_record(*pad, 0x20))]
+    records += [(cycle, encode_record(*pad, 0x20 + (cycle + 6 - 906) // 23)) for cycle in (910, 920, 930, 1100, 1110)]
+    writes = [(650, bw.RATE_PERIOD, 1), (660, bw.NOISE_LIMIT, 2)]
+    lines, chip = bench_log(records, end=1500, writes=writes, reads=[(1400, bw.DROP_MASKED, masked)])
+    assert [fate.outcome for fate in chip.fates] == ["accepted"] * 4 + ["masked"] * 2
+    assert check(lines).passed == good
+
+
+def overloaded_log(overflow):
+    pins = [1000 + (23 * k) // 20 for k in range(900)]
+    records = [(cycle, encode_record(3, 0, 0, 1, tag_at(cycle + CROSSING, 0x11, 1006) if k else 0x10))
+               for k, cycle in enumerate(pins)]
+    _, chip = bench_log(records, end=3300)
+    words = chip.words()
+    lost = next(index for index, close in enumerate(chip.closes) if close.cycle > 1900)
+    words[lost] -= 1
+    lines, _ = bench_log(records, end=3300, words=words, reads=[(3250, bw.DROP_OVERFLOW, overflow)])
+    return [line.replace(" A ", " B ") if index % 2 else line for index, line in enumerate(lines)]
+
+
+@pytest.mark.parametrize("overflow, good", [(1, True), (0, False)])
+def test_overflow_read_allows_lost_records(overflow, good):
+    report = check(overloaded_log(overflow))
+    assert report.passed == good, report.problems
