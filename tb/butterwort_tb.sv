@@ -233,6 +233,17 @@ module butterwort_tb;
       fail($sformatf("%s: DROP_OVERFLOW is %0d, expected %0d", where, value[5], model.expect_overflow));
   endtask
 
+  // Clear every counter by a write. The check just before has bounded the
+  // undecided records, and the writes clear them with the rest.
+  task automatic clear_counters(string where);
+    model.masked_maybe = 0;
+    model.accepted_maybe = 0;
+    note($sformatf("%s: counters cleared by writes", where));
+    for (int address = REG_RECORDS; address <= REG_DROP_OVERFLOW; address++)
+      write_register(7'(address), 16'($urandom));
+    check_counters({where, " cleared"});
+  endtask
+
   // snapshot RECORDS with its time
   task automatic sample_records(output bit [15:0] value, output real taken);
     read_register(REG_RECORDS, value);
@@ -690,12 +701,15 @@ module butterwort_tb;
     check_counters("same_word window 1");
   endtask
 
-  // mask a noisy pad
+  // mask a noisy pad in each noise memory
   task automatic run_noise();
     localparam int NOISY_LAYER = 2;
     localparam int NOISY_CHIP = 1;
     localparam int NOISY_PAD = 10;
     localparam int STEP = 4;
+    localparam int SECOND_LAYER = 5;
+    localparam int SECOND_CHIP = 0;
+    localparam int SECOND_PAD = 12;
     real start;
     real burst_end;
     real second_start;
@@ -703,7 +717,7 @@ module butterwort_tb;
     real mask_off_write;
     real mask_on_write;
     real mask_on_effect;
-    note("noise: rate period 1024 cycles, limit 60, noisy pad on layer 2");
+    note("noise: rate period 1024 cycles, limit 60, noisy pads on layers 2 and 5");
     wait_ready("power-on reset", reset_release_time, READY_CYCLES + 6);
     write_register(REG_RATE_PERIOD, 16'd1);
     write_register(REG_NOISE_LIMIT, 16'd60);
@@ -755,10 +769,16 @@ module butterwort_tb;
       model.queue[0].push_back(make_record(NOISY_LAYER, NOISY_CHIP, NOISY_PAD, 1, random_range(0, 1),
                                            second_end + (2300 + 40 * i) * period, 2));
 
-    // add the neighbour and other pads
+    // Add the neighbour, other pads and a second noisy pad in the other
+    // noise memory. The second pad fires about once in 10 cycles during
+    // the bursts, and slowly after each pause.
     for (int step = 0; step < 12000 / 6; step++) begin
       real at;
+      real burst_offset;
+      real pause_offset;
       at = start + step * 6 * period;
+      burst_offset = (at < second_start) ? (at - start) / period : (at - second_start) / period;
+      pause_offset = (at < second_start) ? (at - burst_end) / period : (at - second_end) / period;
       if (step % 4 == 0)
         model.queue[1].push_back(make_record(NOISY_LAYER, NOISY_CHIP, NOISY_PAD + 1, 2, random_range(0, 1), at, 2));
       else if (step % 5 == 2) begin
@@ -767,8 +787,26 @@ module butterwort_tb;
                            random_range(1, 2), random_range(0, 1), at, 2);
         if (item.layer == NOISY_LAYER && item.chip == NOISY_CHIP && item.pad[5:1] == NOISY_PAD / 2)
           item.pad = item.pad ^ 6'd32;
+        if (item.layer == SECOND_LAYER && item.chip == SECOND_CHIP && item.pad[5:1] == SECOND_PAD / 2)
+          item.pad = item.pad ^ 6'd32;
         model.queue[1].push_back(item);
-      end
+      end else if (pause_offset < 0.0) begin
+        send_item item;
+        item = make_record(SECOND_LAYER, SECOND_CHIP, SECOND_PAD, 1, random_range(0, 1), at, 2);
+        if (at < second_start) begin
+          if (burst_offset >= 2200.0) item.mask_expect = MASK_SURE;
+          else if (burst_offset >= 500.0) begin
+            item.threshold = 3;
+            item.mask_expect = MASK_MAYBE;
+          end
+        end else if (at > mask_on_effect + (WRITE_CYCLES + 20) * period) item.mask_expect = MASK_SURE;
+        else if (at > mask_on_effect - 20 * period) begin
+          item.threshold = 3;
+          item.mask_expect = MASK_MAYBE;
+        end
+        model.queue[1].push_back(item);
+      end else if (pause_offset >= 2300.0 && pause_offset < 2700.0 && step % 7 == 0)
+        model.queue[1].push_back(make_record(SECOND_LAYER, SECOND_CHIP, SECOND_PAD, 1, random_range(0, 1), at, 2));
     end
 
     // switch MASK_EN off and on
@@ -783,7 +821,8 @@ module butterwort_tb;
 
     settle();
     check_counters("noise");
-    note($sformatf("noise: %0d records of the noisy pad could go either way", model.masked_maybe));
+    note($sformatf("noise: %0d records of the noisy pads could go either way", model.masked_maybe));
+    clear_counters("noise");
   endtask
 
   // sweep window lengths and restarts
@@ -1193,6 +1232,17 @@ module butterwort_tb;
     wait_cycles(150);
     do @(posedge clk); while (model.bin_phase(u_spi.edge32_after($realtime)) != 6);
     restart_window("restart in traffic");
+
+    // Restart 11 cycles after an aligning record, on each layer in turn.
+    // No bin closes before the restart, so the record is the only hit in
+    // flight and the drain must still finish.
+    note("resets: restart in the first bin after alignment, on each layer");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      effect = u_spi.edge32_after($realtime);
+      model.queue[layer % 2].push_back(make_fixed(layer, random_range(0, 3), random_range(0, 63), random_range(1, 3),
+                                                  frontend_tag(), effect - 13 * period, 0));
+      restart_window($sformatf("restart behind a record on layer %0d", layer));
+    end
     send_lead(1, frontend_tag() + 40, 6);
     stream(0, 30, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
     stream(1, 30, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
@@ -1271,6 +1321,7 @@ module butterwort_tb;
     check_counters("overflow");
     if (model.expect_overflow == 0) fail("overflow: no record was discarded at a full FIFO");
     note($sformatf("overflow: %0d records discarded at a full FIFO", model.expect_overflow));
+    clear_counters("overflow");
   endtask
 
   // start and end a run

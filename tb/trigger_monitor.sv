@@ -33,6 +33,24 @@ module trigger_monitor (
 
   always @(negedge tx_clk) last_fall = $realtime;
 
+  // Check the launch edge
+  // The pins are sampled in the middle of each half of tx_clk, so that the
+  // order of events inside one time step does not matter. A value that
+  // differs across a rising edge was launched on that edge.
+  logic [8:0] low_sample;
+
+  always @(negedge tx_clk) begin
+    #(model.period / 2.0);
+    low_sample = {tx_busy, tx_data};
+  end
+
+  always @(posedge tx_clk) begin
+    #(model.period / 2.0);
+    if (enabled && !model.chip_in_reset && {tx_busy, tx_data} !== low_sample)
+      fail($sformatf("tx_busy and tx_data change from %03x to %03x at a rising edge of tx_clk",
+                     low_sample, {tx_busy, tx_data}));
+  end
+
   always @(posedge tx_clk) begin
     if (enabled && rst_n && !model.chip_in_reset) begin
 
