@@ -4,12 +4,13 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF_CONFIG = signoff/butterwort.toml
 
-.PHONY: all lint unit bench model model-test test ci ci-signoff ci-early clean
+.PHONY: all lint unit bench model model-test test ci ci-signoff ci-early signoff clean
 
 all: place
 
 include flow/flow.mk
 include model/model.mk
+include scripts/scripts.mk
 
 # RTL lint
 lint:
@@ -36,6 +37,11 @@ ci-signoff:
 
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Whole sign-off from a clean checkout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own-scripts own-scripts-faults
 
 test: ci
 

@@ -1,0 +1,199 @@
+# Own sign-off scripts
+
+# Inputs
+SCRIPTS_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/butterwort/base)
+FINAL_ODB ?= $(SCRIPTS_RESULTS)/6_final.odb
+FINAL_GDS ?= $(SCRIPTS_RESULTS)/6_final.gds
+FINAL_SPEF ?= $(SCRIPTS_RESULTS)/6_final.spef
+SYNTH_NETLIST ?= $(SCRIPTS_RESULTS)/1_2_yosys.v
+NETLIST_ODB ?= $(FINAL_ODB)
+KEEPOUT_ODB ?= $(FINAL_ODB)
+POWER_ODB ?= $(FINAL_ODB)
+POWER_SPEF ?= $(FINAL_SPEF)
+FUNC_SDC ?= flow/sdc/butterwort_func.sdc
+
+# Tools and kit views
+SCRIPTS_BUILD ?= build/scripts
+SCRIPTS_THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SCRIPTS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SCRIPTS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCRIPTS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SCRIPTS_STDCELL_LIB = $(SCRIPTS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCRIPTS_LIBERTY = $(SCRIPTS_STDCELL_LIB) $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SCRIPTS_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+SCRIPTS_KIT_MODELS = $(SCRIPTS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(SCRIPTS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SCRIPTS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+SCRIPTS_KIT_CELLS = $(SCRIPTS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCRIPTS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SCRIPTS_RTL = rtl/butterwort_pkg.sv $(filter-out rtl/butterwort_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SCRIPTS_BENCH = tb/butterwort_tb_pkg.sv tb/rx_sender.sv tb/trigger_monitor.sv tb/spi_master.sv tb/butterwort_tb.sv
+SCRIPTS_LEFS = $(SCRIPTS_PLATFORM)/lef/sg13g2_tech.lef $(SCRIPTS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(SCRIPTS_PLATFORM)/lef/sg13g2_io.lef $(SCRIPTS_PLATFORM)/lef/bondpad_70x70.lef \
+  $(SCRIPTS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SCRIPTS_NETLIST = $(SCRIPTS_BUILD)/netlist.v
+SCRIPTS_CELLS = $(SCRIPTS_BUILD)/cells.v
+EXPECT_FAIL = scripts/expect_fail.sh
+
+.PHONY: own-scripts own-scripts-faults scan-shift-sim scan-shift-sim-fault xcheck-sim xcheck-sim-fault \
+  xcheck-sim-netlist xcheck-sim-netlist-fault mbist-sim mbist-sim-fault gate-coverage gate-coverage-fault \
+  power-ratios power-ratios-fault ir-map ir-map-fault tm2-spacing tm2-spacing-fault keepout-gds keepout-gds-fault
+
+own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios ir-map \
+  tm2-spacing keepout-gds
+
+own-scripts-faults: scan-shift-sim-fault xcheck-sim-fault xcheck-sim-netlist-fault mbist-sim-fault \
+  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault
+
+# Netlist and cell models for simulation
+$(SCRIPTS_NETLIST): $(NETLIST_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(NETLIST_ODB) NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl
+
+$(SCRIPTS_CELLS): $(SCRIPTS_STDCELL_LIB) scripts/gate_cells.v
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SCRIPTS_STDCELL_LIB); write_verilog -noattr $@.liberty"
+	cat $@.liberty scripts/gate_cells.v > $@
+
+# Scan shift through every chain
+scan-shift-sim: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)
+	python3 scripts/scan_shift_sim.py $(SCRIPTS_NETLIST) --cells $(SCRIPTS_CELLS) --models $(SCRIPTS_KIT_MODELS) \
+	  --build $(SCRIPTS_BUILD)/scan --threads $(SCRIPTS_THREADS)
+
+scan-shift-sim-fault: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)
+	python3 tests/cases/scan_enable_cut.py $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/netlist_scan_cut.v
+	$(EXPECT_FAIL) scan-shift-sim-fault $(SCRIPTS_BUILD)/faults/scan.log "scan_shift_sim: FAIL 1 of 8" \
+	  python3 scripts/scan_shift_sim.py $(SCRIPTS_BUILD)/netlist_scan_cut.v --cells $(SCRIPTS_CELLS) \
+	  --models $(SCRIPTS_KIT_MODELS) --build $(SCRIPTS_BUILD)/scan_fault --threads $(SCRIPTS_THREADS)
+
+# Unknown control outputs after reset
+xcheck-sim:
+	python3 scripts/xcheck_sim.py --rtl $(SCRIPTS_RTL) --liberty $(SCRIPTS_LIBERTY) \
+	  --models $(SCRIPTS_KIT_MODELS) $(SCRIPTS_KIT_CELLS) --build $(SCRIPTS_BUILD)/xcheck
+
+xcheck-sim-fault:
+	$(EXPECT_FAIL) xcheck-sim-fault $(SCRIPTS_BUILD)/faults/xcheck.log "samples with an unknown control output" \
+	  python3 scripts/xcheck_sim.py --rtl $(SCRIPTS_RTL) --liberty $(SCRIPTS_LIBERTY) \
+	  --models $(SCRIPTS_KIT_MODELS) $(SCRIPTS_KIT_CELLS) --edit tests/cases/divider_unknown.ys \
+	  --build $(SCRIPTS_BUILD)/xcheck_fault
+
+xcheck-sim-netlist: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)
+	python3 scripts/xcheck_sim.py --netlist $(SCRIPTS_NETLIST) --cells $(SCRIPTS_CELLS) \
+	  --models $(SCRIPTS_KIT_MODELS) --build $(SCRIPTS_BUILD)/xcheck_netlist
+
+xcheck-sim-netlist-fault: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)
+	python3 tests/cases/tie_pin.py $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/netlist_divider_unreset.v \
+	  'half_divider_reg' RESET_B "1'b1"
+	$(EXPECT_FAIL) xcheck-sim-netlist-fault $(SCRIPTS_BUILD)/faults/xcheck_netlist.log \
+	  "samples with an unknown control output" \
+	  python3 scripts/xcheck_sim.py --netlist $(SCRIPTS_BUILD)/netlist_divider_unreset.v --cells $(SCRIPTS_CELLS) \
+	  --models $(SCRIPTS_KIT_MODELS) --build $(SCRIPTS_BUILD)/xcheck_netlist_fault
+
+# Memory test on the netlist, then with one faulty macro
+MBIST_NETLIST ?= $(SCRIPTS_NETLIST)
+
+mbist-sim: $(MBIST_NETLIST) $(SCRIPTS_CELLS)
+	python3 scripts/mbist_sim.py $(MBIST_NETLIST) --cells $(SCRIPTS_CELLS) --models $(SCRIPTS_KIT_MODELS) \
+	  --build $(SCRIPTS_BUILD)/mbist --threads $(SCRIPTS_THREADS)
+
+mbist-sim-fault: $(MBIST_NETLIST) $(SCRIPTS_CELLS)
+	$(EXPECT_FAIL) mbist-sim-fault $(SCRIPTS_BUILD)/faults/mbist.log "mbist_sim: FAIL MBIST_RESULT 0x0080 (bank 5)" \
+	  python3 scripts/mbist_sim.py $(MBIST_NETLIST) --cells $(SCRIPTS_CELLS) --models $(SCRIPTS_KIT_MODELS) \
+	  --fault-model tests/cases/sram_bit_flip.v --fault-instance 'gen_accum\[5\]' \
+	  --build $(SCRIPTS_BUILD)/mbist_fault --threads $(SCRIPTS_THREADS)
+
+# Clock gate coverage
+gate-coverage: $(SCRIPTS_NETLIST)
+	python3 scripts/gate_coverage.py $(SCRIPTS_NETLIST) --liberty $(SCRIPTS_LIBERTY)
+
+gate-coverage-fault: $(SCRIPTS_NETLIST)
+	python3 tests/cases/bypass_gates.py $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/netlist_ungated.v 'u_gate_accum\.|gen_accum\['
+	$(EXPECT_FAIL) gate-coverage-fault $(SCRIPTS_BUILD)/faults/gate_coverage.log "flops behind clock gates" \
+	  python3 scripts/gate_coverage.py $(SCRIPTS_BUILD)/netlist_ungated.v --liberty $(SCRIPTS_LIBERTY)
+
+# Bench on the netlist with activity traces
+# Verilator builds the whole netlist with its cells, which takes about four minutes.
+define power_sim
+	@mkdir -p $(dir $(1))
+	@echo "power sim: building $(2) with the bench in Verilator, log in $(dir $(1))build.log"
+	verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	  -Wno-MULTIDRIVEN -DFUNCTIONAL -j $(SCRIPTS_THREADS) --top-module power_trace_top -Mdir $(dir $(1))obj \
+	  -o power_tb scripts/power_trace.vlt $(SCRIPTS_CELLS) $(SCRIPTS_KIT_MODELS) $(2) $(SCRIPTS_BENCH) \
+	  scripts/power_trace_top.sv > $(dir $(1))build.log 2>&1 || { echo "power sim: build failed, see $(dir $(1))build.log"; exit 1; }
+	cp $(dir $(1))obj/power_tb $(1)
+endef
+
+$(SCRIPTS_BUILD)/power_sim/power_tb: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS) $(SCRIPTS_BENCH) scripts/power_trace_top.sv
+	$(call power_sim,$@,$(SCRIPTS_NETLIST))
+
+$(SCRIPTS_BUILD)/power_sim_fault/power_tb: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS) $(SCRIPTS_BENCH) scripts/power_trace_top.sv
+	python3 tests/cases/tie_pin.py $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/netlist_enable_high.v \
+	  'gen_accum\[3\]\.u_accum_bank\.u_sram\.u_macro$$' A_MEN "1'b1"
+	$(call power_sim,$@,$(SCRIPTS_BUILD)/netlist_enable_high.v)
+
+# Power ratios and macro enable duty
+POWER_ARGS = --odb $(POWER_ODB) --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --liberty $(SCRIPTS_LIBERTY) \
+  --rc $(SCRIPTS_PLATFORM)/setRC.tcl --threads $(SCRIPTS_THREADS)
+
+power-ratios: $(SCRIPTS_BUILD)/power_sim/power_tb
+	python3 scripts/power_ratios.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/power
+
+power-ratios-fault: $(SCRIPTS_BUILD)/power_sim_fault/power_tb
+	$(EXPECT_FAIL) power-ratios-fault $(SCRIPTS_BUILD)/faults/power.log \
+	  "gen_accum\[3\].u_accum_bank.u_sram.u_macro/A_MEN high in 100.00% of idle cycles" \
+	  python3 scripts/power_ratios.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/power_fault
+
+# Static IR map at 1.25 times full load
+IR_ODB ?= $(POWER_ODB)
+IR_ARGS = --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --liberty $(SCRIPTS_LIBERTY) --rc $(SCRIPTS_PLATFORM)/setRC.tcl \
+  --vcd $(SCRIPTS_BUILD)/power/full.vcd --threads $(SCRIPTS_THREADS)
+
+ir-map: power-ratios
+	python3 scripts/ir_map.py --odb $(IR_ODB) $(IR_ARGS) --build $(SCRIPTS_BUILD)/ir
+
+ir-map-fault: power-ratios
+	@mkdir -p $(SCRIPTS_BUILD)/ir_fault
+	FAULT_IN=$(IR_ODB) FAULT_OUT=$(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb \
+	  openroad -no_splash -exit tests/cases/narrow_straps.tcl
+	$(EXPECT_FAIL) ir-map-fault $(SCRIPTS_BUILD)/faults/ir.log "static drop on" \
+	  python3 scripts/ir_map.py --odb $(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb $(IR_ARGS) \
+	  --build $(SCRIPTS_BUILD)/ir_fault
+
+# DEF of a database without a GDS, for the layout checks before the final run
+$(SCRIPTS_BUILD)/layout.def: $(NETLIST_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(NETLIST_ODB) NETLIST_DEF=$@ openroad -no_splash -exit scripts/write_netlist.tcl
+
+# TopMetal2 spacing, on the final GDS and on two small cases
+TM2_LAYOUT ?= $(FINAL_GDS)
+
+tm2-spacing:
+	$(SCRIPTS_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT) --lef $(SCRIPTS_LEFS) \
+	  --layer-map $(SCRIPTS_PLATFORM)/sg13g2.map --report $(SCRIPTS_BUILD)/tm2_spacing.txt
+
+tm2-spacing-fault:
+	@mkdir -p $(SCRIPTS_BUILD)/tm2
+	$(SCRIPTS_KLAYOUT_PYTHON) tests/cases/tm2_lines.py $(SCRIPTS_BUILD)/tm2/close.gds $(SCRIPTS_BUILD)/tm2/apart.gds
+	$(EXPECT_FAIL) tm2-spacing-fault $(SCRIPTS_BUILD)/faults/tm2.log "tm2_spacing: FAIL 1 TopMetal2 gaps" \
+	  $(SCRIPTS_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2/close.gds
+	$(SCRIPTS_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2/apart.gds
+
+# Keep-out on the final GDS, and on two cases at the database's keep-out
+KEEPOUT_LAYOUT ?= $(FINAL_GDS)
+
+$(SCRIPTS_BUILD)/keepout.box: $(KEEPOUT_ODB) scripts/keepout_box.tcl
+	@mkdir -p $(@D)
+	KEEPOUT_ODB=$(KEEPOUT_ODB) KEEPOUT_OUT=$@ openroad -no_splash -exit scripts/keepout_box.tcl
+
+keepout-gds: $(SCRIPTS_BUILD)/keepout.box
+	$(SCRIPTS_KLAYOUT_PYTHON) scripts/keepout_gds.py $(KEEPOUT_LAYOUT) --box $< --lef $(SCRIPTS_LEFS) \
+	  --layer-map $(SCRIPTS_PLATFORM)/sg13g2.map
+
+keepout-gds-fault: $(SCRIPTS_BUILD)/keepout.box
+	@mkdir -p $(SCRIPTS_BUILD)/keepout
+	$(SCRIPTS_KLAYOUT_PYTHON) tests/cases/keepout_shapes.py $< $(SCRIPTS_BUILD)/keepout/inside.gds \
+	  $(SCRIPTS_BUILD)/keepout/outside.gds
+	$(EXPECT_FAIL) keepout-gds-fault $(SCRIPTS_BUILD)/faults/keepout.log "keepout_gds: FAIL 1 shapes" \
+	  $(SCRIPTS_KLAYOUT_PYTHON) scripts/keepout_gds.py $(SCRIPTS_BUILD)/keepout/inside.gds --box $<
+	$(SCRIPTS_KLAYOUT_PYTHON) scripts/keepout_gds.py $(SCRIPTS_BUILD)/keepout/outside.gds --box $<
