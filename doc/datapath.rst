@@ -22,13 +22,15 @@ which the merge fetches the record from a FIFO.
      - Work
    * - ``rx_merge``
      - 1
-     - The FIFO head is registered in the hold register of its port, since
-       the FIFO read logic lies far from the merge.
+     - The FIFO head is checked for reserved bits, threshold code and layer,
+       and its fields and the result are registered in one of the two hold
+       entries of its port, since the FIFO read logic lies far from the
+       merge. A FIFO is popped whenever its two entries are not both full,
+       so the pop does not depend on the tag check of the same cycle.
    * - ``rx_merge``
      - 2
      - The select stage takes one held record per cycle, alternating when
-       both ports have one, and checks the reserved bits, the threshold code
-       and the layer. The record moves into the check stage.
+       both ports have one. The record moves into the check stage.
    * - ``rx_merge``
      - 3
      - The check stage judges the tag against the bin timer and the bank
@@ -79,16 +81,21 @@ for that bank.
 
 As the marker arrives, the bank latches the closing bin, the applied window
 length and the three weights, so a ``WEIGHTS`` write applies to every close
-whose marker reaches the bank after it. One cycle later, from its registered
-copy of the marker, the bank records how many queued hits are ahead, latches
-the leaving bin, looks up both occupancy flags and clears the leaving bin's
-flag. It then owes up to four window commands: two reads of the closing bin
-if its flag is set and two read-and-clears of the leaving bin if its own
-flag is set. Once the hits ahead have issued, the window commands take the
-issue slot and pass the hits that came after the marker. When the last
-window command has left the update stage, the bank weighs its sums and
-reports its layer sum with a done pulse. The leaving flag is cleared a few
-cycles after the close, well before the next boundary admits a new bin.
+whose marker reaches the bank after it. The marker reaches the bank five
+cycles after the close, and a write takes effect in the register file three
+to five cycles after its 32nd SCK edge. Every bin that closes after the
+frame's end therefore uses the new weights, and a bin that closes up to two
+cycles before the 32nd edge may already use them. One cycle later, from its
+registered copy of the marker, the bank records how many queued hits are
+ahead, latches the leaving bin, looks up both occupancy flags and clears the
+leaving bin's flag. It then owes up to four window commands: two reads of
+the closing bin if its flag is set and two read-and-clears of the leaving
+bin if its own flag is set. Once the hits ahead have issued, the window
+commands take the issue slot and pass the hits that came after the marker.
+When the last window command has left the update stage, the bank weighs its
+sums and reports its layer sum with a done pulse. The leaving flag is
+cleared a few cycles after the close, well before the next boundary admits a
+new bin.
 
 Credit loop
 -----------
@@ -190,9 +197,14 @@ free-running clock. ``STATUS.ready`` is its ``ready`` register.
        macro access before ``BIST_EN`` rises. At the end it starts the sweep
        of all ten macros.
 
-A restart written during another sequence is kept and taken as soon as the
-core is ready again. A close under way when the memory test starts gets no
-word, because the flush clears the window engine.
+Each accumulation bank registers the flush and the sweep start and acts on
+them one cycle after the window engine raises them. The window engine in
+turn registers the OR of the units' busy flags and the OR of the sweep flags
+before its state machine reads them, since both come from every bank. The
+guard of three cycles after each start covers these two registers. A restart
+written during another sequence is kept and taken as soon as the core is
+ready again. A close under way when the memory test starts gets no word,
+because the flush clears the window engine.
 
 Clock gating
 ------------
@@ -209,13 +221,17 @@ Each bank has its own gate below the unit gate, and register groups (queue
 entries, flags, latched bins, read data, write history, sums, products,
 layer sum) have gates below that. Every gate in these units is also open
 while reset is asserted, so that a simulation whose reset net starts low
-still resets every flop. The banks take this from a local flop that reset
+still resets every flop. Each unit takes this from a local flop that reset
 sets and the first edge after it clears, which keeps the reset tree out of
-their gate enable paths. The merge and the window engine take it from the
-reset net itself. About 35 flops run on the free-running clock: the
-core control, the period prescaler and the copy of the ingest enable. In the
-idle bench run no macro enable rises and the unit gates stay closed after
-ready.
+its gate enable paths. The edge that this flop lets through after reset
+loads only values derived from the reset state, and the period counter
+repeats its gate condition so that it does not count on that edge. The flop,
+and a bank's registered flush, sweep start and marker, carry a keep
+attribute, because flat synthesis would otherwise merge the identical copies
+of all banks into one flop. About 35 flops run on the free-running clock:
+the core control, the period prescaler, the copy of the ingest enable and
+the merge's reset flop. In the idle bench run no macro enable rises and the
+unit gates stay closed after ready.
 
 Unit test
 ---------

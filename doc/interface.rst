@@ -363,7 +363,9 @@ edge. A read returns the register as it was within 10 core cycles after the
 8th rising edge. ``spi_cs_n`` must stay high for at least 100 ns between
 frames. A frame that ends early (``spi_cs_n`` rising before the 32nd edge)
 has no effect. The shift logic is held in reset while ``spi_cs_n`` is high,
-so the first frame after a reset needs no extra SCK edges.
+so the first frame after a reset needs no extra SCK edges. After power-up,
+the first frame may start 100 ns after ``rst_n`` rises, with ``spi_cs_n``
+held high until then.
 
 ``rst_n`` does not reset a frame in progress. It only clears the hand-over
 of reads and writes to the core, from the moment it falls until 5 core

@@ -121,7 +121,9 @@ comes straight from a flop beside it (``rx_enable_reg`` and so on) whose D
 input is the unit's wake request. The receive enable flop runs on
 ``clk_rx_root``, the transmit one on ``clk_half`` and the others on
 ``clk_free``. A unit that raises its wake in cycle ``n`` gets clock edges
-from ``n + 2`` on. ``scan_en`` opens every gate in shift mode.
+from ``n + 2`` on. ``scan_en`` opens every gate in shift mode. The ingest,
+accumulation and window enable flops share one wake request, so they carry a
+keep attribute, without which flat synthesis merges them into one flop.
 
 The periphery units keep their own register-group gates below the unit
 gates, so they have a ``scan_en`` input for the gates' test pins.
@@ -149,10 +151,14 @@ The register file takes two clocks: ``clk_free`` for its synchronizers, its
 event delay and ``restart_pulse``, and ``gclk_regs`` for its registers. It
 raises ``regs_wake`` for every event pulse and every handshake toggle, and
 delays each of them by one cycle on ``clk_free`` before its registers use
-them, which covers the enable flop's cycle. The memory test controller wakes
-on ``mbist_en_sync`` and stays awake until it returns to idle. The
-transmitter wakes on ``word_valid``, on a held word, while beats are left
-and while ``busy`` differs from ``tx_busy``.
+them, which covers the enable flop's cycle. The six counter gates are open
+during reset through a local flop on ``clk_free``, which keeps the reset
+tree out of their enables and lets one more edge through after reset, on
+which every counter loads 0 again. The read gate takes the reset net itself,
+because that extra edge would toggle the read acknowledge. The memory test
+controller wakes on ``mbist_en_sync`` and stays awake until it returns to
+idle. The transmitter wakes on ``word_valid``, on a held word, while beats
+are left and while ``busy`` differs from ``tx_busy``.
 
 Receive ports and FIFOs
 -----------------------
@@ -319,6 +325,12 @@ are all zeros and all ones. One operation is issued per cycle, which makes
    * - total from ``mbist_en`` to ``mbist_done`` (measured)
      - 5,153
 
+Each collar registers ``A_DOUT`` and the expected data and compares them in
+the next cycle, because the read data arrives too late in the cycle for a
+32-bit compare. A failing read therefore sets the collar's ``fail`` flag on
+the fourth edge after its bus word leaves the controller, and the result is
+taken on the ninth edge after the last one.
+
 ``bist_enable`` changes only in a bus word without an operation, and the
 words before and after it carry none either, so the BIST_EN rule of the
 macro datasheet holds at the pins after the collars' single register stage.
@@ -366,6 +378,10 @@ four states. It uses the kit cell models and needs ``PDK_ROOT``. Set
      - the whole March C- sequence against a reference, the BIST_EN rule at
        the macro pins, stuck bits in two macros, ``mbist_en`` falling during
        the test, a reset during the test
+   * - ``mbist_collar_tb``
+     - clean read-back, a stuck bit among back-to-back reads, the edge on
+       which ``fail`` rises against the controller's drain, clear, reads
+       without a compare, ``BIST_EN`` held in test mode
    * - ``trigger_tx_tb``
      - forty words on both phases of ``clk_half``, idle beats, data changes
        only on the falling ``tx_clk`` edge, word and busy latency, the gate

@@ -50,11 +50,74 @@ module accum_bank
   } entry_t;
 
   // Open every gate during reset
-  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
-  // them. In silicon the asynchronous reset alone would do.
+  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
+  // The enables take this from a local flop, which keeps the reset tree out of them. It falls on the first
+  // edge after reset, and every group that this edge still loads takes values derived from its reset state.
   logic resetting;
 
-  assign resetting = !rst_n;
+  // Keep one copy per bank
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Register the control inputs
+  // Flush, sweep start and the close marker cross the die and are acted on one cycle later, on the unit clock,
+  // which runs while they are in flight. Flat synthesis would merge the identical copies of all banks into one
+  // flop, so each bank keeps its own.
+  logic flush_reg;
+  logic sweep_start_reg;
+  logic marker_reg;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_reg <= 1'b0;
+      sweep_start_reg <= 1'b0;
+      marker_reg <= 1'b0;
+    end else begin
+      flush_reg <= flush;
+      sweep_start_reg <= sweep_start;
+      marker_reg <= marker;
+    end
+  end
+
+  // Capture the close parameters
+  // The closing bin, the window length and the weights are sampled as the marker arrives, so a WEIGHTS write
+  // applies to every close whose marker reaches the bank after the write.
+  logic       capture_clock;
+  logic [7:0] window_close_bin;
+  logic [2:0] window_length;
+  logic [3:0] weight_1_reg;
+  logic [3:0] weight_2_reg;
+  logic [3:0] weight_3_reg;
+
+  clock_gate u_gate_capture (
+    .clk_in      (clk),
+    .enable      (marker || resetting),
+    .test_enable (scan_en),
+    .clk_out     (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_close_bin <= '0;
+      window_length <= '0;
+      weight_1_reg <= '0;
+      weight_2_reg <= '0;
+      weight_3_reg <= '0;
+    end else begin
+      window_close_bin <= close_bin;
+      window_length <= window_len;
+      weight_1_reg <= weight_1;
+      weight_2_reg <= weight_2;
+      weight_3_reg <= weight_3;
+    end
+  end
 
   // Gate the bank clock
   logic bank_clock;
@@ -105,7 +168,7 @@ module accum_bank
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
-    end else if (flush) begin
+    end else if (flush_reg) begin
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
@@ -124,15 +187,15 @@ module accum_bank
   logic        closing_flag;
   logic        leaving_flag;
 
-  assign leaving_bin = close_bin - 8'(window_len) - 8'd1;
-  assign closing_flag = flags[close_bin[4:0]];
+  assign leaving_bin = window_close_bin - 8'(window_length) - 8'd1;
+  assign closing_flag = flags[window_close_bin[4:0]];
   assign leaving_flag = flags[leaving_bin[4:0]];
 
   // Clear the leaving bin before setting the new hit
   // The two never share an entry while L + AHEAD + W is at most 30.
   always_comb begin
     flags_next = flags;
-    if (marker) begin
+    if (marker_reg) begin
       flags_next[leaving_bin[4:0]] = 1'b0;
     end
     if (hit_valid) begin
@@ -142,7 +205,7 @@ module accum_bank
 
   clock_gate u_gate_flags (
     .clk_in      (bank_clock),
-    .enable      (marker || hit_valid || flush || resetting),
+    .enable      (marker_reg || hit_valid || flush_reg || resetting),
     .test_enable (scan_en),
     .clk_out     (flags_clock)
   );
@@ -150,31 +213,28 @@ module accum_bank
   always_ff @(posedge flags_clock or negedge rst_n) begin
     if (!rst_n) begin
       flags <= '0;
-    end else if (flush) begin
+    end else if (flush_reg) begin
       flags <= '0;
     end else begin
       flags <= flags_next;
     end
   end
 
-  // Latch the bins of this close
-  logic [7:0] window_close_bin;
+  // Latch the leaving bin of this close
   logic [7:0] window_leaving_bin;
   logic       bins_clock;
 
   clock_gate u_gate_bins (
     .clk_in      (bank_clock),
-    .enable      (marker || resetting),
+    .enable      (marker_reg || resetting),
     .test_enable (scan_en),
     .clk_out     (bins_clock)
   );
 
   always_ff @(posedge bins_clock or negedge rst_n) begin
     if (!rst_n) begin
-      window_close_bin <= '0;
       window_leaving_bin <= '0;
     end else begin
-      window_close_bin <= close_bin;
       window_leaving_bin <= leaving_bin;
     end
   end
@@ -208,11 +268,11 @@ module accum_bank
       close_active <= 1'b0;
       window_pending <= '0;
       ahead <= '0;
-    end else if (flush) begin
+    end else if (flush_reg) begin
       close_active <= 1'b0;
       window_pending <= '0;
       ahead <= '0;
-    end else if (marker) begin
+    end else if (marker_reg) begin
       close_active <= 1'b1;
       window_pending <= {leaving_flag, leaving_flag, closing_flag, closing_flag};
       ahead <= queue_count - 4'(queue_pop);
@@ -264,6 +324,7 @@ module accum_bank
   logic       read_issued;
   logic       update_valid;
   command_t   update_command;
+  logic       update_clear;
   logic [8:0] update_address;
   logic [1:0] update_threshold;
   logic       update_match_newer;
@@ -292,20 +353,22 @@ module accum_bank
       read_issued <= 1'b0;
       update_valid <= 1'b0;
       update_command <= COMMAND_HIT;
+      update_clear <= 1'b0;
       update_address <= '0;
       update_threshold <= '0;
       update_match_newer <= 1'b0;
       update_match_older <= 1'b0;
     end else begin
-      read_valid <= issue_valid && !flush;
+      read_valid <= issue_valid && !flush_reg;
       read_command <= issue_command;
       read_address <= issue_address;
       read_threshold <= issue_threshold;
       read_match_newer <= issue_match_newer;
       read_match_older <= issue_match_older;
       read_issued <= macro_read;
-      update_valid <= read_valid && !flush;
+      update_valid <= read_valid && !flush_reg;
       update_command <= read_command;
+      update_clear <= read_command == COMMAND_READ_CLEAR;
       update_address <= read_address;
       update_threshold <= read_threshold;
       update_match_newer <= read_match_newer;
@@ -419,7 +482,7 @@ module accum_bank
       2'd2: write_data[19:10] = count_next;
       default: write_data[29:20] = count_next;
     endcase
-    if (update_command == COMMAND_READ_CLEAR) begin
+    if (update_clear) begin
       write_data = '0;
     end
   end
@@ -448,7 +511,7 @@ module accum_bank
 
   clock_gate u_gate_sums (
     .clk_in      (bank_clock),
-    .enable      (update_window || flush || resetting),
+    .enable      (update_window || flush_reg || resetting),
     .test_enable (scan_en),
     .clk_out     (sums_clock)
   );
@@ -456,11 +519,11 @@ module accum_bank
   always_ff @(posedge sums_clock or negedge rst_n) begin
     if (!rst_n) begin
       sums <= '0;
-    end else if (flush) begin
+    end else if (flush_reg) begin
       sums <= '0;
     end else begin
       for (int threshold = 0; threshold < 3; threshold++) begin
-        if (update_command == COMMAND_READ) begin
+        if (!update_clear) begin
           sums[threshold] <= sums[threshold] + 14'(count[threshold]);
         end else begin
           sums[threshold] <= sums[threshold] - 14'(count[threshold]);
@@ -490,9 +553,9 @@ module accum_bank
     if (!rst_n) begin
       products <= '0;
     end else begin
-      products[0] <= 18'(sums[0]) * 18'(weight_1);
-      products[1] <= 18'(sums[1]) * 18'(weight_2);
-      products[2] <= 18'(sums[2]) * 18'(weight_3);
+      products[0] <= 18'(sums[0]) * 18'(weight_1_reg);
+      products[1] <= 18'(sums[1]) * 18'(weight_2_reg);
+      products[2] <= 18'(sums[2]) * 18'(weight_3_reg);
     end
   end
 
@@ -519,9 +582,9 @@ module accum_bank
       done <= 1'b0;
       release_credit <= 1'b0;
     end else begin
-      weigh_valid <= weigh_start && !flush;
-      done <= weigh_valid && !flush;
-      release_credit <= queue_pop && !flush;
+      weigh_valid <= weigh_start && !flush_reg;
+      done <= weigh_valid && !flush_reg;
+      release_credit <= queue_pop && !flush_reg;
     end
   end
 
@@ -531,10 +594,10 @@ module accum_bank
     if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_address <= '0;
-    end else if (sweep_start) begin
+    end else if (sweep_start_reg) begin
       sweep_active <= 1'b1;
       sweep_address <= '0;
-    end else if (flush) begin
+    end else if (flush_reg) begin
       sweep_active <= 1'b0;
       sweep_address <= '0;
     end else if (sweep_active) begin
@@ -549,15 +612,17 @@ module accum_bank
 
   // Request clock edges
   assign busy = queue_count != 4'd0
+             || marker_reg
              || close_active
              || read_valid
              || update_valid
              || weigh_valid
              || done
              || release_credit
-             || sweep_active;
+             || sweep_active
+             || sweep_start_reg;
 
-  assign bank_active = busy || hit_valid || marker || sweep_start || flush;
+  assign bank_active = busy || hit_valid || flush_reg;
 
   // Attach the memory and its test collar
   logic        macro_bist_enable;
@@ -604,10 +669,10 @@ module accum_bank
   );
 
   // Check the close timing
-  // A second marker before the first close has finished would overwrite its window commands.
-  assert property (@(posedge bank_clock) !(marker && close_active));
+  // A second marker before the first close has finished would overwrite its bins and window commands.
+  assert property (@(posedge clk) disable iff (!rst_n) !(marker && (marker_reg || close_active)));
 
   // Check the credit bound
-  assert property (@(posedge bank_clock) !(hit_valid && queue_count == 4'(QUEUE_DEPTH) && !queue_pop));
+  assert property (@(posedge bank_clock) disable iff (!rst_n) !(hit_valid && queue_count == 4'(QUEUE_DEPTH) && !queue_pop));
 
 endmodule

@@ -167,6 +167,10 @@ module clock_reset (
     end
   end
 
+  // Keep one enable flop per gate
+  // The ingest, accumulation and window gates share one wake request, and flat synthesis would merge their
+  // flops into one, which the flow could then not place beside each gate by name.
+  (* keep *)
   always_ff @(posedge clk_free or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       ingest_enable_reg <= 1'b1;

@@ -91,10 +91,28 @@ module mbist_collar (
     end
   end
 
+  // Register the read data
+  // A_DOUT arrives late in the cycle, so the compare runs one cycle after the data is captured.
+  logic        compare_captured;
+  logic [31:0] read_captured;
+  logic [31:0] expected_captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_captured <= 1'b0;
+      read_captured <= '0;
+      expected_captured <= '0;
+    end else begin
+      compare_captured <= compare_delayed;
+      read_captured <= read_data;
+      expected_captured <= expected;
+    end
+  end
+
   // Keep a sticky fail flag
   logic mismatch;
 
-  assign mismatch = compare_delayed && read_data != expected;
+  assign mismatch = compare_captured && read_captured != expected_captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

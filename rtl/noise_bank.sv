@@ -55,11 +55,20 @@ module noise_bank
   } forward_t;
 
   // Open every gate during reset
-  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
-  // them. In silicon the asynchronous reset alone would do.
+  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
+  // The enables take this from a local flop, which keeps the reset tree out of them. It falls on the first
+  // edge after reset, and every group that this edge still loads takes values derived from its reset state.
   logic resetting;
 
-  assign resetting = !rst_n;
+  // Keep one copy per bank
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
 
   // Gate the bank clock
   logic bank_clock;

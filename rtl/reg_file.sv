@@ -257,6 +257,22 @@ module reg_file (
   assign cfg_scan_en = ctrl_scan_en;
   assign cfg_mask_en = ctrl_mask_en;
 
+  // Open the counter gates in reset
+  // A local flop keeps the reset tree out of the six counter gate enables. It falls on the first edge after
+  // reset, where every counter loads 0 again. The read gate keeps the reset net, because that extra edge would
+  // toggle the read acknowledge.
+  logic resetting;
+
+  // Keep apart from other units' copies
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
   // Count events
   // Index 0 is RECORDS, which wraps. The drop counters saturate.
   localparam int COUNTERS = 6;
@@ -290,7 +306,7 @@ module reg_file (
 
     clock_gate u_gate_counter (
       .clk_in      (gclk),
-      .enable      (clear || counter_increment[counter] != 2'd0 || !rst_n),
+      .enable      (clear || counter_increment[counter] != 2'd0 || resetting),
       .test_enable (scan_en),
       .clk_out     (counter_clock)
     );

@@ -44,11 +44,20 @@ module rx_merge
 );
 
   // Open every gate during reset
-  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
-  // them. In silicon the asynchronous reset alone would do.
+  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
+  // The enables take this from a local flop, which keeps the reset tree out of them. It falls on the first
+  // edge after reset, and every group that this edge still loads takes values derived from its reset state.
   logic resetting;
 
-  assign resetting = !rst_n;
+  // Keep apart from other units' copies
+  (* keep *)
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
 
   // Mirror the ingest gate enable
   // A record is popped only in a cycle whose closing edge reaches the merge registers. The FIFO read side
@@ -63,25 +72,112 @@ module rx_merge
     end
   end
 
-  // Select a FIFO head
-  // The ports take turns when both have a record.
-  logic        prefer_b;
-  logic        take_b;
-  logic        head_valid;
-  logic [31:0] head;
-  hit_t        head_hit;
-  logic        head_malformed;
-
-  assign take_b = fifo_b_valid && (!fifo_a_valid || prefer_b);
-  assign head_valid = fifo_a_valid || fifo_b_valid;
-  assign head = take_b ? fifo_b_data : fifo_a_data;
-  assign head_hit = '{layer: head[31:29], chip: head[28:27], pad: head[26:21], threshold: head[20:19], tag: head[15:8]};
-
   // Check the fields
-  assign head_malformed = head[18:16] != 3'd0
-                       || head[7:0] != 8'd0
-                       || head[20:19] == 2'd0
-                       || 32'(head[31:29]) >= LAYERS;
+  function automatic logic malformed(input logic [31:0] record);
+    return record[18:16] != 3'd0 || record[7:0] != 8'd0 || record[20:19] == 2'd0 || 32'(record[31:29]) >= LAYERS;
+  endfunction
+
+  function automatic hit_t fields(input logic [31:0] record);
+    return '{layer: record[31:29], chip: record[28:27], pad: record[26:21], threshold: record[20:19], tag: record[15:8]};
+  endfunction
+
+  // Hold two records per port
+  // The FIFO read logic lies far from the merge, so each record is checked and registered before the select
+  // and the alignment. With two entries a FIFO is popped whenever its holder is not full, so the pop never
+  // waits for the tag check of the same cycle.
+  logic [1:0]       fifo_valid;
+  logic [1:0][31:0] fifo_data;
+  logic [1:0]       fetch;
+  logic [1:0]       take;
+  logic [1:0]       hold_valid;
+  hit_t             hold_hit [2];
+  logic [1:0]       hold_malformed;
+
+  assign fifo_valid = {fifo_b_valid, fifo_a_valid};
+  assign fifo_data = {fifo_b_data, fifo_a_data};
+  assign fifo_a_pop = fetch[0];
+  assign fifo_b_pop = fetch[1];
+
+  for (genvar port = 0; port < 2; port++) begin : gen_hold
+    logic [1:0] count;
+    logic       first_load;
+    logic       second_load;
+    logic       first_clock;
+    logic       second_clock;
+    hit_t       first_hit;
+    logic       first_malformed;
+    hit_t       second_hit;
+    logic       second_malformed;
+
+    assign fetch[port] = running && fifo_valid[port] && count != 2'd2;
+    assign first_load = (fetch[port] && (count == 2'd0 || take[port])) || (count == 2'd2 && take[port]);
+    assign second_load = fetch[port] && count == 2'd1 && !take[port];
+
+    clock_gate u_gate_first (
+      .clk_in      (clk),
+      .enable      (first_load || resetting),
+      .test_enable (scan_en),
+      .clk_out     (first_clock)
+    );
+
+    clock_gate u_gate_second (
+      .clk_in      (clk),
+      .enable      (second_load || resetting),
+      .test_enable (scan_en),
+      .clk_out     (second_clock)
+    );
+
+    // Move the second record up or load a new one
+    always_ff @(posedge first_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        first_hit <= '0;
+        first_malformed <= 1'b0;
+      end else if (count == 2'd2) begin
+        first_hit <= second_hit;
+        first_malformed <= second_malformed;
+      end else begin
+        first_hit <= fields(fifo_data[port]);
+        first_malformed <= malformed(fifo_data[port]);
+      end
+    end
+
+    always_ff @(posedge second_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        second_hit <= '0;
+        second_malformed <= 1'b0;
+      end else begin
+        second_hit <= fields(fifo_data[port]);
+        second_malformed <= malformed(fifo_data[port]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (flush) begin
+        count <= '0;
+      end else begin
+        count <= count + 2'(fetch[port]) - 2'(take[port]);
+      end
+    end
+
+    assign hold_valid[port] = count != 2'd0;
+    assign hold_hit[port] = first_hit;
+    assign hold_malformed[port] = first_malformed;
+  end
+
+  // Select a head
+  // The ports take turns when both have a record.
+  logic prefer_b;
+  logic select_b;
+  logic head_valid;
+  hit_t head_hit;
+  logic head_malformed;
+
+  assign select_b = hold_valid[1] && (!hold_valid[0] || prefer_b);
+  assign head_valid = hold_valid != 2'd0;
+  assign head_hit = select_b ? hold_hit[1] : hold_hit[0];
+  assign head_malformed = select_b ? hold_malformed[1] : hold_malformed[0];
 
   // Check the tag window
   // The distance is the signed 8-bit difference from the current bin. Accepted tags run from B - L + 1 to B + AHEAD.
@@ -119,8 +215,8 @@ module rx_merge
   assign pop = running && head_valid && (!ready || !check_valid || check_leaves);
   assign load = pop && ready;
   assign send = check_valid && accept && credit_free;
-  assign fifo_a_pop = pop && !take_b;
-  assign fifo_b_pop = pop && take_b;
+  assign take[0] = pop && !select_b;
+  assign take[1] = pop && select_b;
 
   // Hold one record for the check
   logic check_clock;
@@ -174,7 +270,7 @@ module rx_merge
       event_early <= 1'b0;
     end else begin
       if (pop) begin
-        prefer_b <= !take_b;
+        prefer_b <= !select_b;
       end
       check_valid <= !flush && (load || (check_valid && ready && !check_leaves));
       hit_valid <= send && !flush;
@@ -274,9 +370,13 @@ module rx_merge
     .clk_out     (period_clock)
   );
 
+  // Count rate periods
+  // The prescaler test repeats the gate enable, so the edge that the reset flop lets through changes nothing.
   always_ff @(posedge period_clock or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= '0;
+    end else if (prescaler != 10'd1023) begin
+      period_count <= period_count;
     end else if (period_last) begin
       period_count <= '0;
     end else begin
@@ -292,7 +392,8 @@ module rx_merge
   assign close_soon = aligned && phase >= 5'(BIN_CYCLES - 3);
   assign scan_soon = prescaler >= 10'd1020 && period_last && scan_enable;
 
-  assign busy = check_valid
+  assign busy = hold_valid != 2'd0
+             || check_valid
              || hit_valid
              || marker
              || event_malformed

@@ -49,22 +49,33 @@ module window_engine
   } state_t;
 
   // Open every gate during reset
-  // The flops then see clock edges while reset is low, so a simulation whose reset net starts low still resets
-  // them. In silicon the asynchronous reset alone would do.
+  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
+  // The enables take this from a local flop, which keeps the reset tree out of them. It falls on the first
+  // edge after reset, and every group that this edge still loads takes values derived from its reset state.
+  // The word register is the exception and takes the start bit, which is harmless because word_valid is low.
   logic resetting;
 
-  assign resetting = !rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
 
   // Sequence resets, restarts and the memory test
   // The guard covers the cycles in which a start pulse or a closed port is still on its way to the units,
-  // so that their busy flags are not read too early.
+  // so that their busy flags are not read too early. The busy and sweep flags come from every bank and are
+  // registered here first, which the guard also covers.
   state_t     state;
   logic [1:0] guard;
   logic       restart_pending;
   logic       drained;
   logic       flush_entry;
+  logic       sweeping_reg;
+  logic       units_busy_reg;
 
-  assign drained = !ingest_busy && bank_busy == '0 && !busy;
+  assign drained = !units_busy_reg && !busy;
   assign flush_entry = state == STATE_DRAIN && !mbist_active && guard == 2'd0 && drained;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
@@ -72,6 +83,8 @@ module window_engine
       state <= STATE_SWEEP;
       guard <= 2'd3;
       restart_pending <= 1'b0;
+      sweeping_reg <= 1'b1;
+      units_busy_reg <= 1'b1;
       ready <= 1'b0;
       flush_ingest <= 1'b0;
       flush_window <= 1'b0;
@@ -85,6 +98,8 @@ module window_engine
       sweep_start_noise <= 1'b0;
       sweep_start_accum <= 1'b0;
       restart_pending <= restart_pulse || (restart_pending && !flush_entry);
+      sweeping_reg <= sweeping;
+      units_busy_reg <= ingest_busy || bank_busy != '0;
       if (guard != 2'd0) begin
         guard <= guard - 2'd1;
       end
@@ -94,7 +109,7 @@ module window_engine
           if (mbist_active) begin
             state <= STATE_MBIST;
             flush_ingest <= 1'b1;
-          end else if (guard == 2'd0 && !sweeping) begin
+          end else if (guard == 2'd0 && !sweeping_reg) begin
             state <= STATE_READY;
             ready <= 1'b1;
           end

@@ -1015,9 +1015,11 @@ module butterwort_tb;
     note("spi: first frames right after the reset");
 
     // read in the first frames
+    // After power-on the first frame may start 100 ns after rst_n rises.
     fork
       wait_ready("power-on reset", reset_release_time, READY_CYCLES + 6);
       begin
+        #(100.0);
         expect_register(REG_STATUS, STATUS_TX_BUSY, "first frame after reset");
         expect_register(REG_ID, ID_VALUE, "second frame after reset");
       end

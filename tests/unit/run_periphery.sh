@@ -66,6 +66,7 @@ run_test rx_port_tb rx_port clock_gate
 run_test rx_fifo_tb rx_fifo sync_2ff clock_gate
 run_test spi_regs_tb spi_slave reg_file clock_reset clock_mux sync_2ff clock_gate
 run_test mbist_ctrl_tb mbist_ctrl clock_reset clock_mux sync_2ff clock_gate
+run_test mbist_collar_tb mbist_collar clock_gate
 run_test trigger_tx_tb trigger_tx clock_reset clock_mux sync_2ff clock_gate
 
 echo "$passed passed, $failed failed"
