@@ -62,3 +62,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree, routing and finishing
+include $(FLOW_ROOT)/backend.mk

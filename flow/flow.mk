@@ -17,6 +17,12 @@ FLOORPLAN_INPUTS = flow/scripts/footprint.tcl flow/scripts/pad_nets.tcl flow/scr
   flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/config.mk
+# backend.mk feeds the stages from the clock tree on.
+CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/macro_clock.tcl
+GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
+ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl
+FINAL_INPUTS = flow/backend.mk
 
 # Run ORFS steps unless the stamp of the stage's inputs is unchanged
 # Arguments: stage, inputs, previous stage, result file, ORFS targets.
@@ -32,7 +38,22 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place ci-place check-placed check-floorplan check-floorplan-fault timing-place
+# Run a command of the flow's own unless the stamp of its inputs is unchanged
+# Arguments: step, inputs, previous stage, result file, command.
+define run_step
+	@mkdir -p $(FLOW_STAMPS)
+	@stamp=$$(cat $(2) $(FLOW_STAMPS)/$(3) | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  echo "flow: running $(1)"; \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  $(5) && echo $$stamp > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan global-place place cts global-route route final gds layout-picture clock-report ci-place \
+  check-placed check-floorplan check-floorplan-fault timing-place
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -47,6 +68,44 @@ global-place: floorplan
 place: global-place
 	$(call run_stage,place,$(DETAIL_PLACE_INPUTS),global_place,3_place.odb,\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),place,4_cts.odb,do-cts)
+
+global-route: cts
+	$(call run_stage,global_route,$(GLOBAL_ROUTE_INPUTS),cts,5_1_grt.odb,do-5_1_grt)
+
+route: global-route
+	$(call run_stage,route,$(ROUTE_INPUTS),global_route,5_route.odb,\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),route,6_final.odb,do-finish)
+
+# Stream the layout, then add the seal ring and fill in its top cell
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+gds: final
+	$(call run_stage,stream,$(FINAL_INPUTS),final,6_1_merged.gds,do-gds)
+	$(call run_step,seal_fill,flow/scripts/seal_fill.py flow/scripts/fill_boxes.tcl,stream,6_final.gds,\
+	  FILL_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash flow/scripts/fill_boxes.tcl \
+	    > $(FLOW_DIR)/fill_boxes.txt && \
+	  $(KLAYOUT_KIT) -r flow/scripts/seal_fill.py -rd input_gds=$(FLOW_RESULTS)/6_1_merged.gds \
+	    -rd output_gds=$(FLOW_RESULTS)/6_final.gds \
+	    -rd "keepout_box=$$(sed -n 's/^keepout: //p' $(FLOW_DIR)/fill_boxes.txt)" \
+	    -rd "row_grid=$$(sed -n 's/^rows: //p' $(FLOW_DIR)/fill_boxes.txt)")
+
+# Draw the routed chip for the documents
+layout-picture: gds
+	$(KLAYOUT_KIT) -r flow/scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=doc/layout.png -rd size=800
+
+# Report insertion delay, skew and the macro lead at each corner
+CLOCK_ODB ?= 4_cts.odb
+clock-report: cts
+	for corner in slow typ fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner CHECK_ODB=$(CLOCK_ODB) TIMING_SDC=flow/sdc/butterwort_func.sdc || exit 1; \
+	done
 
 check-placed: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \

@@ -3,10 +3,14 @@ include = "signoff/butterwort.limits.toml"
 design = "design.json"
 patience = 6
 
+# Flow build folder, which a run may move with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/butterwort/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/butterwort/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/butterwort/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/butterwort/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/butterwort/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/butterwort/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -38,6 +42,17 @@ sdc = ["flow/sdc/butterwort_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["flow/sdc/butterwort_mbist.sdc"]
+
+# Output pads into the board
+[[timing.macro_pin]]
+name = ["pad_e*_tx_*/pad", "pad_s12_spi_miso/pad"]
+reason = "the board's 8 pF is above the output pads' 2.6 pF Liberty limit, and their delay tables reach 30 pF"
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the flow swaps the flops for scan flops, stitches eight chains and muxes their ends onto tx_data"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,28 @@
+# Butterwort-HDT back-end settings
+
+# Clock tree
+# The flags replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, and the tree builder's own long-wire repair stays
+# off, because its repeaters left 700 um leaf wires behind them.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200
+export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(FLOW_ROOT)/sdc/butterwort_flow.sdc
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+# An input that selects the clock ahead of its reference pin makes the stock path reports hang.
+export SKIP_REPORT_METRICS = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/scripts/fill_cells.tcl
+# The stock repair after routing cannot place diodes in rows that are already filled.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/scripts/antennas_route.tcl

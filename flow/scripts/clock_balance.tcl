@@ -1,0 +1,292 @@
+# Clock latency balance
+
+source [file join [file dirname [info script]] pad_nets.tcl]
+set block [ord::get_db_block]
+
+# Delay steps at the slow corner, each driving one clock pin
+set ::delay_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
+set ::delay_count 0
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_gate {inst} { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} }
+
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] }
+
+# Walk a clock net through its repeaters
+# Returns the gates and register clock pins below the net, stopping at gates and muxes.
+proc clock_loads {net} {
+  set gates {}
+  set leaves {}
+  if {$net eq "NULL"} { return [list $gates $leaves] }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_gate $inst] && $pin eq "CLK"} {
+      lappend gates $inst
+    } elseif {[is_repeater $inst]} {
+      lassign [clock_loads [output_net $inst]] more_gates more_leaves
+      lappend gates {*}$more_gates
+      lappend leaves {*}$more_leaves
+    } elseif {$pin eq "CLK"} {
+      lappend leaves $iterm
+    }
+  }
+  return [list $gates $leaves]
+}
+
+proc gate_leaves {gate} {
+  lassign [clock_loads [[$gate findITerm GCLK] getNet]] gates leaves
+  foreach child $gates { lappend leaves {*}[gate_leaves $child] }
+  return $leaves
+}
+
+# Find the points where a delay moves one group of registers alone
+# Each entry is a pin and the registers behind it: a gate's clock pin, or the first repeater of a subtree
+# that holds only registers.
+proc clock_entries {net} {
+  set entries {}
+  if {$net eq "NULL"} { return $entries }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_gate $inst] && $pin eq "CLK"} {
+      lappend entries [list $iterm [gate_leaves $inst]]
+    } elseif {[is_repeater $inst]} {
+      set output_net [output_net $inst]
+      lassign [clock_loads $output_net] gates leaves
+      if {[llength $gates]} {
+        lappend entries {*}[clock_entries $output_net]
+      } elseif {[llength $leaves]} {
+        lappend entries [list $iterm $leaves]
+      }
+    } elseif {$pin eq "CLK"} {
+      lappend entries [list $iterm [list $iterm]]
+    }
+  }
+  return $entries
+}
+
+proc mean_arrival {leaves} {
+  set total 0.0
+  set count 0
+  foreach iterm $leaves {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} { return "" }
+  return [expr {$total / $count}]
+}
+
+# Put a chain of delay cells in front of a pin
+proc insert_delay {iterm delay} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [[$iterm getInst] getLocation] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 20000)}]
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach {cell step} $::delay_steps {
+    while {$delay >= ($cell eq [lindex $::delay_steps end-1] ? 0.6 : 1.0) * $step} {
+      incr ::delay_count
+      insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location $location \
+        -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
+      set delay [expr {$delay - $step}]
+    }
+  }
+}
+
+# Bring every entry of a net up to its latest one
+proc balance_net {net tolerance} {
+  set means {}
+  foreach entry [clock_entries $net] {
+    lassign $entry iterm leaves
+    set mean [mean_arrival $leaves]
+    if {$mean ne ""} { lappend means [list $iterm $mean] }
+  }
+  if {[llength $means] < 2} { return 0 }
+  set target [tcl::mathfunc::max {*}[lmap item $means {lindex $item 1}]]
+  set moved 0
+  foreach item $means {
+    lassign $item iterm mean
+    if {$target - $mean > $tolerance} {
+      insert_delay $iterm [expr {$target - $mean}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Order the gates from the leaves up
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[is_gate $inst]} { incr depth }
+    if {![is_gate $inst] && ![is_repeater $inst]} break
+    set net [[$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]] getNet]
+  }
+  return $depth
+}
+
+proc distance {iterm x y} {
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  return [expr {abs($load_x - $x) + abs($load_y - $y)}]
+}
+
+# Give far clock pins of a net a buffer of their own
+# The tree builder stops dividing a sparse region once it holds eight sinks, so a leaf buffer can drive
+# registers 700 um apart. Register and gate clock pins farther than reach from the driver are gathered around
+# the farthest one and get a buffer in their middle.
+proc split_far_loads {net reach} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [[$driver getInst] getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[distance $iterm $x $y] > $reach} { lappend far $iterm }
+  }
+  set added 0
+  while {[llength $far]} {
+    set far [lsort -integer -decreasing -command [list apply {{x y a b} {
+      expr {[distance $a $x $y] - [distance $b $x $y]}
+    }} $x $y] $far]
+    lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[llength $group] < 8 && [distance $iterm $seed_x $seed_y] <= $reach} { lappend group $iterm } else { lappend rest $iterm }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    incr ::delay_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
+      -buffer_name clock_leaf_$::delay_count -net_name clock_leaf_net_$::delay_count
+    incr added
+    set far $rest
+  }
+  return $added
+}
+
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst] || [is_repeater $inst]} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
+    }
+  }
+  return $nets
+}
+
+# Find the functional clock roots
+set root_net [core_net clk]
+set roots [list $root_net]
+foreach mux {u_mux_rx u_mux_spi u_mux_half} {
+  foreach inst [$block getInsts] {
+    if {[string match "*u_clock_reset.$mux.*" [$inst getName]]} { lappend roots [output_net $inst] }
+  }
+}
+
+# Shorten the long leaf wires
+set split 0
+foreach root $roots {
+  foreach net [tree_nets $root] { incr split [split_far_loads $net [ord::microns_to_dbu 150]] }
+}
+puts "clock balance: $split buffers added for far clock loads"
+
+# Measure the functional trees alone
+set_case_analysis 0 [get_ports test_mode]
+set levels {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} { dict lappend levels [gate_depth $inst] $inst }
+}
+
+# Balance each level of gates, then the roots, twice to trim
+foreach pass {1 2} {
+  foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+    estimate_parasitics -placement
+    set moved 0
+    foreach gate [dict get $levels $depth] {
+      incr moved [balance_net [[$gate findITerm GCLK] getNet] 0.05]
+    }
+    puts "clock balance: pass $pass, gate level $depth, $moved groups delayed"
+  }
+  estimate_parasitics -placement
+  set moved 0
+  foreach root $roots { incr moved [balance_net $root 0.05] }
+  puts "clock balance: pass $pass, roots, $moved groups delayed"
+}
+
+# Bring the test clock inputs of the muxes to the core latency
+# In shift mode clk reaches the receive, SPI and half-rate registers through the muxes, so each mux's clk
+# input gets the delay that puts those registers beside the core registers.
+set core_leaves {}
+foreach entry [clock_entries $root_net] { lappend core_leaves {*}[lindex $entry 1] }
+set_case_analysis 1 [get_ports test_mode]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set core_mean [mean_arrival $core_leaves]
+  foreach mux {u_mux_rx u_mux_spi u_mux_half} {
+    foreach inst [$block getInsts] {
+      if {![string match "*u_clock_reset.$mux.*" [$inst getName]]} continue
+      lassign [clock_loads [output_net $inst]] gates leaves
+      foreach gate $gates { lappend leaves {*}[gate_leaves $gate] }
+      set short [expr {$core_mean - [mean_arrival $leaves]}]
+      puts [format "clock balance: pass %d, %s test input %.3f ns short" $pass $mux $short]
+      if {$short > 0.05} { insert_delay [$inst findITerm A1] $short }
+    }
+  }
+}
+
+# Delay the forwarded clock to its data
+# tx_clk falls as clk_half rises, and the beats must reach their pads within 1.45 ns after it, with
+# identical pads after both. The delay leaves the data 0.5 ns behind the clock, so the window is centred.
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+proc pad_input {port} {
+  foreach iterm [[core_net $port] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "c2p"} { return $iterm }
+  }
+}
+set data_arrival 0.0
+foreach port {tx_busy tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]} {
+  set pin [sta_pin [pad_input $port]]
+  set data_arrival [expr {max($data_arrival, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+set clock_pin [pad_input tx_clk]
+set clock_arrival [get_property [sta_pin $clock_pin] arrival_max_fall]
+set late [expr {$data_arrival - $clock_arrival}]
+puts [format "clock balance: trigger data %.3f ns after tx_clk at the pads" $late]
+if {$late - 0.5 > 0.05} { insert_delay $clock_pin [expr {$late - 0.5}] }
+estimate_parasitics -placement
+set late [expr {$data_arrival - [get_property [sta_pin $clock_pin] arrival_max_fall]}]
+puts [format "clock balance: trigger data %.3f ns after tx_clk at the pads with the delay" $late]
+unset_case_analysis [get_ports test_mode]
+puts "clock balance: $::delay_count delay cells inserted"

@@ -1,0 +1,102 @@
+# Macro clock branch
+
+source [file join [file dirname [info script]] pad_nets.tcl]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set db [ord::get_db]
+
+proc place_new {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} { return [odb::dbNet_create [ord::get_db_block] $name] }
+
+# Group the macros by the band or channel that their pins face
+# Noise macros face the north band, banks 0 to 3 channel C1 and banks 4 to 7 channel C2.
+set groups {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {u_noise_bank_([0-9]+)} [$inst getName] -> index]} {
+    dict lappend groups north $inst
+    set short_name([$inst getName]) noise_$index
+  } elseif {[regexp {gen_accum\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    dict lappend groups [expr {$index < 4 ? "c1" : "c2"}] $inst
+    set short_name([$inst getName]) bank_$index
+  }
+}
+
+# Find the street between the macro columns and the middle of each group's pin band
+set west_right 1e9
+set east_left 0
+dict for {group macros} $groups {
+  set pin_edges {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set west_right [expr {min($west_right, [$box xMax])}]
+    set east_left [expr {max($east_left, [$box xMin])}]
+    lappend pin_edges [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  }
+  dict set band_middle $group [expr {([tcl::mathfunc::min {*}$pin_edges] + [tcl::mathfunc::max {*}$pin_edges]) / 2}]
+}
+set street_x [ord::dbu_to_microns [expr {($west_right + $east_left) / 2}]]
+
+# Tap the pad net at the core edge below the street
+set root_net [core_net clk]
+set root_buffer [place_new macro_clock_root sg13g2_buf_16 $street_x [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]]
+[$root_buffer findITerm A] connect $root_net
+set spine [new_net macro_clock_spine]
+[$root_buffer findITerm X] connect $spine
+
+# Drive each band from the street, and each macro from a buffer beside its clock pins
+set north_band [expr {[ord::dbu_to_microns [$core yMax]] - 120.0}]
+dict for {group macros} $groups {
+  set band_y [expr {$group eq "north" ? $north_band : [ord::dbu_to_microns [dict get $band_middle $group]]}]
+  set band_buffer [place_new macro_clock_$group sg13g2_buf_16 $street_x $band_y]
+  [$band_buffer findITerm A] connect $spine
+  set band_net [new_net macro_clock_${group}_net]
+  [$band_buffer findITerm X] connect $band_net
+  foreach macro $macros {
+    set pins [lmap pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {$macro findITerm $pin}]
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [ord::dbu_to_microns [$box xMin]]
+    set pin_y [ord::dbu_to_microns [$box yMin]]
+    set outward [expr {[$macro getOrient] eq "MX" ? 16.0 : -20.0}]
+    set name $short_name([$macro getName])
+    set local_buffer [place_new macro_clock_$name sg13g2_buf_4 $pin_x [expr {$pin_y + $outward}]]
+    [$local_buffer findITerm A] connect $band_net
+    set local_net [new_net macro_clock_${name}_net]
+    [$local_buffer findITerm X] connect $local_net
+    foreach pin $pins { $pin connect $local_net }
+  }
+}
+global_connect
+puts "macro clock: [dict size $groups] bands, branch rooted at [$root_net getName]"
+
+# Set the lead on the bank registers at the slow corner
+# A delay chain at the root of the branch sets the lead. Its cells run slower than their nominal delay into
+# the root buffer, so the first pass fills nine tenths of the gap and the second trims.
+set lead 0.9
+set macro_pins {}
+foreach macros [dict values $groups] {
+  foreach macro $macros {
+    foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} { lappend macro_pins [$macro findITerm $pin] }
+  }
+}
+set bank_leaves {}
+foreach entry [clock_entries $root_net] {
+  foreach iterm [lindex $entry 1] {
+    if {[regexp {u_noise_bank_|gen_accum} [[$iterm getInst] getName]]} { lappend bank_leaves $iterm }
+  }
+}
+foreach {pass share} {1 0.9 2 1.0 3 0.0} {
+  estimate_parasitics -placement
+  set bank_mean [mean_arrival $bank_leaves]
+  set macro_mean [mean_arrival $macro_pins]
+  puts [format "macro clock: pass %d, bank registers %.3f ns, macro pins %.3f ns, lead %.3f ns" \
+    $pass $bank_mean $macro_mean [expr {$bank_mean - $macro_mean}]]
+  set short [expr {$share * ($bank_mean - $lead - $macro_mean)}]
+  if {$short > 0.06} { insert_delay [$root_buffer findITerm A] $short }
+}
