@@ -76,8 +76,9 @@ Open:
 - DRC, LVS, density and gate-level simulation on the final GDS and netlist.
 - The own checks on the final netlist and GDS (power ratios with extracted
   parasitics, IR map, TopMetal2 spacing and the keep-out in the GDS).
-- The supply straps reach the pad ring only on the east and west sides, so
-  the north and south supply pads feed the core through the ring alone.
+- On the placed design the supply straps reached the pad ring only on the
+  east and west sides, so the north and south supply pads fed the core
+  through the ring alone. The routed grid has not been checked for it.
 - The hand-off views (LEF, Liberty, SPEF, SDC) are written by the flow's
   final stage but have no make target of their own yet.
 
