@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+in the ``func`` constraints with 5% derates and 0.25 ns setup uncertainty.
+Hold is the worst over corners and modes where the run measured it. Area is
+the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm\ :sup:`2`)
+   * - ``001-first-placement``
+     - detailed placement
+     - -8.73
+     - -3,889
+     - -0.33 (ideal clocks)
+     - not routed
+     - not routed
+     - 0.585
+   * - ``002-layers-cell-count``
+     - synthesis at ``LAYERS`` 6, 7, 8
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``003-function-checks``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``004-first-routed-run`` (older RTL copy)
+     - sealed and filled GDS
+     - -2.358
+     - -50.79
+     - -0.194 (shift, slow)
+     - 0 at global route
+     - 0 router violations, deck not run
+     - 0.765
+   * - ``005-registered-paths``
+     - detailed placement
+     - -1.68 (``clk`` group), +0.02 after one repair pass
+     - -1,414 (with the trigger port on ideal clocks)
+     - -0.35 (ideal clocks)
+     - not routed
+     - not routed
+     - 0.621
