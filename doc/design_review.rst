@@ -60,7 +60,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - ``test_mode`` selects ``clk`` for the ``clk_half`` domain, and the
        divider stays out of the chains.
-     - scan shift simulation on the final netlist (pending)
+     - ``scripts/scan_shift_sim.py``, all eight chains on the placed
+       netlist (final netlist pending)
    * - R7
      - A noise row at the north edge left its channel only a 19.5 um slot
        beside the keep-out for at least 156 bank result wires.
@@ -81,7 +82,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The macro clock lead is about 0.9 ns at the slow corner and 0.4 ns
        at the fast one.
-     - first routed run (pending)
+     - ``runs/004-first-routed-run.rst``, lead 0.888 ns at the slow
+       corner and 0.435 ns at the fast one (after the clock tree)
    * - R10
      - One occupancy flag decided both window commands, so a bin could
        leave the window without being subtracted.
@@ -108,7 +110,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - A planned delay on each receive input, or capture registers placed
        where the wire supplies the delay.
-     - receive port hold in sign-off (pending)
+     - ``runs/004-first-routed-run.rst``, receive inputs held in ``func``
+       at every corner
    * - R14
      - The cell ceiling of 64,000 is twice the estimate.
      - minor
@@ -150,7 +153,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The fill step leaves the keep-out empty, and the final GDS is
        checked for any Metal1 to Metal5 shape inside it.
-     - GDS keep-out check (pending, with the first GDS)
+     - ``scripts/keepout_gds.py`` (run on the placed design, final GDS
+       pending)
    * - F1
      - With the planned FIFO depth of 8, a sender may start five more
        records after the FIFO reaches the mark, so the mark can be at most

@@ -26,8 +26,9 @@ Routing and clock tree
      - 0
    * - wire length
      - 2.65 m on Metal2 to Metal5, none on TopMetal1 or TopMetal2
-   * - macro clock lead at the slow corner
-     - 0.888 ns against the bank registers (clock report)
+   * - macro clock lead after the clock tree (``make clock-report``)
+     - 0.888 ns at the slow corner, 0.623 ns typical, 0.435 ns fast,
+       against the bank registers
    * - clock pin slew at typical
      - 81 ps, worst of 5,801 pins (limit 150)
    * - clock skew
