@@ -87,3 +87,23 @@ Power on the bench's workload was 53.1 mW (cells 21.5 mW with clock
 13.2 mW, macros 19.8 mW, pads 11.8 mW), and the static drop 0.34% (4.1 mV)
 against the locked 1.6%. DRC, LVS, gate-level simulation and the density
 rules were not run on this GDS.
+
+Constraints withdrawn after the run
+-----------------------------------
+
+The run used three flow-side constraint changes that the CI checks of the
+placed design then failed on, so they were withdrawn and the SDCs are those
+of the placed runs:
+
+* ``set_false_path -from [get_ports test_mode]`` in the flow SDC left the
+  enables of the ten collar clock gates, which ``test_mode`` drives,
+  without a check (``check placed: 10 unconstrained endpoints``).
+* ``set_false_path -from $receive_inputs -to [get_clocks clk]`` in the
+  mission SDC took the bound off the paths from ``rx_a_data[7:0]`` into the
+  first flop of each scan chain, which ``signoff --early`` reads as a
+  crossing without a bound (``fail crossings/func: rx_clk to clk``).
+* A false path to the trigger port in the flow SDC, which hid its timing
+  from the flow's repair.
+
+The back end therefore has to be run again with these SDCs, which is part
+of the next routed run.

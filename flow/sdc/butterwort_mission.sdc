@@ -30,9 +30,6 @@ set receive_clock [at_mean_arrival rx_clk]
 set receive_inputs [get_ports {rx_a_data[*] rx_a_frame rx_b_data[*] rx_b_frame}]
 set_input_delay {*}$receive_clock -max 4.0 $receive_inputs
 set_input_delay {*}$receive_clock -min 1.0 $receive_inputs
-# The receive ports reach core registers only through the capture registers. rx_a_data[7:0] also feed the
-# first flop of each scan chain, a core register, through its scan input, which scan_en = 0 holds off here.
-set_false_path -from $receive_inputs -to [get_clocks clk]
 
 # Trigger port
 # Beats leave on the falling edge of tx_clk and the receiver samples them on the next rising edge, so the budget counts from that rising edge at the tx_clk pin.
@@ -48,10 +45,9 @@ set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
 # Chip reset
-# rst_n is asynchronous and released by a synchronizer in each domain, so only its delay is bounded. Its
-# input delay has no reference pin, because the mean tree latency would otherwise count against the bound.
 set core_clock [at_mean_arrival clk]
-set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+# rst_n is asynchronous and released by a synchronizer in each domain, so only its delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
