@@ -91,9 +91,9 @@ rules were not run on this GDS.
 Constraints withdrawn after the run
 -----------------------------------
 
-The run used three flow-side constraint changes that the CI checks of the
-placed design then failed on, so they were withdrawn and the SDCs are those
-of the placed runs:
+The run used three flow-side constraint changes. The first two failed the
+CI checks of the placed design, so all three were withdrawn and the SDCs are
+again those of the placed runs:
 
 * ``set_false_path -from [get_ports test_mode]`` in the flow SDC left the
   enables of the ten collar clock gates, which ``test_mode`` drives,
