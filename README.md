@@ -69,7 +69,10 @@ Closed:
 
 Open:
 
-- A routed layout of the current RTL, and a whole `signoff run` on it.
+- A routed layout of the current RTL, and a whole `signoff run` on it. The
+  first routed run used flow-side constraint changes that were withdrawn
+  afterwards (`runs/004-first-routed-run.rst`), so the back end has to run
+  again with the committed SDCs.
 - Hold, recovery and electrical misses of the first routed run, the
   `[[crossing]]` entries, the port budgets read against the pin edge, and
   the pad connections that the pad cells bring above Metal5.
