@@ -54,5 +54,48 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the flow swaps the flops for scan flops, stitches eight chains and muxes their ends onto tx_data"
 
+# Crossings between the core, receive and SPI domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo_a.wr_ptr_gray", "u_core.u_rx_fifo_a.wr_ptr[4]", "u_core.u_rx_fifo_a.rd_ptr_gray",
+  "u_core.u_rx_fifo_a.rd_ptr[4]", "u_core.u_rx_fifo_a.wr_overflow_toggle", "u_core.u_rx_fifo_b.wr_ptr_gray",
+  "u_core.u_rx_fifo_b.wr_ptr[4]", "u_core.u_rx_fifo_b.rd_ptr_gray", "u_core.u_rx_fifo_b.rd_ptr[4]",
+  "u_core.u_rx_fifo_b.wr_overflow_toggle", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle",
+  "u_core.u_reg_file.read_ack_toggle", "u_core.u_window_engine.ready"]
+reason = "Gray pointers, whose top bit synthesis shares with the binary pointer, one-bit toggles and the ready level, each into sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo_a.gen_word[*].word_data", "u_core.u_rx_fifo_b.gen_word[*].word_data"]
+reason = "FIFO words, read through a mux that the synchronized write pointer qualifies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.write_address", "u_core.u_spi_slave.write_data", "u_core.u_spi_slave.read_address"]
+reason = "request address and data, which the SPI slave holds until the register file has taken the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.read_data"]
+reason = "read data, which the register file holds until the SPI slave has taken the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_sync_rst_clk.q", "u_core.u_clock_reset.spi_release_reg", "u_core.u_clock_reset.half_release_reg"]
+reason = "the core reset clears the SPI hand-over registers asynchronously until 5 core cycles after rst_n rises, and the interface specification loses a transfer whose last SCK edge falls in that time"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.half_divider_reg"]
+modes = ["func", "mbist"]
+reason = "rst_n rising stops the divider asynchronously, and the synchronized core reset restarts it on a clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the chip reset, asserted asynchronously and released through sync_2ff in each domain"
+
 [power]
 workload = "test=workload"

@@ -1,7 +1,5 @@
 # Butterwort-HDT mission clocks and ports
 
-source /opt/signoff/sdc.tcl
-
 # Core clock
 create_clock -name clk -period 8.696 [get_ports clk]
 
@@ -26,10 +24,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source flow/sdc/butterwort_board.sdc
 
 # Receive ports
-set receive_clock [at_mean_arrival rx_clk]
+# Port budgets count from the clock's edge at its pin, as the pads see it, so the capture registers' hold
+# against the receive tree is closed by delay on the inputs.
 set receive_inputs [get_ports {rx_a_data[*] rx_a_frame rx_b_data[*] rx_b_frame}]
-set_input_delay {*}$receive_clock -max 4.0 $receive_inputs
-set_input_delay {*}$receive_clock -min 1.0 $receive_inputs
+set_input_delay -clock rx_clk -max 4.0 $receive_inputs
+set_input_delay -clock rx_clk -min 1.0 $receive_inputs
 
 # Trigger port
 # Beats leave on the falling edge of tx_clk and the receiver samples them on the next rising edge, so the budget counts from that rising edge at the tx_clk pin.
@@ -38,15 +37,13 @@ set_output_delay -clock tx_clk -max 7.0 $trigger_outputs
 set_output_delay -clock tx_clk -min 0.0 $trigger_outputs
 
 # SPI port
-set spi_clock [at_mean_arrival spi_sck]
-set_input_delay {*}$spi_clock -max 45.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -max 45.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock spi_sck -max 45.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Chip reset
-set core_clock [at_mean_arrival clk]
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n is asynchronous and released by a synchronizer in each domain, so only its delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

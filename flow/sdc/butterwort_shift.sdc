@@ -1,11 +1,17 @@
 # Butterwort-HDT scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # Select clk for every domain
 set_case_analysis 1 [get_ports test_mode]
 # Open every clock gate and scan mux
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the chip reset released through shift; in test mode rst_n reaches every register's reset
+# pin directly, so a low level would clear the chains.
+set_case_analysis 1 [get_ports rst_n]
+# The tester holds the memory test request low through shift.
+set_case_analysis 0 [get_ports mbist_en]
+# The tester holds spi_cs_n low through shift, because a high level clears the SPI frame registers
+# asynchronously in test mode too.
+set_case_analysis 0 [get_ports spi_cs_n]
 
 # Shift clock
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -21,9 +27,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source flow/sdc/butterwort_board.sdc
 
 # Scan inputs and outputs
-set shift_clock [at_mean_arrival clk]
-set_input_delay {*}$shift_clock -max 10.0 [all_inputs -no_clocks]
-set_input_delay {*}$shift_clock -min 0.0 [all_inputs -no_clocks]
+set_input_delay -clock clk -max 10.0 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 0.0 [all_inputs -no_clocks]
 set shift_outputs [get_ports {tx_data[*] tx_busy spi_miso}]
-set_output_delay {*}$shift_clock -max 10.0 $shift_outputs
-set_output_delay {*}$shift_clock -min 0.0 $shift_outputs
+set_output_delay -clock clk -max 10.0 $shift_outputs
+set_output_delay -clock clk -min 0.0 $shift_outputs
