@@ -5,6 +5,7 @@ SCRIPTS_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/butterwort
 FINAL_ODB ?= $(SCRIPTS_RESULTS)/6_final.odb
 FINAL_GDS ?= $(SCRIPTS_RESULTS)/6_final.gds
 FINAL_SPEF ?= $(SCRIPTS_RESULTS)/6_final.spef
+FINAL_DEF ?= $(SCRIPTS_RESULTS)/6_final.def
 SYNTH_NETLIST ?= $(SCRIPTS_RESULTS)/1_2_yosys.v
 NETLIST_ODB ?= $(FINAL_ODB)
 KEEPOUT_ODB ?= $(FINAL_ODB)
@@ -38,13 +39,14 @@ EXPECT_FAIL = scripts/expect_fail.sh
 
 .PHONY: own-scripts own-scripts-faults scan-shift-sim scan-shift-sim-fault xcheck-sim xcheck-sim-fault \
   xcheck-sim-netlist xcheck-sim-netlist-fault mbist-sim mbist-sim-fault gate-coverage gate-coverage-fault \
-  power-ratios power-ratios-fault ir-map ir-map-fault tm2-spacing tm2-spacing-fault keepout-gds keepout-gds-fault
+  power-ratios power-ratios-fault ir-map ir-map-fault tm2-spacing tm2-spacing-fault keepout-gds keepout-gds-fault \
+  top-layer top-layer-fault
 
 own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios ir-map \
-  tm2-spacing keepout-gds
+  tm2-spacing keepout-gds top-layer
 
 own-scripts-faults: scan-shift-sim-fault xcheck-sim-fault xcheck-sim-netlist-fault mbist-sim-fault \
-  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault
+  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault top-layer-fault
 
 # Netlist and cell models for simulation
 $(SCRIPTS_NETLIST): $(NETLIST_ODB) scripts/write_netlist.tcl
@@ -197,3 +199,13 @@ keepout-gds-fault: $(SCRIPTS_BUILD)/keepout.box
 	$(EXPECT_FAIL) keepout-gds-fault $(SCRIPTS_BUILD)/faults/keepout.log "keepout_gds: FAIL 1 shapes" \
 	  $(SCRIPTS_KLAYOUT_PYTHON) scripts/keepout_gds.py $(SCRIPTS_BUILD)/keepout/inside.gds --box $<
 	$(SCRIPTS_KLAYOUT_PYTHON) scripts/keepout_gds.py $(SCRIPTS_BUILD)/keepout/outside.gds --box $<
+
+# Signal wires on Metal1 to Metal5, port pins above it only on bond pads
+top-layer:
+	python3 scripts/top_layer.py $(FINAL_DEF)
+
+top-layer-fault:
+	@mkdir -p $(SCRIPTS_BUILD)/faults
+	python3 tests/cases/top_layer_route.py $(FINAL_DEF) $(SCRIPTS_BUILD)/faults/top_layer.def
+	$(EXPECT_FAIL) top-layer-fault $(SCRIPTS_BUILD)/faults/top_layer.log "shapes above Metal5" \
+	  python3 scripts/top_layer.py $(SCRIPTS_BUILD)/faults/top_layer.def
