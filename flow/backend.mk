@@ -10,9 +10,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(FLOW_ROOT)/sdc/butterwort_flow.sdc
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off extracts 12% more capacitance than the global route estimate that repair sees, and the detailed
+# route adds its detours, so slew and capacitance are repaired with a margin.
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
-# An input that selects the clock ahead of its reference pin makes the stock path reports hang.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+# The stock metric reports take half a minute a stage, and the flow's own timing and clock reports stand in.
 export SKIP_REPORT_METRICS = 1
 
 # Global route

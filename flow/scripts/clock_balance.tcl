@@ -192,6 +192,38 @@ proc split_far_loads {net reach} {
   return $added
 }
 
+# Keep every clock net to the kit's fanout of eight
+# The tree builder's top level can drive sixteen branch buffers. Such loads are sorted along x and each run
+# of eight gets a buffer of its own.
+proc split_wide_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} { return 0 }
+  set loads [lsort -integer -index 0 $loads]
+  set added 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    incr ::delay_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+      -location $location -buffer_name clock_branch_$::delay_count -net_name clock_branch_net_$::delay_count
+    incr added
+  }
+  return $added
+}
+
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -214,12 +246,16 @@ foreach mux {u_mux_rx u_mux_spi u_mux_half} {
   }
 }
 
-# Shorten the long leaf wires
+# Shorten the long leaf wires and split the wide nets
 set split 0
+set branched 0
 foreach root $roots {
-  foreach net [tree_nets $root] { incr split [split_far_loads $net [ord::microns_to_dbu 150]] }
+  foreach net [tree_nets $root] {
+    incr split [split_far_loads $net [ord::microns_to_dbu 150]]
+    incr branched [split_wide_net $net]
+  }
 }
-puts "clock balance: $split buffers added for far clock loads"
+puts "clock balance: $split buffers added for far clock loads, $branched for nets over fanout 8"
 
 # Measure the functional trees alone
 set_case_analysis 0 [get_ports test_mode]

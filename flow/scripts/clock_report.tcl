@@ -8,14 +8,14 @@ read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract a routed database, estimate a placed one
+# Extract a routed database with sign-off's rules, estimate a placed one
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   set spef [file join $::env(OBJECTS_DIR) clock_report_$::env(CORNERS).spef]
   write_spef $spef
   read_spef $spef

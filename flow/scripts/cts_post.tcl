@@ -8,13 +8,13 @@ source $scripts/macro_clock.tcl
 detailed_placement
 
 # Read the flow constraints again on the built tree
-# Port delays then count from the mean register arrival of each clock.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+source $scripts/receive_hold.tcl
 
 # Repair setup and hold at both corners
 repair_timing_helper
