@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/butterwort.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 include scripts/scripts.mk
 
@@ -39,9 +40,12 @@ ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Whole sign-off from a clean checkout
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) --no-print-directory own-scripts own-scripts-faults
+# The own checks run even when signoff reports misses, and the target fails if either fails.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-scripts own-scripts-faults || status=1; \
+	exit $$status
 
 test: ci
 

@@ -192,37 +192,81 @@ No signal of the digital core connects to it yet.
 Hand-off views
 --------------
 
-``make`` today builds the chip from synthesis through detailed placement
-(``make synth``, ``make floorplan``, ``make global-place`` and ``make
-place``, each rerun only when its inputs change). The hand-off views are
-built by the routed flow, which is not yet part of the Makefile. It writes
-them into ``build/flow/results/ihp-sg13g2/butterwort/base``, where the
-sign-off configuration reads the final database and GDS.
+``make views`` builds the routed chip through ``make gds`` and writes the
+hand-off views into ``build/views`` (``VIEWS_DIR``) in a few minutes. A view
+is written again only when the flow's results, the view scripts or the
+constraints have changed. To write the views of a routed run kept elsewhere,
+give its results folder, for example ``make -o gds views
+FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - State
    * - GDS
-     - sealed and filled layout with the pad ring (``6_final.gds``)
-     - built by the routed flow
-   * - netlist
-     - final Verilog netlist with scan (``6_final.v``)
-     - built by the routed flow
-   * - SPEF
-     - extracted parasitics at each corner
-     - built by the routed flow
-   * - SDC
-     - constraints for ``func``, ``shift`` and ``mbist``
-     - in ``flow/sdc`` now, and written out with the final database
+     - ``butterwort_chip.gds``
+     - sealed and filled layout with the pad ring
    * - LEF
-     - abstract of the chip for package and board tools
-     - built by the routed flow
+     - ``butterwort_chip.lef``
+     - abstract of the die with one pin on each bond pad, on TopMetal2, and
+       every layer from Metal1 to TopMetal2 blocked inside the pad ring
+   * - netlist
+     - ``butterwort_chip.v``
+     - final Verilog netlist with scan, without supply pins or physical cells
+   * - SPEF
+     - ``butterwort_chip_slow.spef``, ``butterwort_chip_typ.spef``,
+       ``butterwort_chip_fast.spef``
+     - parasitics extracted with the PDK's OpenRCX rules
    * - Liberty
-     - timing model of the chip at each corner
-     - built by the routed flow
+     - ``butterwort_chip_slow.lib``, ``butterwort_chip_typ.lib``,
+       ``butterwort_chip_fast.lib``
+     - timing model of the chip in the functional mode
+   * - SDC
+     - ``butterwort_func.sdc``, ``butterwort_shift.sdc``,
+       ``butterwort_mbist.sdc``
+     - constraints of each mode, with the files that they source copied in
+       line and named in the first line
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Cells and pads
+     - SRAM
+     - Capacitance
+   * - slow
+     - 1.08 V, 125 C, pads at 3.0 V
+     - 1.08 V, 125 C
+     - 1.12 times extracted
+   * - typ
+     - 1.20 V, 25 C, pads at 3.3 V
+     - 1.20 V, 25 C
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C, pads at 3.6 V
+     - 1.32 V, -55 C
+     - 0.88 times extracted
+
+The LEF step fails unless the abstract has the size of the die and every
+pin lies on the top layer of its bond pads. The seal ring and the fill are
+in the GDS only.
+
+Each timing model is written in an OpenROAD session that loads its own
+corner alone, from the routed database, the functional constraints and the
+SPEF of that corner, with propagated clocks. The arcs start at the pins,
+because the board driver of the constraints is left out, so your own timing
+adds its driver. The derates of the constraints are in the arcs and the
+clock uncertainty is not. ``test_mode``, ``scan_en`` and ``mbist_en`` are
+held by case analysis and have no arcs.
+
+Note that the models leave out the trigger port. ``tx_data`` and
+``tx_busy`` are launched by the internal half-rate clock, which the model
+writer cannot trace to a pin, so they have no arcs, and ``tx_clk`` has two
+arcs related to itself, which OpenSTA ignores with a warning (STA-1212).
+Take the trigger port's timing from the sign-off reports, which check it
+against its output budget.
 
 Sign-off state
 --------------
