@@ -248,7 +248,11 @@ A hit still ahead of the marker in the bank queue delays the window commands
 by one cycle. With eight credits and one issue per cycle while the marker
 travels, at most three are left when the marker arrives, so the longest
 case is 27 cycles, 5 below the limit. A bin without hits in the window skips
-the four reads and leaves after 17 or 18 cycles.
+the four reads and leaves after 17 or 18 cycles. Shortly after a change of
+``tx_busy`` (a restart, the start of a memory test, the receive FIFO's high
+mark) the transmit gate is still awake, and such a word can leave one or two
+cycles sooner. The bench skips the 17-or-18 check for 24 cycles after each
+change.
 
 The bench measures the latency in every run with traffic and reports at most
 29 cycles. It places the aligning edge at the 2nd rising ``clk`` edge after

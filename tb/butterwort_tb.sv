@@ -259,7 +259,7 @@ module butterwort_tb;
     #(length);
     rst_n = 1;
     reset_release_time = $realtime;
-    model.chip_in_reset = 0;
+    model.core_released(reset_release_time);
     $display("RESET %0d %0d", model.cycle_at(asserted), model.cycle_at(reset_release_time));
   endtask
 
@@ -430,9 +430,10 @@ module butterwort_tb;
   endtask
 
   // leave the memory test
-  task automatic memory_test_exit(string what);
+  task automatic memory_test_exit(string what, bit failed = 0);
     real fall;
     bit [15:0] status;
+    bit [15:0] expected;
     mbist_en = 0;
     fall = $realtime;
     model.restart_taken();
@@ -440,8 +441,39 @@ module butterwort_tb;
     expect_busy({what, " clear"});
     wait_ready(what, fall, READY_CYCLES + 100);
     read_register(REG_STATUS, status);
-    if ((status & (STATUS_READY | STATUS_ALIGNED | STATUS_MBIST_FAIL | STATUS_TX_BUSY)) != STATUS_READY)
+    expected = STATUS_READY | STATUS_MBIST_DONE | (failed ? STATUS_MBIST_FAIL : 16'h0000);
+    if ((status & ~STATUS_ALIGNED) != expected)
       fail($sformatf("%s: STATUS reads 0x%04x after the memory test", what, status));
+    expect_register(REG_MBIST_RESULT, failed ? ALL_MACROS : 16'h0000, {what, ", result kept"});
+  endtask
+
+  // Run the memory test with every macro access blocked by test_mode. Each
+  // read then returns a held value, so every macro must be reported failing.
+  task automatic blocked_memory_test(string what);
+    real start;
+    bit [15:0] status;
+    note($sformatf("%s: mbist_en rises, then test_mode for the whole March", what));
+    start = $realtime;
+    mbist_en = 1;
+    model.stop_timer(start, start + 4 * period, FLIGHT_CYCLES * period);
+    wait_cycles(FLIGHT_CYCLES + 6);
+
+    // The transmit pins and MISO belong to the scan test meanwhile.
+    model.chip_in_reset = 1;
+    u_spi.checking = 0;
+    test_mode = 1;
+    wait_until(start + (MBIST_CYCLES + 40) * period);
+    test_mode = 0;
+    wait_cycles(8);
+    model.chip_in_reset = 0;
+    u_spi.checking = 1;
+
+    // read the failing result
+    read_register(REG_STATUS, status);
+    if (status != (STATUS_MBIST_DONE | STATUS_MBIST_FAIL | STATUS_TX_BUSY))
+      fail($sformatf("%s: STATUS reads 0x%04x at the end of the memory test", what, status));
+    expect_register(REG_MBIST_RESULT, ALL_MACROS, what);
+    note($sformatf("%s: every macro reported failing", what));
   endtask
 
   // reset, then access at once
@@ -528,6 +560,7 @@ module butterwort_tb;
   task automatic run_one_layer();
     localparam int PER_PORT = 2400;
     localparam int LAYER = 6;
+    localparam int BURST_RECORDS = 28;
     bit [15:0] first_count;
     bit [15:0] last_count;
     real first_time;
@@ -557,6 +590,22 @@ module butterwort_tb;
     // drain and check
     settle();
     check_counters("one_layer");
+
+    // End short bursts on the layer at every phase of the bin, in steps of
+    // half a cycle, so that the last record of some burst takes the bank's
+    // last credit while the bank runs its window commands.
+    note($sformatf("one_layer: %0d bursts ending at each phase of the bin", 2 * BIN_CYCLES));
+    for (int burst = 0; burst < 2 * BIN_CYCLES; burst++) begin
+      real last_start;
+      last_start = model.next_boundary($realtime + 50 * period) + (burst / 2) * period + (burst % 2) * period / 2.0;
+      for (int i = 0; i < BURST_RECORDS; i++)
+        for (int port = 0; port < 2; port++)
+          model.queue[port].push_back(make_record(LAYER, random_range(0, 3), random_range(0, 63), random_range(1, 3),
+                                                  random_range(0, 1), last_start - (BURST_RECORDS - 1 - i) * 2.0 * model.rx_period, 8));
+      wait_until(last_start + 30 * period);
+    end
+    settle();
+    check_counters("one_layer bursts");
     $display("FIGURE layer_hits_per_bin %0.2f", rate);
   endtask
 
@@ -1175,6 +1224,10 @@ module butterwort_tb;
     expect_register(REG_STATUS, STATUS_READY, "after a reset in the memory test");
     expect_register(REG_MBIST_RESULT, 16'h0000, "after a reset in the memory test");
 
+    // fail every macro, then keep the result until the next test
+    blocked_memory_test("memory test with the macros blocked");
+    memory_test_exit("blocked memory test exit", 1);
+
     // test again, then traffic
     memory_test("full memory test after the reset");
     memory_test_exit("second memory test exit");
@@ -1333,7 +1386,7 @@ module butterwort_tb;
     #(200.0 + random_range(0, 999) / 100.0);
     rst_n = 1;
     reset_release_time = $realtime;
-    model.chip_in_reset = 0;
+    model.core_released(reset_release_time);
     u_spi.checking = 1;
     $display("RESET 0 %0d", model.cycle_at(reset_release_time));
   endtask
@@ -1342,6 +1395,8 @@ module butterwort_tb;
     if (model.words_seen > 0) begin
       note($sformatf("%0d trigger words checked, %0d with a shower start", model.words_seen, model.words_found));
       $display("FIGURE trigger_latency_cycles %0d", $rtoi(model.worst_latency + 0.5));
+      note($sformatf("%0d words timed from the aligning edge at the pins, %0d of them without hits",
+                     model.timed_words, model.quiet_words));
     end
     note($sformatf("%0d records sent, %0d discarded while not ready, %0d SPI frames",
                    model.sent_records[0] + model.sent_records[1], model.discarded, u_spi.frames));

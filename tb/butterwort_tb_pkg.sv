@@ -29,6 +29,25 @@ package butterwort_tb_pkg;
   localparam int FLIGHT_CYCLES = 34;
   localparam int MISSING_CYCLES = 40;
 
+  // Place the aligning edge 44.8 to 53.5 ns after the rx_clk edge that
+  // samples the aligning record's second beat, as the interface gives it for
+  // a merge that was asleep. The margin covers the rounding of those figures.
+  localparam real ALIGN_FROM_NS = 44.8;
+  localparam real ALIGN_TO_NS = 53.5;
+  localparam real EDGE_MARGIN_NS = 0.1;
+
+  // A record this near another one or a rate-period step may find the merge
+  // awake, which moves the aligning edge one cycle earlier.
+  localparam int AWAKE_CYCLES = 16;
+  localparam int RATE_STEP_CYCLES = 1024;
+
+  // A bin with no hit in its own or its leaving bin skips the window reads.
+  // A change of tx_busy wakes the transmitter early, so words near one are
+  // not timed against these figures.
+  localparam int QUIET_LATENCY_LOW = 17;
+  localparam int QUIET_LATENCY_HIGH = 18;
+  localparam int BUSY_GUARD_CYCLES = 24;
+
   // name the registers
   localparam bit [6:0] REG_ID = 7'h00;
   localparam bit [6:0] REG_CTRL = 7'h01;
@@ -70,6 +89,7 @@ package butterwort_tb_pkg;
   localparam bit [15:0] STATUS_MBIST_DONE = 16'h0004;
   localparam bit [15:0] STATUS_MBIST_FAIL = 16'h0008;
   localparam bit [15:0] STATUS_TX_BUSY = 16'h0010;
+  localparam bit [15:0] ALL_MACROS = 16'h03FF;
 
   typedef enum int {MASK_NEVER, MASK_SURE, MASK_MAYBE} mask_expect_t;
   typedef enum int {FATE_NONE, FATE_ACCEPT, FATE_LATE, FATE_EARLY, FATE_MALFORMED,
@@ -156,6 +176,7 @@ package butterwort_tb_pkg;
     bit idle_noise[2];
     bit sender_busy[2];
     bit busy_sampled;
+    real busy_change_time;
     int busy_high_samples;
     int sent_records[2];
     bit chip_in_reset;
@@ -195,9 +216,19 @@ package butterwort_tb_pkg;
     real stop_late;
     real stop_flight;
 
+    // place the aligning edge from the pins
+    bit pin_align_known;
+    real pin_align_early;
+    real pin_align_late;
+    real rate_origin;
+    real last_record_time;
+    int timed_words;
+    int quiet_words;
+
     // count hits per bin
     int counts[HALF_LAYERS][256][3];
     int pool_size[256];
+    int touched[256];
     int pool_layer[256];
     int pool_threshold[256];
     pool_t pool_kind[256];
@@ -232,6 +263,7 @@ package butterwort_tb_pkg;
       sender_busy[0] = 0;
       sender_busy[1] = 0;
       busy_sampled = 1;
+      busy_change_time = 0.0;
       busy_high_samples = 0;
       sent_records[0] = 0;
       sent_records[1] = 0;
@@ -243,6 +275,11 @@ package butterwort_tb_pkg;
       ever_aligned = 0;
       unsure_from = -1.0;
       unsure_to = -1.0;
+      pin_align_known = 0;
+      rate_origin = 0.0;
+      last_record_time = -1.0e9;
+      timed_words = 0;
+      quiet_words = 0;
       foreach (found_layers[l]) found_layers[l] = 0;
       reset_state();
     endfunction
@@ -252,6 +289,14 @@ package butterwort_tb_pkg;
       int m;
       m = $rtoi($floor((t - clock_phase) / period + 1.0e-6)) + 1;
       return clock_phase + (m + n - 1) * period;
+    endfunction
+
+    function real first_edge_from(real t);
+      return clock_phase + $ceil((t - clock_phase) / period - 1.0e-6) * period;
+    endfunction
+
+    function real last_edge_to(real t);
+      return clock_phase + $floor((t - clock_phase) / period + 1.0e-6) * period;
     endfunction
 
     function int cycles_since(real from, real t);
@@ -342,6 +387,7 @@ package butterwort_tb_pkg;
       foreach (counts[h, b, t]) counts[h][b][t] = 0;
       foreach (pool_size[b]) begin
         pool_size[b] = 0;
+        touched[b] = 0;
         pool_kind[b] = POOL_NONE;
         pool_layer[b] = 0;
         pool_threshold[b] = 0;
@@ -440,6 +486,18 @@ package butterwort_tb_pkg;
       busy_sampled = 1;
     endfunction
 
+    // Rate periods count from the end of a core reset.
+    function void core_released(real t);
+      chip_in_reset = 0;
+      rate_origin = t;
+    endfunction
+
+    function bit near_rate_step(real t);
+      int into;
+      into = $rtoi($floor((t - rate_origin) / period)) % RATE_STEP_CYCLES;
+      return into < AWAKE_CYCLES || into >= RATE_STEP_CYCLES - AWAKE_CYCLES;
+    endfunction
+
     // align the bin timer
     function void align(int tag, real rx_time);
       if (epoch_live) begin
@@ -458,6 +516,11 @@ package butterwort_tb_pkg;
       align_rx_time = rx_time;
       align_time = edge_after(rx_time, CROSSING_MIN);
       next_close = 1;
+
+      // Judge word times from the pins only when the merge was asleep.
+      pin_align_early = first_edge_from(rx_time + ALIGN_FROM_NS - EDGE_MARGIN_NS);
+      pin_align_late = last_edge_to(rx_time + ALIGN_TO_NS + EDGE_MARGIN_NS);
+      pin_align_known = rx_time - last_record_time > AWAKE_CYCLES * period && !near_rate_step(rx_time);
       note($sformatf("bin timer aligns to tag 0x%02x (W %0d, L %0d, AHEAD %0d)",
                      tag, window_length, latency, ahead));
     endfunction
@@ -539,6 +602,7 @@ package butterwort_tb_pkg;
         // A record this near a restart may be taken before it or discarded by it.
         if (malformed) fail("bench: malformed record at a restart");
         accepted_maybe++;
+        touched[tag]++;
         fate = FATE_DISCARD;
       end else if (!ready || chip_in_reset) begin
         discarded++;
@@ -561,22 +625,27 @@ package butterwort_tb_pkg;
           if (item != null && (item.mask_expect != MASK_NEVER || item.may_overflow))
             fail("bench: record both undecided in time and masked or overflowing");
           add_pool(kind, layer, threshold, tag);
+          touched[tag]++;
         end else if (item != null && item.mask_expect == MASK_SURE) begin
           expect_masked++;
           fate = FATE_MASKED;
         end else if (item != null && item.mask_expect == MASK_MAYBE) begin
           if (weight[threshold - 1] != 0) fail("bench: possibly masked record on a weighted threshold");
           masked_maybe++;
+          touched[tag]++;
           fate = FATE_MASKED;
         end else if (item != null && item.may_overflow) begin
           add_pool(POOL_OVERFLOW, layer, threshold, tag);
+          touched[tag]++;
           fate = FATE_POOL;
         end else begin
           fate = FATE_ACCEPT;
           expect_records++;
+          touched[tag]++;
           add_count(layer, chip, threshold, tag);
         end
       end
+      last_record_time = rx_time;
       if (item != null && item.expect_fate != FATE_NONE && item.expect_fate != fate)
         fail($sformatf("bench: record 0x%08x has fate %s, the test meant %s",
                        record, fate.name(), item.expect_fate.name()));
@@ -668,6 +737,7 @@ package butterwort_tb_pkg;
       if (latency_cycles > worst_latency) worst_latency = latency_cycles;
       if (latency_cycles > LATENCY_LIMIT + ALIGN_SLACK)
         fail($sformatf("trigger word of bin 0x%02x leaves %0.1f cycles after the close", bin, latency_cycles));
+      if (pin_align_known) check_pin_latency(bin, launch_time);
       words_seen++;
       if (word[22]) begin
         words_found++;
@@ -675,7 +745,38 @@ package butterwort_tb_pkg;
       end
       for (int h = 0; h < HALF_LAYERS; h++)
         for (int t = 0; t < 3; t++) counts[h][(bin - window_length) & 255][t] = 0;
+      touched[(bin - window_length) & 255] = 0;
       next_close++;
+    endfunction
+
+    // Time a word from the aligning edge that the interface gives. Every word
+    // leaves within the latency limit, and a bin whose own and leaving bins
+    // took no hit leaves 17 or 18 cycles after its close.
+    function void check_pin_latency(int bin, real launch_time);
+      int cycles_early;
+      int cycles_late;
+      bit quiet;
+      cycles_early = $rtoi($floor((launch_time - close_from(pin_align_early)) / period + 0.5));
+      cycles_late = $rtoi($floor((launch_time - close_from(pin_align_late)) / period + 0.5));
+      timed_words++;
+      if (cycles_late > LATENCY_LIMIT)
+        fail($sformatf("trigger word of bin 0x%02x leaves %0d cycles after the close at the pins' aligning edge",
+                       bin, cycles_late));
+      quiet = touched[bin] == 0 && touched[(bin - window_length) & 255] == 0
+              && launch_time - busy_change_time > BUSY_GUARD_CYCLES * period;
+      if (!quiet) return;
+      quiet_words++;
+      if (!quiet_latency(cycles_early) && !quiet_latency(cycles_late))
+        fail($sformatf("trigger word of bin 0x%02x, without hits, leaves %0d cycles after its close, expected %0d or %0d",
+                       bin, cycles_late, QUIET_LATENCY_LOW, QUIET_LATENCY_HIGH));
+    endfunction
+
+    function real close_from(real aligning_edge);
+      return aligning_edge + BIN_CYCLES * next_close * period;
+    endfunction
+
+    function bit quiet_latency(int cycles);
+      return cycles >= QUIET_LATENCY_LOW && cycles <= QUIET_LATENCY_HIGH;
     endfunction
 
     // Treat a close this near a write as seeing the old or the new value.

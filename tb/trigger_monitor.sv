@@ -55,6 +55,7 @@ module trigger_monitor (
     if (enabled && rst_n && !model.chip_in_reset) begin
 
       // sample flow control
+      if (tx_busy != model.busy_sampled) model.busy_change_time = $realtime;
       model.busy_sampled = tx_busy;
       if (tx_busy && model.ready) model.busy_high_samples++;
 

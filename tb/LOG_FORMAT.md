@@ -39,3 +39,5 @@ The words of bins that close within 34 cycles before a reset, the start of a mem
 ## Limits of the check
 
 The model does not simulate the receive FIFOs or the bank queues. When one bank queue is full, records wait at the merge for an unknown time, and you must give that wait to the checker with `--slack N` (in cycles). `DROP_OVERFLOW` is not predicted, so a run whose sender ignores `tx_busy` can only be checked for its words. The first rate period is taken to start when the chip becomes ready, and a noise scan is taken as instantaneous at each period boundary, so a masked pad should take no hits in the first 1,100 cycles of a period in the masking run. Counts above 1023 per threshold are exact, but the checker does not widen them for records near a close.
+
+The model does not know `test_mode`. The `mbist` run holds `test_mode` high through one memory test, which blocks every macro access, so the chip reports all ten macros failing until the next test starts. The checker expects a passing result and reports the two reads of `STATUS` and the two reads of `MBIST_RESULT` in that time as mismatches, so `CHECK FAIL` with exactly those four is the expected outcome for that run.

@@ -35,15 +35,35 @@ in the specification can be followed into the bench.
    still high. The bench lowers `mbist_en` while `rst_n` is low and raises it
    again after the chip is ready. (run `mbist`)
 
-6. **`STATUS.mbist_done` after the test.** Its value after `mbist_en` falls
-   is not stated, so the bench reads it only at the end of the test.
+6. **A memory test with `test_mode` high.** The specification forces every
+   macro enable low while `test_mode` is high and says nothing more about
+   `test_mode` during the memory test. The bench raises `test_mode`, with
+   `scan_en` low, from the 40th cycle of one test until after its end. It
+   expects `STATUS.mbist_done` and `STATUS.mbist_fail` set and
+   `MBIST_RESULT` at 0x3FF, because every read of the March then returns a
+   held value, and it expects all three kept after `mbist_en` falls until
+   the next test clears them. The trigger port and `spi_miso` are not
+   judged while `test_mode` is high. (run `mbist`)
 
 ## Timing as seen by the bench
 
-7. **The aligning edge.** "2 to 4 core cycles" after the `rx_clk` edge is
-   read as the 2nd to 4th rising `clk` edge after it. The bench takes the
-   2nd as the aligning edge for the latency figure, and for judging tags it
-   allows one cycle more of crossing and three cycles of lateness.
+7. **The aligning edge.** For the latency figure and for judging tags the
+   bench takes the 2nd rising `clk` edge after the `rx_clk` edge that
+   samples the aligning record's second beat, and it allows one cycle more
+   of crossing and three cycles of lateness. This places the edge four or
+   five cycles early, so the figure overstates the latency. Separately,
+   the bench times every word from the edge that the interface gives (44.8
+   to 53.5 ns after that `rx_clk` edge, with 0.1 ns of margin for the
+   rounding) and requires it within 32 cycles of its close. A bin whose
+   own and leaving bins took no hit must send its last beat 17 or 18
+   cycles after its close, which is the specification's latency budget
+   without window reads. The bench judges these times only when no record
+   reached the pins in the 16 cycles before the aligning record and the
+   record is more than 16 cycles from a 1024-cycle rate step, since the
+   merge can then be awake, and it skips the 17 or 18 cycle test for a word
+   within 24 cycles of a change of `tx_busy`, which wakes the transmitter
+   early. The simulation has no late-resolving synchronizer flop. (every
+   run with traffic)
 
 8. **A restart and its words.** The bench requires the words of every bin
    that closed at least 3 cycles before the 32nd edge of the `CTRL.restart`
