@@ -8,6 +8,7 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.max_hier()
 
 # Leave out the fill, which hides the routing at this size

@@ -49,12 +49,15 @@ def drawn(number):
 # Outline every instance before the seal ring adds its own
 cell_outlines = pya.Region()
 pad_outlines = pya.Region()
+ring_fillers = pya.Region()
 macro_outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     cell_outlines.insert(instance.bbox())
     if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         pad_outlines.insert(instance.bbox())
+    if name.startswith(("sg13g2_Corner", "sg13g2_Filler")):
+        ring_fillers.insert(instance.bbox())
     elif name.startswith("RM_IHPSG13"):
         macro_outlines.insert(instance.bbox())
 cell_outlines.merge()
@@ -105,20 +108,29 @@ def density(number):
 # Device layers stay 1.1 um off every cell outline and the seal ring, which covers the kit's spacing to
 # GatPoly, Cont, NWell and TRANS inside them. The cells leave both layers short of their global minimum
 # (35% and 15%), so the free area is cut into stripes, each wide in proportion to what its layer lacks.
-device_area = open_area - cell_outlines.sized(um(1.1)) - drawn(1).sized(um(1.1))
-activ_short = max(0.0, 38.0 - density(1)) / 64.0
-gatpoly_short = max(0.0, 17.0 - density(5)) / 74.0
+# Activ also fills the keep-out, which bars only cells and Metal1 to Metal5, because the 800 um window over
+# the northeast corner has no other room for it.
+device_area = inside - pad_outlines.sized(um(3.0)) - cell_outlines.sized(um(1.1)) - drawn(1).sized(um(1.1))
+activ_short = max(0.0, 35.0 - density(1)) / 78.0
+gatpoly_short = max(0.0, 17.5 - density(5)) / 80.0
 gatpoly_share = gatpoly_short / max(activ_short + gatpoly_short, 1e-6)
-period = 40.0
+period = 100.0
 stripes = pya.Region()
 for index in range(int(die.width() / um(period)) + 1):
     left = die.left + index * um(period)
     stripes.insert(pya.Box(left, die.bottom, left + um(period * gatpoly_share), die.top))
+
+# Give the keep-out and the windows around it to Activ alone
+# Activ has a 25% minimum in every 800 um window and GatPoly only a global one, so the 400 um around the
+# keep-out take no GatPoly.
+stripes -= keepout.sized(um(400.0))
 log(f"Activ {density(1):.1f}% and GatPoly {density(5):.1f}% before fill, "
     f"GatPoly gets {100 * gatpoly_share:.0f}% of the free area")
-added = fill(device_area - stripes.sized(um(1.1), 0), 1, 4.0, 4.0, 1.0)
+added = fill(device_area - stripes.sized(um(1.1), 0), 1, 4.6, 4.6, 0.6)
 log(f"Activ: {added} fill shapes, density {density(1):.1f}%")
-added = fill(device_area & stripes, 5, 5.0, 5.0, 0.8)
+gatpoly_area = device_area & stripes
+added = fill(gatpoly_area, 5, 5.0, 10.0, 0.8)
+added += fill(gatpoly_area - region(5, 22).sized(um(0.8)), 5, 5.0, 5.0, 0.8)
 log(f"GatPoly: {added} fill shapes, density {density(5):.1f}%")
 
 # Fill Metal1 on the row grid
@@ -130,15 +142,25 @@ added = fill(metal_area, 8, 2.0, 2.2, 0.6, row_height - 2.2, row_origin + (row_h
 log(f"metal 8: {added} fill shapes, density {density(8):.1f}%")
 
 # Fill Metal2 to Metal5
-# Macro outlines stay clear below Metal5, since the macros block Metal1 to Metal4 as a whole. The upper
-# layers carry more routing and get a sparser grid, to stay under the 60% maximum.
-for number, space in ((10, 0.8), (30, 1.2), (50, 1.2), (67, 1.2)):
-    metal_area = open_area - drawn(number).sized(um(0.8))
+# Macro outlines stay clear below Metal5, since the macros block Metal1 to Metal4 as a whole. Metal2 runs
+# between dense pins and needs the closest clearance to reach 35%. The upper layers carry more routing and
+# get a sparser grid, to stay under the 60% maximum. The 800 um windows over the keep-out, which bars Metal1
+# to Metal5, reach 25% only with a dense grid within 400 um of it and with fill in the pad ring's filler and
+# corner cells where they carry none of the layer.
+cuts = {10: (19, 29), 30: (29, 49), 50: (49, 66), 67: (66, 125)}
+for number, clearance, space in ((10, 0.45, 0.5), (30, 0.8, 0.9), (50, 0.8, 0.9), (67, 0.8, 0.9)):
+    metal_area = open_area - drawn(number).sized(um(clearance))
+    ring_area = ring_fillers - keepout.sized(um(2.0)) - drawn(number).sized(um(clearance))
+    for cut in cuts[number]:
+        ring_area -= drawn(cut).sized(um(clearance))
+    metal_area += ring_area
     if number != 67:
         metal_area -= macro_outlines.sized(um(0.8))
-    added = fill(metal_area, number, 2.0, 2.0, space)
-    metal_area -= region(number, 22).sized(um(0.8))
-    added += fill(metal_area, number, 1.0, 1.0, 0.6)
+    near = metal_area & keepout.sized(um(400.0))
+    added = fill(near, number, 2.0, 2.0, 0.5)
+    added += fill(metal_area - near, number, 2.0, 2.0, space)
+    metal_area -= region(number, 22).sized(um(space))
+    added += fill(metal_area, number, 1.0, 1.0, space)
     log(f"metal {number}: {added} fill shapes, density {density(number):.1f}%")
 
 # Fill TopMetal1 and TopMetal2
@@ -147,6 +169,19 @@ for number, clearance in ((126, 3.0), (134, 5.0)):
     metal_area = open_area - drawn(number).sized(um(clearance))
     added = fill(metal_area, number, 5.0, 10.0, 3.0)
     log(f"top metal {number}: {added} fill shapes, density {density(number):.1f}%")
+
+# Report the sparsest 800 um window over the keep-out
+corner = keepout.bbox()
+quadrant = pya.Region(pya.Box(corner.left - um(800.0), corner.bottom - um(800.0), die.right, die.top))
+for number in (1, 10, 30, 50, 67):
+    total = (drawn(number) + region(number, 22)) & quadrant
+    total.merge()
+    lowest = 100.0
+    for x in range(corner.left - um(400.0), die.right - um(800.0) + 1, um(80.0)):
+        for y in range(corner.bottom - um(400.0), die.top - um(800.0) + 1, um(80.0)):
+            window = pya.Box(x, y, x + um(800.0), y + um(800.0))
+            lowest = min(lowest, 100.0 * (total & pya.Region(window)).area() / window.area())
+    log(f"layer {number}: {lowest:.1f}% in the sparsest 800 um window over the keep-out")
 
 # Write the top cell alone, without the kit's PCell context
 options = pya.SaveLayoutOptions()
