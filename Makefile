@@ -34,7 +34,7 @@ bench:
 
 # Sign-off groups that CI runs
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
 
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -19,9 +19,11 @@ GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/config.mk
 # backend.mk feeds the stages from the clock tree on.
 CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/macro_clock.tcl
+  flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl
+ECO_INPUTS = flow/backend.mk flow/scripts/eco.tcl flow/sdc/butterwort_func.sdc flow/sdc/butterwort_shift.sdc \
+  flow/sdc/butterwort_mission.sdc flow/sdc/butterwort_board.sdc
 FINAL_INPUTS = flow/backend.mk
 
 # Run ORFS steps unless the stamp of the stage's inputs is unchanged
@@ -52,7 +54,8 @@ define run_step
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts global-route route final gds layout-picture clock-report ci-place \
+.PHONY: synth floorplan global-place place cts global-route route eco final gds layout-picture clock-report \
+  timing-final ci-place \
   check-placed check-floorplan check-floorplan-fault timing-place
 
 synth:
@@ -79,8 +82,30 @@ route: global-route
 	$(call run_stage,route,$(ROUTE_INPUTS),global_route,5_route.odb,\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call run_stage,final,$(FINAL_INPUTS),route,6_final.odb,do-finish)
+# Repair the routed database with extracted wires, one mode and corner a round: the functional mode at the
+# slow corner, its hold at the fast corner, hold in shift mode at the slow corner, the functional mode's last
+# setup misses, slew, capacitance and the large hold misses of the scan inputs, the setup misses that round 5
+# leaves on the receive inputs, and hold in shift mode at the fast corner. The last setup misses are
+# buffered by the round's own step, since repair_timing stops on them (RSZ-0074) once nets have been routed
+# again.
+# Arguments: round, mode, corner, input, output, repairs.
+ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) CORNERS=$(3) ECO_INPUT=$(4) \
+  ECO_OUTPUT=$(5) ECO_SDC=flow/sdc/butterwort_$(2).sdc ECO_REPAIR="$(6)"
+ECO_ROUND = $(ORFS) run RUN_LOG_NAME_STEM=5_4_extract_$(1)_$(2)_$(3) ECO_STEP=extract $(ECO_ARGS) && \
+  $(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) ECO_STEP=repair $(ECO_ARGS)
+eco: route
+	$(call run_step,eco,$(ECO_INPUTS),route,6_1_fill.odb,\
+	  $(call ECO_ROUND,1,func,slow,5_route.odb,5_4_eco_1.odb,design setup hold) && \
+	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,hold) && \
+	  $(call ECO_ROUND,3,shift,slow,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
+	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,heavy hold) && \
+	  $(call ECO_ROUND,5,shift,slow,5_4_eco_4.odb,5_4_eco_5.odb,design delay hold) && \
+	  $(call ECO_ROUND,6,func,slow,5_4_eco_5.odb,5_4_eco_6.odb,heavy resize hold) && \
+	  $(call ECO_ROUND,7,shift,fast,5_4_eco_6.odb,6_1_fill.odb,hold) && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
+
+final: eco
+	$(call run_stage,final,$(FINAL_INPUTS),eco,6_final.odb,do-6_final.sdc do-6_report)
 
 # Stream the layout, then add the seal ring and fill in its top cell
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -98,6 +123,13 @@ gds: final
 layout-picture: gds
 	$(KLAYOUT_KIT) -r flow/scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=doc/layout.png -rd size=800
+
+# Report routed timing in each mode at the slow and fast corners
+timing-final: final
+	for mode in func shift mbist; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner \
+	    CORNERS=$$corner CHECK_ODB=6_final.odb TIMING_SDC=flow/sdc/butterwort_$$mode.sdc || exit 1; \
+	done; done
 
 # Report insertion delay, skew and the macro lead at each corner
 CLOCK_ODB ?= 4_cts.odb

@@ -1,0 +1,186 @@
+# Timing ECO on the routed database
+#
+# One round in one sign-off mode at one corner: extract the routed wires, repair with the mode's constraints,
+# then place, route and fill only what changed. The environment names the round:
+#   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
+#   ECO_SDC                the mode's constraints, as sign-off reads them
+#   CORNERS                the one corner of the round, slow or fast
+#   ECO_REPAIR             any of design, setup, hold
+#   ECO_NAME               the round's name in reports and file names
+# With two corners in one session the divided and forwarded clocks take the slow corner's latency at the
+# fast one too, and repair then chases hold misses on the trigger port that no corner has.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+log_cmd read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set eco $::env(ECO_NAME)
+set ::corner $::env(CORNERS)
+set repairs $::env(ECO_REPAIR)
+set block [ord::get_db_block]
+
+if {[llength $::corner] != 1} { error "eco $eco: one corner a round, not '$::corner'" }
+
+# Extract the routed wires
+# The kit's extraction rules and cut resistances, with the capacitance scaled by 1.12 at the slow corner
+# and 0.88 at the fast one, as the sign-off corners take them. Extraction rewrites the router's patches, so
+# it runs in a session of its own (ECO_STEP = extract) that leaves the database alone.
+proc eco_extract {name} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set scale [dict get {slow 1.12 fast 0.88} $::corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $::env(OBJECTS_DIR)/eco_${name}.spef
+}
+
+proc eco_report {eco when} {
+  puts [format "eco %s %s at %s: %d slew and %d capacitance over" $eco $when $::corner \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  eco_extract $eco
+  exit
+}
+read_spef $::env(OBJECTS_DIR)/eco_${eco}.spef
+
+# Leave the trigger port to its clock scripts
+# Its budgets count from the forwarded tx_clk, whose latency the clock scripts set against the beats; repair
+# on it would move the beats away from the clock.
+set_false_path -to [get_ports {tx_data[*] tx_busy}]
+
+eco_report $eco before
+
+# Remember every cell as it stands
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair with the routed parasitics
+# Nets that the repair changes are estimated from the incremental global route.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+if {"design" in $repairs} {
+  log_cmd repair_design -slew_margin 20 -cap_margin 20
+}
+if {"setup" in $repairs} {
+  log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
+}
+# Drive the slow nets of the failing paths from a buffer beside their driver
+# repair_timing cannot rebuffer some long nets of small gates (RSZ-0075), and their slew then takes most of a
+# path. Each output on a path within the margin whose slew is over 0.6 ns gets an sg13g2_buf_8, or with
+# resize becomes one where the driver is already a small buffer.
+if {"heavy" in $repairs} {
+  set heavy {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.15] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
+      set net [get_nets -of_objects $pin]
+      if {[dict exists $heavy [get_full_name $net]]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      dict set heavy [get_full_name $net] 1
+      if {"resize" in $repairs && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] sg13g2_buf_8
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_heavy -net_name eco_heavy_net
+    }
+  }
+  puts "eco $eco: [dict size $heavy] slow nets given a buffer"
+}
+# Delay the inputs of large hold misses
+# Hold repair adds one buffer at a time and stops short of misses of several nanoseconds, such as the scan
+# inputs, which the pads time from the clk pin while the chain heads clock 4.9 ns later at the slow corner.
+# Each endpoint more than 0.3 ns short gets a chain of delay cells beside it that covers its miss with 0.3 ns
+# to spare.
+if {"delay" in $repairs} {
+  set delay_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
+  set delayed 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max -0.3] {
+    set pin [get_property $path endpoint]
+    set need [expr {0.3 - [get_property $path slack]}]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach {cell step} $delay_steps {
+      while {$need >= $step} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name eco_delay \
+          -net_name eco_delay_net
+        incr delayed
+        set need [expr {$need - $step}]
+      }
+    }
+  }
+  puts "eco $eco: $delayed delay cells on large hold misses"
+}
+if {"hold" in $repairs} {
+  log_cmd repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -repair_tns 100
+}
+
+# Place only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set added [llength [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : 1}}]]
+puts "eco $eco: $added cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets, mend antennas, fill the rows again
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco}_drc.rpt -droute_end_iter 64 -verbose 1]
+log_cmd detailed_route {*}$route_args
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "eco $eco: antennas, round $round, $violations nets over the limit"
+  if {!$violations} break
+  repair_antennas -ratio_margin 30
+  detailed_placement
+  check_placement
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if {![design_is_routed]} { error "eco $eco: the design has unrouted nets" }
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
