@@ -151,10 +151,15 @@ IR_ODB ?= $(POWER_ODB)
 IR_ARGS = --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --liberty $(SCRIPTS_LIBERTY) --rc $(SCRIPTS_PLATFORM)/setRC.tcl \
   --vcd $(SCRIPTS_BUILD)/power/full.vcd --threads $(SCRIPTS_THREADS)
 
-ir-map: power-ratios
+# The map takes the full-load activity that power-ratios writes, whether or not the ratios pass.
+IR_VCD_CHECK = @test -f $(SCRIPTS_BUILD)/power/full.vcd || { echo "ir map: FAIL, no full-load activity; run make power-ratios first"; exit 1; }
+
+ir-map:
+	$(IR_VCD_CHECK)
 	python3 scripts/ir_map.py --odb $(IR_ODB) $(IR_ARGS) --build $(SCRIPTS_BUILD)/ir
 
-ir-map-fault: power-ratios
+ir-map-fault:
+	$(IR_VCD_CHECK)
 	@mkdir -p $(SCRIPTS_BUILD)/ir_fault
 	FAULT_IN=$(IR_ODB) FAULT_OUT=$(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb \
 	  openroad -no_splash -exit tests/cases/narrow_straps.tcl
