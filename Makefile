@@ -44,7 +44,7 @@ ci-early: global-place
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-scripts own-scripts-faults || status=1; \
+	$(MAKE) --no-print-directory -k own-scripts own-scripts-faults || status=1; \
 	exit $$status
 
 test: ci

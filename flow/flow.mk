@@ -82,12 +82,13 @@ route: global-route
 	$(call run_stage,route,$(ROUTE_INPUTS),global_route,5_route.odb,\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair the routed database with extracted wires, one mode and corner a round: the functional mode at the
-# slow corner, its hold at the fast corner, hold in shift mode at the slow corner, the functional mode's last
-# setup misses, slew, capacitance and the large hold misses of the scan inputs, the setup misses that round 5
-# leaves on the receive inputs, and hold in shift mode at the fast corner. The last setup misses are
-# buffered by the round's own step, since repair_timing stops on them (RSZ-0074) once nets have been routed
-# again.
+# Repair the routed database with extracted wires, one mode and corner a round
+# The rounds take the functional mode at the slow corner, its hold at the fast corner, hold in shift mode at
+# the slow corner, the functional mode's last setup misses, slew, capacitance and the large hold misses of
+# the scan inputs, and the setup misses that round 5 leaves on the receive inputs. Rounds 4 and 6 buffer the
+# last setup misses with their own step, since repair_timing stops on them (RSZ-0074) once nets have been
+# routed again. A seventh round for a 10 ps hold miss in shift mode at the fast corner put its buffer at a
+# receive pad, where it cost the receive capture 0.7 ns of setup, and was dropped.
 # Arguments: round, mode, corner, input, output, repairs.
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) CORNERS=$(3) ECO_INPUT=$(4) \
   ECO_OUTPUT=$(5) ECO_SDC=flow/sdc/butterwort_$(2).sdc ECO_REPAIR="$(6)"
@@ -100,8 +101,7 @@ eco: route
 	  $(call ECO_ROUND,3,shift,slow,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
 	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,heavy hold) && \
 	  $(call ECO_ROUND,5,shift,slow,5_4_eco_4.odb,5_4_eco_5.odb,design delay hold) && \
-	  $(call ECO_ROUND,6,func,slow,5_4_eco_5.odb,5_4_eco_6.odb,heavy resize hold) && \
-	  $(call ECO_ROUND,7,shift,fast,5_4_eco_6.odb,6_1_fill.odb,hold) && \
+	  $(call ECO_ROUND,6,func,slow,5_4_eco_5.odb,6_1_fill.odb,heavy resize hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco
