@@ -109,7 +109,8 @@ def density(number):
 # GatPoly, Cont, NWell and TRANS inside them. The cells leave both layers short of their global minimum
 # (35% and 15%), so the free area is cut into stripes, each wide in proportion to what its layer lacks.
 # Activ also fills the keep-out, which bars only cells and Metal1 to Metal5, because the 800 um window over
-# the northeast corner has no other room for it.
+# the northeast corner has no other room for it. There it takes about 45% of the area, since the I/O cells
+# beside it already carry much Activ and the same windows must stay under 65%.
 device_area = inside - pad_outlines.sized(um(3.0)) - cell_outlines.sized(um(1.1)) - drawn(1).sized(um(1.1))
 activ_short = max(0.0, 35.0 - density(1)) / 78.0
 gatpoly_short = max(0.0, 17.5 - density(5)) / 80.0
@@ -126,7 +127,9 @@ for index in range(int(die.width() / um(period)) + 1):
 stripes -= keepout.sized(um(400.0))
 log(f"Activ {density(1):.1f}% and GatPoly {density(5):.1f}% before fill, "
     f"GatPoly gets {100 * gatpoly_share:.0f}% of the free area")
-added = fill(device_area - stripes.sized(um(1.1), 0), 1, 4.6, 4.6, 0.6)
+activ_area = device_area - stripes.sized(um(1.1), 0)
+added = fill(activ_area - keepout, 1, 4.6, 4.6, 0.6)
+added += fill(activ_area & keepout.sized(-um(1.0)), 1, 4.6, 4.6, 2.3)
 log(f"Activ: {added} fill shapes, density {density(1):.1f}%")
 gatpoly_area = device_area & stripes
 added = fill(gatpoly_area, 5, 5.0, 10.0, 0.8)
