@@ -60,8 +60,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - ``test_mode`` selects ``clk`` for the ``clk_half`` domain, and the
        divider stays out of the chains.
-     - ``scripts/scan_shift_sim.py``, all eight chains on the placed
-       netlist (final netlist pending)
+     - ``scripts/scan_shift_sim.py``, all eight chains on the final
+       netlist (``runs/008-routed-eco.rst``)
    * - R7
      - A noise row at the north edge left its channel only a 19.5 um slot
        beside the keep-out for at least 156 bank result wires.
@@ -82,8 +82,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The macro clock lead is about 0.9 ns at the slow corner and 0.4 ns
        at the fast one.
-     - ``runs/004-first-routed-run.rst``, lead 0.888 ns at the slow
-       corner and 0.435 ns at the fast one (after the clock tree)
+     - ``runs/008-routed-eco.rst``, lead 0.695 ns at the slow corner and
+       0.259 ns at the fast one on the final layout, under target; SRAM
+       input hold is met at every corner
    * - R10
      - One occupancy flag decided both window commands, so a bin could
        leave the window without being subtracted.
@@ -110,8 +111,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - A planned delay on each receive input, or capture registers placed
        where the wire supplies the delay.
-     - ``runs/004-first-routed-run.rst``, receive inputs held in ``func``
-       at every corner
+     - ``runs/008-routed-eco.rst``, receive inputs held in ``func`` and
+       ``shift`` at every corner
    * - R14
      - The cell ceiling of 64,000 is twice the estimate.
      - minor
@@ -151,10 +152,10 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Metal fill can enter the analog keep-out after the only check of
        it, which runs on the placed design.
      - serious
-     - The fill step leaves the keep-out empty, and the final GDS is
-       checked for any Metal1 to Metal5 shape inside it.
-     - ``scripts/keepout_gds.py`` (run on the placed design, final GDS
-       pending)
+     - The fill step leaves Metal1 to Metal5 out of the keep-out, and the
+       final GDS is checked for any such shape inside it.
+     - ``scripts/keepout_gds.py`` on the final GDS, 0 shapes
+       (``runs/008-routed-eco.rst``)
    * - F1
      - With the planned FIFO depth of 8, a sender may start five more
        records after the FIFO reaches the mark, so the mark can be at most

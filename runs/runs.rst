@@ -57,3 +57,27 @@ the standard-cell area without fill.
      - not routed
      - not routed
      - 0.621
+   * - ``006-clock-trees``
+     - clock trees, 0.62 ns register skew at slow (placement parasitics)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``007-second-routed-run``
+     - sealed and filled GDS, whole sign-off
+     - -2.657
+     - -20.9
+     - -4.361 (shift, slow)
+     - 0 at global route
+     - 0 router violations, 3 density rules
+     - 0.846
+   * - ``008-routed-eco``
+     - routed ECO, sealed and filled GDS, whole sign-off
+     - -0.110
+     - -0.110
+     - -0.010 (shift, fast)
+     - 0 at global route
+     - 0 router violations, see the record for the deck
+     - 0.857
