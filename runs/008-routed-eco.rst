@@ -50,7 +50,7 @@ changed, and routes, repairs antennas and fills again.
      - 0 (one buffer upsized)
      - 2
 
-Each round takes 20 to 30 minutes, most of it in the detailed router and
+Each round takes 10 to 25 minutes, most of it in the detailed router and
 its antenna passes. Rounds 1 and 2 ran at 6 threads, the others at 8.
 
 Three traps came up on the way:

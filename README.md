@@ -153,8 +153,8 @@ Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the CI checks: model tests, lock, design, bench, coverage and mutants, flow to global placement with its checks, and the early sign-off run |
 
 The test command is `make ci`, which `.ci/run` calls. The whole flow takes
-about four hours on 8 threads: 1 h 40 min to the routed database, 2 h 30
-min for the six ECO rounds, and 30 min for finishing, seal ring and fill.
+about four hours on 8 threads: 1 h 40 min to the routed database, about 2 h
+for the six ECO rounds, and 30 min for finishing, seal ring and fill.
 `make signoff` adds an hour for `signoff run` and half an hour for the own
 checks.
 
