@@ -98,7 +98,15 @@ of commit a9a060c, ran every group in every mode and corner in 71 minutes
 on 8 threads and ended in SIGNOFF OPEN. Its figures are in
 ``runs/signoff.csv``, and timing is from sign-off's own extraction. The
 fill then changed (commit 4f33172), and DRC and LVS ran again on the new
-GDS with ``signoff run --only drc,lvs``.
+GDS with ``signoff run --only drc,lvs``, which passed both in 50 minutes::
+
+    PASS  lvs          24 of 24 items passed, 1366 s
+    PASS  drc          3 of 3 items passed, 2977 s
+
+The whole run had read the pending list of commit 6948b24, in which a
+``drc`` row was still open, so its one density miss (AFil.g3, the 65% Activ
+maximum in the 800 um window over the keep-out, where the keep-out had
+taken the core's dense Activ grid) counted as open.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +131,7 @@ GDS with ``signoff run --only drc,lvs``.
      - 4 and 1 pins
    * - DRC
      - 3 density rules
-     - AFil.g3 in one window; new fill being checked
+     - AFil.g3 in one window, then clean with the fill of commit 4f33172
    * - power on the workload
      - 55.5 mW
      - 55.6 mW

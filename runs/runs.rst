@@ -79,5 +79,5 @@ the standard-cell area without fill.
      - -0.110
      - -0.010 (shift, fast)
      - 0 at global route
-     - 0 router violations, see the record for the deck
+     - 0 router violations, deck clean on the final fill
      - 0.857

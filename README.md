@@ -50,7 +50,7 @@ the same layout.
 | Clock pin slew at typical | at most 150 ps | 97 ps | `runs/008-routed-eco.rst` |
 | Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at the global route of the second routed run | `runs/008-routed-eco.rst` |
 | Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/008-routed-eco.rst` |
-| DRC with density | clean | 0 markers apart from AFil.g3 (65% Activ maximum) in one window over the keep-out on the sign-off run; the new fill is being checked | `runs/008-routed-eco.rst` |
+| DRC with density | clean | clean on the final GDS (`signoff run --only drc,lvs`, 50 min); the whole run's earlier fill missed AFil.g3 in one window | `runs/008-routed-eco.rst` |
 | LVS, equivalence, gate-level simulation | clean | LVS, equivalence (with scan held off) and the twelve runs on the final netlist pass | `runs/008-routed-eco.rst` |
 | Static IR drop at the workload's power | at most 1.6% | 0.38% | `runs/008-routed-eco.rst` |
 | IR map at 1.25 times full load | at most 2% per rail | 0.80% | `make ir-map` |
@@ -109,8 +109,6 @@ Open:
 - `routing:top_layer` is a tool row: the check counts the chip's ports,
   which are the bond pads' own TopMetal2 pins. `make top-layer` stands in
   and finds every signal wire on Metal1 to Metal5.
-- DRC on the GDS with the fill of commit 4f33172 is running; the sign-off
-  run's GDS missed AFil.g3 in one 800 um window over the keep-out.
 - The bench's latency figure counts from an edge about 4 cycles ahead of
   the chip's aligning edge, so the chip's own latency in the same runs is at
   most 24 cycles.
