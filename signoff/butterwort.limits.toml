@@ -129,3 +129,8 @@ min = 18.9
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: 2840 um square die, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8066000
