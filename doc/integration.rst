@@ -4,39 +4,84 @@ Butterwort-HDT integration
 Butterwort-HDT is a packaged chip that serves one calorimeter tower. Its
 two receive ports take hit records from the tower's 32 front-end chips, its
 trigger port sends one word per 200 ns bin to the front-end readout, and an
-SPI master on the board sets its registers. This page gives what you need
-to place the chip on a board and in a test setup. Every rule seen at the
-pins is specified in the interface specification (Butterwort-HDT interface),
-and this page refers to its sections rather than repeating them.
+SPI master on the board sets its registers. This page is what you need to
+place the chip on a board and in a test setup. The rules seen at the pins
+are specified in the interface specification (Butterwort-HDT interface),
+and the pad order in the pad ring document (Butterwort-HDT pad ring).
 
-Pads and supplies
+Supplies and pads
 -----------------
 
 The die is 2840 um square with 74 pads: 54 signal pads, six ``VDD`` and six
 ``VSS`` core supply pads, and four ``IOVDD`` and four ``IOVSS`` pads for the
-I/O ring. Each side has at least one pad of every supply. The core supply
-is 1.2 V and the I/O supply 3.3 V, and the chip is timed from 1.08 to
-1.32 V and from 3.0 to 3.6 V. The outputs (``tx_data``, ``tx_clk``,
-``tx_busy`` and ``spi_miso``) are 30 mA pads sized for 8 pF of board load.
-The pad order on each side, the cells and the instance names are listed in
-the pad ring document (Butterwort-HDT pad ring).
-
-The pads are grouped by function, so the board routes each port to one
-side.
+pad ring. The core supply is 1.2 V and the I/O supply 3.3 V, and the chip
+is timed from 1.08 to 1.32 V and from 3.0 to 3.6 V. Connect every pad of a
+supply, because each side carries at least one of each. The outputs
+(``tx_data``, ``tx_clk``, ``tx_busy`` and ``spi_miso``) are 30 mA pads sized
+for 8 pF of board load. On the bench's full-load workload the chip takes
+55.6 mW, pads included, in the routed ECO run (``runs/008-routed-eco.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Side
      - Signals
+     - Supply pads
    * - west
      - ``rx_clk``, ``rx_a_frame``, ``rx_a_data[15:0]``
+     - 1 ``VDD``, 1 ``VSS``, ``IOVDD``, ``IOVSS``
    * - north
      - ``rx_b_frame``, ``rx_b_data[15:0]``
+     - 1 ``VDD``, 1 ``VSS``, ``IOVDD``, ``IOVSS``
    * - east
      - ``tx_clk``, ``tx_busy``, ``tx_data[7:0]``
+     - 2 ``VDD``, 2 ``VSS``, ``IOVDD``, ``IOVSS``
    * - south
      - ``clk``, ``rst_n``, SPI, ``scan_en``, ``test_mode``, ``mbist_en``
+     - 2 ``VDD``, 2 ``VSS``, ``IOVDD``, ``IOVSS``
+
+``make pad-list`` checks every pad of the final database against the pad
+ring document and writes ``butterwort_pads.csv`` into the views folder, one
+line per pad with its side, position, pin, cell, direction, instance and the
+centre of its 70 um bond pad in die coordinates.
+
+Core supply connection
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pad cell, I/O filler and corner cell carries the core rails ``vdd``
+and ``vss`` of the pad ring, joined by abutment, so each core supply pad
+feeds the whole pad ring. The core ring lies inside the pad ring, 10 um wide
+per rail, on TopMetal1 along the west and east sides and on TopMetal2 along
+the north and south sides. TopMetal2 straps run from the core ring out to
+the pad ring's rails. Inside the core, 4 um straps on TopMetal1 and
+TopMetal2 at a 75.6 um pitch reach the Metal1 rails through via stacks, and
+Metal5 straps over each SRAM reach its Metal4 supply pins.
+
+.. list-table:: Straps from the core ring to the pad ring (final database of the routed ECO run, ``make pad-list``)
+   :header-rows: 1
+
+   * - Rail
+     - West
+     - North
+     - East
+     - South
+   * - ``VDD``
+     - 20
+     - 0
+     - 22
+     - 0
+   * - ``VSS``
+     - 42
+     - 0
+     - 36
+     - 0
+
+Note that the north and south sides have no straps. The core current of the
+north and south supply pads (``pad_n05_vdd``, ``pad_n06_vss`` and the four
+south ones) flows along the pad ring's rails and through the corner cells to
+the straps on the west and east sides. The static IR figures of the README
+feed each rail at its six pads, so they leave out that stretch of the pad
+ring.
 
 Clocks
 ------
@@ -68,136 +113,245 @@ Clocks
 The core clock must give exactly 23 cycles per front-end bin (200 ns),
 because the bin timer is aligned once after each reset and never corrected.
 ``rx_clk`` and ``spi_sck`` may have any phase and drift against ``clk``.
-The receive data window is given in the interface specification (section
-Receive ports). Trigger data and ``tx_busy`` change on the falling edge of
-``tx_clk``, so the readout samples them on the rising edge, and the output
-budget is 7.0 ns against ``tx_clk`` into 8 pF. The SPI pins have a budget of
-45 ns in each direction against ``spi_sck``.
 
-Front-end senders
------------------
-
-Both receive ports share ``rx_clk``, and each sender keeps to the
-``tx_busy`` rule of the interface specification (section Flow control): it
-samples ``tx_busy`` on each rising ``tx_clk`` edge, completes the record
-that it has started and starts no new one while ``tx_busy`` is high. A
-sender that does so loses no record. The chip raises ``tx_busy`` when a
-receive FIFO holds half of its 16 records, which happens only when one layer
-takes more than about 19 hits per bin, and during every reset, restart and
-memory test. A sender that ignores ``tx_busy`` loses records, which are then
-counted in ``DROP_OVERFLOW`` while the chip is ready.
-
-The first record after a reset, a restart or the memory test aligns the
-chip's bin timer to its tag, so the senders must send their current bin tags
-from the first record on.
-
-Reset and start-up
+Power-up and reset
 ------------------
 
 #. Apply the supplies with ``rst_n`` low, ``test_mode``, ``scan_en`` and
    ``mbist_en`` low, and ``spi_cs_n`` high.
-#. Run ``clk`` and ``rx_clk``, and hold ``rst_n`` low for at least 100 ns.
-   ``tx_busy`` is high during the reset.
-#. Release ``rst_n``. The chip clears its ten SRAMs, and then
-   ``STATUS.ready`` rises and ``tx_busy`` falls. The ready time is given in
-   the interface specification, section Resets and restarts.
-#. Configure the registers over SPI. Registers can be written a few core
-   cycles after ``rst_n`` rises, also during the SRAM clear. A new
-   ``WINDOW`` takes effect only with a restart (``CTRL.restart``), which
-   clears the accumulation memories again.
-#. Start the senders. The first well-formed record aligns the bin timer,
-   the first bin closes one bin time later, and its trigger word follows
-   within the trigger latency.
+#. Run ``clk`` and ``rx_clk`` and hold ``rst_n`` low for at least 100 ns.
+   ``tx_busy`` is high by the fourth rising ``clk`` edge of the reset.
+#. Release ``rst_n``. The chip clears its ten SRAMs, then ``STATUS.ready``
+   rises and ``tx_busy`` falls.
+#. Configure the registers over SPI. The first frame may start 100 ns after
+   ``rst_n`` rises, also during the SRAM clear.
+#. Start the senders. The first well-formed record aligns the bin timer, and
+   the first bin closes one bin time later.
 
-A reset in operation follows the same steps. It cuts off the trigger words
-still in flight, as the interface specification states in section Resets
-and restarts.
+.. list-table:: Resets (interface specification, section Resets and restarts)
+   :header-rows: 1
+
+   * - Event
+     - Minimum length
+     - Ready again
+   * - ``rst_n`` low
+     - 100 ns, with ``clk`` and ``rx_clk`` running
+     - within 600 core cycles (5.3 us) after ``rst_n`` rises
+   * - ``spi_cs_n`` high
+     - 100 ns between frames
+     - at the next frame
+   * - ``CTRL.restart``
+     - one write
+     - after the 512-cycle clear that follows it
+   * - ``mbist_en`` falling
+     - none
+     - within 600 core cycles after ``mbist_en`` falls
+
+A reset in operation follows the same steps and cuts off the trigger words
+still in flight, as the interface specification states. A new ``WINDOW``
+takes effect only with ``CTRL.restart``.
+
+Timing at the pins
+------------------
+
+Every output drives 8 pF, the inputs are driven with sharp edges, and the
+slacks carry the 5% derates and the clock uncertainty of the constraints.
+The figures were measured by ``make views`` on the final database of the
+routed ECO run (``runs/008-routed-eco.rst``), with the views' own extraction.
+
+.. list-table:: Slack against the port budgets, slow / typical / fast (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Budget at the pins
+     - Setup slack
+     - Hold slack
+   * - ``rx_*_data``, ``rx_*_frame``
+     - change 1.0 to 4.0 ns after rising ``rx_clk``
+     - 0.259 / 2.455 / 3.626
+     - 2.677 / 2.052 / 1.774
+   * - ``tx_data``, ``tx_busy``
+     - valid 7.0 ns before rising ``tx_clk``
+     - 1.091 / 1.225 / 1.309
+     - 6.641 / 7.221 / 7.569
+   * - ``spi_cs_n``, ``spi_mosi``
+     - change 0 to 45 ns after rising ``spi_sck``
+     - 48.805 / 51.203 / 52.489
+     - 2.252 / 1.254 / 0.724
+   * - ``spi_miso``
+     - valid 45 ns before rising ``spi_sck``
+     - 3.794 / 6.075 / 7.195
+     - 4.526 / 2.570 / 1.686
+
+The trigger beats and ``tx_busy`` change on the rising ``clk`` edge on
+which ``tx_clk`` falls, and both paths run through the same pad type, so
+they leave the chip together. Sample them on the rising edge of ``tx_clk``.
+
+.. list-table:: Trigger port after the rising edge at the ``clk`` pin, 8 pF (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``tx_clk`` falls
+     - Beats and ``tx_busy`` change
+   * - slow
+     - 10.845 to 12.013
+     - 9.723 to 11.865
+   * - typical
+     - 6.539 to 7.248
+     - 5.873 to 7.390
+   * - fast
+     - 4.370 to 4.846
+     - 3.938 to 5.058
+
+Front-end senders
+-----------------
+
+Both receive ports share ``rx_clk``. A sender samples ``tx_busy`` on each
+rising ``tx_clk`` edge, completes the record that it has started and starts
+no new one while ``tx_busy`` is high, and then loses no record. The chip
+raises ``tx_busy`` when a receive FIFO holds 8 of its 16 records, which
+happens only when one layer takes more than about 19 hits per bin, and
+during every reset, restart and memory test. The first record after a
+reset, a restart or the memory test aligns the bin timer to its tag, so the
+senders must send their current bin tags from the first record on.
 
 SPI access
 ----------
 
-The SPI slave works in mode 0 with 32-bit frames, a read or write bit, a
-7-bit address and 16 data bits, with ``spi_cs_n`` high between frames. Reads
-and writes never stall the data flow. The register map, the reset values and
-the timing of reads, writes and counters are given in the interface
-specification, sections SPI slave and Registers. Reading ``ID`` is a quick
-check of the link.
+The SPI slave works in mode 0 with 32-bit frames: a read or write bit, a
+7-bit address, 8 turnaround bits and 16 data bits, with ``spi_cs_n`` high
+between frames. Reads and writes never stall the data flow. The register map
+and the read and write latencies are given in the interface specification,
+sections SPI slave and Registers. Reading ``ID`` (0xB7D1) is a quick check
+of the link.
 
 Memory test
 -----------
 
-The memory test runs March C- on all ten SRAMs at the functional clock.
+The memory test runs March C- on all ten SRAMs at the functional clock,
+through their BIST ports.
 
-#. Keep ``test_mode`` low and ``clk`` at 115 MHz.
+#. Keep ``test_mode`` and ``scan_en`` low, ``rst_n`` high and ``clk`` at
+   115 MHz.
 #. Raise ``mbist_en``. ``tx_busy`` rises and the receive ports discard
    every record, so the senders stop.
-#. Poll ``STATUS`` over SPI until ``mbist_done`` is 1. The test time is
-   given in the interface specification, section Memory test.
-#. Read ``STATUS.mbist_fail`` and ``MBIST_RESULT``. A set bit names a failing
-   macro: bits 0 and 1 are the noise memories and bit 2 + ``n`` is the
-   accumulation memory of layer ``n``.
-#. Lower ``mbist_en``. The chip clears all ten SRAMs and is ready again
-   after the clear. The registers and counters keep their values.
-   Write ``CTRL.restart`` if ``WINDOW`` was changed since the last restart.
+#. Poll ``STATUS`` over SPI until ``mbist_done`` is 1, which takes at most
+   5,200 core cycles.
+#. Read ``STATUS.mbist_fail`` and ``MBIST_RESULT``. Bits 0 and 1 name the
+   noise memories and bit 2 + ``n`` the accumulation memory of layer ``n``.
+#. Lower ``mbist_en``. The chip clears all ten SRAMs and is ready within 600
+   core cycles. The registers and counters keep their values.
 
 Keep ``mbist_en`` low while ``rst_n`` is low, since the test starts again
-when a reset ends with ``mbist_en`` high.
+when a reset ends with ``mbist_en`` high. ``make mbist-sim`` runs this
+sequence on the final netlist and fails when one SRAM is faulty.
 
 Scan test
 ---------
 
-The chip has eight scan chains, shifted at 25 MHz on ``clk``. Chain ``n``
-starts at ``rx_a_data[n]`` and ends at ``tx_data[n]``. While ``test_mode``
-is high, ``clk`` clocks every domain, the reset synchronizers are bypassed
-so that ``rst_n`` resets every flop directly, and every SRAM enable is held
-low.
+The chip has eight scan chains. Chain ``n`` starts at ``rx_a_data[n]`` and
+ends at ``tx_data[n]``, through a multiplexer beside the pad that
+``test_mode`` switches. While ``test_mode`` is high, ``clk`` clocks every
+domain, ``rst_n`` reaches every flop's reset directly, and every SRAM enable
+is held low.
 
-.. list-table::
+.. list-table:: Pin levels
    :header-rows: 1
 
    * - Step
      - ``test_mode``
      - ``scan_en``
      - ``rst_n``
+     - ``spi_cs_n``
      - ``clk``
    * - shift
      - 1
      - 1
      - 1
+     - 0
      - 25 MHz
    * - capture
      - 1
      - 0
      - 1
+     - 0
      - one pulse at the shift rate
 
-Hold ``mbist_en`` low and ``spi_cs_n`` high throughout. The shift
-constraints allow 10 ns of input delay and 10 ns of output delay against
-``clk``. ``tx_clk`` keeps toggling at half the shift clock, and
-``tx_busy`` carries chain data while ``scan_en`` is high. The chain lengths
-are given in the floorplan document (Butterwort-HDT floorplan, section
-Scan). The divider and the SRAM test enables are not in the chains, and the
-SRAMs themselves are covered by the memory test.
+Hold ``mbist_en`` low and keep the other inputs steady throughout.
+``spi_cs_n`` must stay low, because a high level clears the SPI frame flops
+asynchronously in test mode too and would cut the chain through them. Apply
+the scan inputs 0 to 10 ns after the rising ``clk`` edge and strobe the scan
+outputs in the last 10 ns before the next one, as the shift constraints
+assume. ``tx_clk`` toggles at half the shift clock, and ``tx_busy`` changes
+during shift but is not a scan output.
+
+.. list-table:: Chains in the final database of the routed ECO run
+   :header-rows: 1
+
+   * - Chains
+     - Scan input
+     - Scan output
+     - Flops each
+   * - 0 to 6
+     - ``rx_a_data[0]`` to ``rx_a_data[6]``
+     - ``tx_data[0]`` to ``tx_data[6]``
+     - 799
+   * - 7
+     - ``rx_a_data[7]``
+     - ``tx_data[7]``
+     - 798
+
+That is 6,391 scan flops. A bit shifted in at ``rx_a_data[n]`` appears at
+``tx_data[n]`` after as many shift cycles as the chain has flops, so load
+chain 7 with one leading pad bit. The stitch orders the flops in a snake
+over 16 horizontal bands of the core, from its south edge up, and gives
+chain 0 the first 799 of them, so chain 0 holds the southernmost flops and
+chain 7 the northernmost. The flop order of each chain is found in the
+netlist view by following the ``SCD`` pins from its ``rx_a_data`` pad. The divider flop and the ten flops that drive the SRAMs'
+``BIST_EN`` pins are not in the chains, and the SRAMs are covered by the
+memory test. ``make scan-shift-sim`` shifts all eight chains on the final
+netlist at 40 ns.
 
 Analog keep-out
 ---------------
 
-A square of 6% of the core area at the core's northeast corner is kept free
-for the process monitor and temperature diode, which are placed there later.
-It holds no standard cells and no shapes on Metal1 to Metal5, metal fill
-included. Only the TopMetal1 and TopMetal2 straps of the power grid cross
-it. Its coordinates are given in the floorplan document, section Keep-out.
-No signal of the digital core connects to it yet.
+The keep-out is the square from (1958.383, 1958.443) to (2475.840,
+2475.900) um on the die, 517.457 um on a side at the core's northeast
+corner, as the blockage of the final database gives it (``make
+keepout-gds`` prints it). The database puts a placement blockage and
+routing blockages on Metal1 to Metal5 over it. In the final GDS of the
+routed ECO run the square holds only these shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Contents
+   * - TopMetal1, TopMetal2
+     - 14 grid straps on each layer, ``VDD`` and ``VSS``, 4 um wide at a
+       75.6 um pitch
+   * - TopVia2
+     - the cuts between those straps
+   * - Activ fill (1/22)
+     - 4.6 um squares at a 6.9 um pitch, about 42% of the area
+
+There is no cell, no shape on Metal1 to Metal5, no TopVia1 and no other
+fill inside. The Activ fill keeps the 800 um density windows over the
+corner at their 25% minimum, and the metal fill around the square is dense
+for the same reason, so when you place the process monitor and the
+temperature diode you replace the fill that they displace and check the
+windows again. No signal of the digital core connects to the keep-out yet.
 
 Hand-off views
 --------------
 
 ``make views`` builds the routed chip through ``make gds`` and writes the
-hand-off views into ``build/views`` (``VIEWS_DIR``) in a few minutes. A view
-is written again only when the flow's results, the view scripts or the
-constraints have changed. To write the views of a routed run kept elsewhere,
-give its results folder, for example ``make -o gds views
-FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
+views into ``build/views`` (``VIEWS_DIR``). A view is written again only
+when the flow's results, its script or its constraints have changed. To
+write the views of a finished run without starting its flow, leave the
+layout step out and name its results folder, for example ``make views
+VIEWS_LAYOUT= VIEWS_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
+The whole set takes about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +366,10 @@ FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
      - ``butterwort_chip.lef``
      - abstract of the die with one pin on each bond pad, on TopMetal2, and
        every layer from Metal1 to TopMetal2 blocked inside the pad ring
+   * - pad list
+     - ``butterwort_pads.csv``
+     - every pad with its bond pad centre, checked against the pad ring
+       document
    * - netlist
      - ``butterwort_chip.v``
      - final Verilog netlist with scan, without supply pins or physical cells
@@ -250,23 +408,63 @@ FLOW_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
      - 0.88 times extracted
 
 The LEF step fails unless the abstract has the size of the die and every
-pin lies on the top layer of its bond pads. The seal ring and the fill are
-in the GDS only.
+pin lies on the top layer of its bond pads. The pad list step fails on any
+pad whose side, order, cell, pin or direction differs from the pad ring
+document (``make pad-list-fault`` gives the ``tx_clk`` pad a 4 mA cell in a
+copy of the database and must fail).
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in an OpenROAD session that loads its own
-corner alone, from the routed database, the functional constraints and the
-SPEF of that corner, with propagated clocks. The arcs start at the pins,
+corner alone, with the routed database, the functional constraints and the
+SPEF of that corner, and propagated clocks. The model writer of OpenSTA
+gives every input its setup and hold against its clock and every output its
+delay from its clock. Each output arc carries the latest delay, with the
+derates of the constraints, and no clock uncertainty. The arcs start at the pins,
 because the board driver of the constraints is left out, so your own timing
-adds its driver. The derates of the constraints are in the arcs and the
-clock uncertainty is not. ``test_mode``, ``scan_en`` and ``mbist_en`` are
-held by case analysis and have no arcs.
+adds its driver.
 
-Note that the models leave out the trigger port. ``tx_data`` and
-``tx_busy`` are launched by the internal half-rate clock, which the model
-writer cannot trace to a pin, so they have no arcs, and ``tx_clk`` has two
-arcs related to itself, which OpenSTA ignores with a warning (STA-1212).
-Take the trigger port's timing from the sign-off reports, which check it
-against its output budget.
+The model writer cannot trace the internal half-rate clock, which launches
+the trigger port, to a pin. The trigger arcs are therefore measured in the
+same session. For each load of the model's table (2 to 30 pF) the load is
+set on the trigger pins and the timing is updated. ``tx_data[7:0]`` and
+``tx_busy`` then get a ``rising_edge`` arc from ``clk`` with their latest
+rise and fall arrival after the ``clk`` edge that launches them, and
+``tx_clk`` gets one with its earliest rise and fall arrival after the
+``clk`` edge on which it toggles. With the late beats and the early clock,
+a setup check at your receiver is never more optimistic than the chip's
+own. The session fails if any output ends without an arc, and ``make
+views-liberty-fault`` drops the half-rate clock from the constraints to
+show it.
+
+To time the trigger port with the model, declare ``tx_clk`` as a generated
+clock at the chip's ``tx_clk`` pin, ``clk`` divided by two and inverted,
+with propagated latency. The arcs let every ``clk`` edge launch a beat,
+although the beats change only on the edges where ``tx_clk`` falls, so the
+hold check against the ``tx_clk`` edge that rises with the same ``clk``
+edge does not exist in the chip. Cut it with ``set_false_path -hold`` to
+the trigger pins, and take the hold margin from the table above. The setup
+slack that the model gives at your receiver is lower than the chip's own in
+that table, because the model cannot take back the derate on the clock path
+that the beats and ``tx_clk`` share.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The models cover the functional mode only. ``test_mode``, ``scan_en``
+  and ``mbist_en`` are held by case analysis and have no arcs, so scan
+  shift and the memory test are timed only by the constraints of their
+  modes.
+- Every output arc holds one delay, so the models carry no early output
+  delays apart from ``tx_clk``, and no clock reconvergence credit.
+- The asynchronous rise of ``tx_busy`` when ``rst_n`` falls has no arc.
+- The models and the netlist hold no power or leakage, and the netlist no
+  supply pins or physical cells.
+- The SPEF comes from the PDK's OpenRCX rules, not from the extraction of
+  sign-off.
+- The LEF blocks the whole die, keep-out included. The seal ring, the fill
+  and the keep-out's contents are in the GDS only.
 
 Sign-off state
 --------------

@@ -519,3 +519,16 @@ Supply pads
      - 2
      - 1
      - 1
+
+Check
+-----
+
+``make pad-list`` reads the final database and holds every pad to the pad
+list above: its side, taken from the nearest die edge, its position along
+that side, its cell, the port or supply on its bond pad, and the direction
+of that port. It fails on any difference and on a row that it cannot read,
+and it writes the pads with the centres of their bond pads to
+``butterwort_pads.csv`` in the views folder. ``make pad-list-fault`` gives
+the ``tx_clk`` pad the kit's 4 mA output cell in a copy of the database and
+passes only if the check then fails. On the final database of the routed
+ECO run (``runs/008-routed-eco.rst``) all 74 pads match.

@@ -4,7 +4,12 @@ VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift mbist
-VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
+
+# Layout that the views are taken from
+# An empty VIEWS_LAYOUT writes the views of a finished run in VIEWS_RESULTS without starting its flow.
+VIEWS_LAYOUT ?= gds
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_SOURCED_SDC = flow/sdc/butterwort_mission.sdc flow/sdc/butterwort_board.sdc
 
@@ -30,25 +35,26 @@ VIEWS_CAP_typ = 1.0
 VIEWS_CAP_fast = 0.88
 
 VIEWS_FILES = $(VIEWS_DIR)/butterwort_chip.gds $(VIEWS_DIR)/butterwort_chip.v $(VIEWS_DIR)/butterwort_chip.lef \
+  $(VIEWS_DIR)/butterwort_pads.csv \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/butterwort_chip_$(corner).lib $(VIEWS_DIR)/butterwort_chip_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/butterwort_$(mode).sdc)
 
-.PHONY: views view-files
+.PHONY: views view-files pad-list pad-list-fault views-liberty-fault
 
 # Build the layout first, then the views in a make of their own
 # The second make reads the dates of the flow's results only after the layout step has written them.
-views: gds
+views: $(VIEWS_LAYOUT)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-files
 
 view-files: $(VIEWS_FILES)
-	@echo "views: $(VIEWS_DIR) holds the GDS, LEF, netlist, Liberty and SPEF at $(VIEWS_CORNERS), and the SDC of $(VIEWS_MODES)"
+	@echo "views: $(VIEWS_DIR) holds the GDS, LEF, netlist, pad list, Liberty and SPEF at $(VIEWS_CORNERS), and the SDC of $(VIEWS_MODES)"
 
-$(VIEWS_DIR)/butterwort_chip.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/butterwort_chip.gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 	@echo "views: wrote $@"
 
-$(VIEWS_DIR)/butterwort_chip.v: $(FLOW_RESULTS)/6_final.v
+$(VIEWS_DIR)/butterwort_chip.v: $(VIEWS_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 	@echo "views: wrote $@"
@@ -59,6 +65,24 @@ $(VIEWS_DIR)/butterwort_chip.lef: $(VIEWS_ODB) flow/scripts/views_lef.tcl
 	  openroad -exit -no_splash -threads $(VIEWS_THREADS) flow/scripts/views_lef.tcl 2>&1 | tee $(@D)/logs/lef.log \
 	  || { rm -f $@; exit 1; }
 
+# Check the pads against the pad ring document and list them with their bond pads
+$(VIEWS_DIR)/butterwort_pads.csv: $(VIEWS_ODB) scripts/pad_list.tcl doc/pads.rst
+	@mkdir -p $(@D)/logs
+	set -o pipefail; PAD_ODB=$(VIEWS_ODB) PAD_DOC=doc/pads.rst PAD_LIST=$@ \
+	  openroad -exit -no_splash scripts/pad_list.tcl 2>&1 | tee $(@D)/logs/pad_list.log || { rm -f $@; exit 1; }
+
+pad-list: $(VIEWS_DIR)/butterwort_pads.csv
+
+# Give the tx_clk pad a weaker cell in a copy of the database and expect the pad list check to fail
+pad-list-fault: $(VIEWS_ODB) scripts/pad_list.tcl tests/cases/pad_weak_driver.tcl
+	@mkdir -p $(VIEWS_DIR)/faults
+	FAULT_IN=$(VIEWS_ODB) FAULT_OUT=$(VIEWS_DIR)/faults/pad_weak_driver.odb \
+	  openroad -exit -no_splash tests/cases/pad_weak_driver.tcl
+	$(EXPECT_FAIL) pad-list-fault $(VIEWS_DIR)/faults/pad_list.log "pad_e07_tx_clk has cell 'sg13g2_IOPadOut4mA'" \
+	  env PAD_ODB=$(VIEWS_DIR)/faults/pad_weak_driver.odb PAD_DOC=doc/pads.rst PAD_LIST=$(VIEWS_DIR)/faults/pads.csv \
+	  openroad -exit -no_splash scripts/pad_list.tcl
+	rm -f $(VIEWS_DIR)/faults/pad_weak_driver.odb
+
 # Extract and write the timing model of each corner, one corner a session
 $(VIEWS_DIR)/butterwort_chip_%.lib $(VIEWS_DIR)/butterwort_chip_%.spef: $(VIEWS_ODB) flow/scripts/views_liberty.tcl \
   flow/sdc/butterwort_func.sdc $(VIEWS_SOURCED_SDC)
@@ -68,6 +92,15 @@ $(VIEWS_DIR)/butterwort_chip_%.lib $(VIEWS_DIR)/butterwort_chip_%.spef: $(VIEWS_
 	  VIEWS_SPEF=$(@D)/butterwort_chip_$*.spef VIEWS_LIBERTY=$(@D)/butterwort_chip_$*.lib \
 	  openroad -exit -no_splash -threads $(VIEWS_THREADS) flow/scripts/views_liberty.tcl 2>&1 \
 	  | tee $(@D)/logs/liberty_$*.log || { rm -f $(@D)/butterwort_chip_$*.lib $(@D)/butterwort_chip_$*.spef; exit 1; }
+
+# Drop the half-rate clock from the constraints and expect the slow model to stop without trigger arcs
+views-liberty-fault: $(VIEWS_ODB) flow/scripts/views_liberty.tcl tests/cases/trigger_clock_missing.sdc
+	@mkdir -p $(VIEWS_DIR)/faults
+	$(EXPECT_FAIL) views-liberty-fault $(VIEWS_DIR)/faults/liberty.log "views liberty: FAIL, no clock launches" \
+	  env VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_CAP_SCALE=$(VIEWS_CAP_slow) VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) VIEWS_SDC=tests/cases/trigger_clock_missing.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/faults/clock_missing.spef VIEWS_LIBERTY=$(VIEWS_DIR)/faults/clock_missing.lib \
+	  openroad -exit -no_splash -threads $(VIEWS_THREADS) flow/scripts/views_liberty.tcl
 
 # Copy each mode's constraints with their sourced files in line
 # The header names the files, and every other line is as written.
