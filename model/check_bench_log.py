@@ -23,6 +23,9 @@ READ_WINDOW = 10
 HANDOVER_CYCLES = 5
 PARAMETER_WINDOW = 20
 
+# A reset between a read's 8th edge and its 16th, which loads the data 8 SCK periods later at 10 MHz
+READ_LOAD_CYCLES = 93
+
 # Stops and starts
 RESTART_MARGIN = 10
 MBIST_DELAY = 6
@@ -36,6 +39,9 @@ WORD_SLACK = 8
 CLOSE_EARLY = 1
 CLOSE_LATE = 2
 
+# Memory test: the March writes every word before its first read
+MARCH_FIRST_READ = 512
+
 # Flow control and noise scan
 FIFO_DEPTH = 16
 FIFO_MARGIN = 4
@@ -45,7 +51,11 @@ VISIT_MARGIN = 8
 
 CANDIDATE_LIMIT = 4096
 
-FIELD_COUNTS = {"RESET": 2, "READY": 1, "REC": 3, "WRITE": 3, "READ": 3, "MBIST": 2, "WORD": 2, "END": 1}
+FIELD_COUNTS = {"RESET": 2, "READY": 1, "REC": 3, "WRITE": 3, "READ": 3, "MBIST": 2, "TEST": 2, "WORD": 2,
+                "END": 1}
+
+# Pin events that test_mode hands over to the scan test
+TEST_MODE_KINDS = ("REC", "WRITE", "READ", "WORD")
 
 # Model cycles that a read can reflect, around its 8th edge
 MODEL_READS = {
@@ -155,7 +165,7 @@ def parse_log(lines):
             continue
         try:
             cycle = int(parts[1])
-            if kind in ("RESET", "MBIST"):
+            if kind in ("RESET", "MBIST", "TEST"):
                 values = [int(parts[2])]
             elif kind == "REC":
                 if parts[2] not in ("A", "B"):
@@ -174,12 +184,86 @@ def parse_log(lines):
     return events, problems
 
 
+def test_mode_spans(events):
+    """Cycles from each rise of test_mode to its fall, or to the end of the log."""
+    spans = []
+    start = None
+    for event in sorted((event for event in events if event.kind in ("TEST", "END")), key=lambda event: event.cycle):
+        level = event.fields[0] if event.kind == "TEST" else 0
+        if level and start is None:
+            start = event.cycle
+        elif not level and start is not None:
+            spans.append((start, event.cycle))
+            start = None
+    return spans
+
+
+def in_spans(cycle, spans):
+    return any(low <= cycle <= high for low, high in spans)
+
+
+@dataclass
+class BlockedChip(model.Chip):
+    """The reference model with the macro enables held low while test_mode is high.
+
+    Every read of a memory test in that time returns the macro's held output. March C- reads both data
+    backgrounds, so a test whose reads all fall there reports every macro failing. A test with only part of
+    its reads there has an unknown result.
+    """
+
+    test_spans: list = field(default_factory=list)
+
+    def _clear_state(self):
+        super()._clear_state()
+        self.blocked = None
+
+    def mbist_start(self, cycle):
+        super().mbist_start(cycle)
+        rise = cycle - MBIST_DELAY
+        first, last = rise + MARCH_FIRST_READ, rise + self.mbist_cycles
+        if any(low <= first and last <= high for low, high in self.test_spans):
+            self.blocked = "all"
+        elif any(low <= last and rise <= high for low, high in self.test_spans):
+            self.blocked = "unknown"
+        else:
+            self.blocked = None
+
+    def mbist_end(self, cycle):
+        running = self.mbist_active and not self.mbist_done
+        super().mbist_end(cycle)
+        if running and self.blocked:
+            self.blocked = "unknown"
+
+    def all_macros(self):
+        return (1 << (self.layers + model.NOISE_MEMORIES)) - 1
+
+    def read(self, cycle, address):
+        value = super().read(cycle, address)
+        if self.in_reset or self.blocked != "all" or not self.mbist_done:
+            return value
+        if address == model.MBIST_RESULT:
+            return self.all_macros()
+        if address == model.STATUS:
+            return value | model.STATUS_MBIST_FAIL
+        return value
+
+    def unsure_bits(self, address):
+        bits = super().unsure_bits(address)
+        if self.blocked == "unknown" or (self.blocked == "all" and self.mbist_done_unsure):
+            if address == model.MBIST_RESULT:
+                bits |= self.all_macros()
+            elif address == model.STATUS:
+                bits |= model.STATUS_MBIST_FAIL
+        return bits
+
+
 class Timeline:
     """Resets, register contents and clears of the core, taken from the log lines alone."""
 
     def __init__(self, events):
         self.resets = sorted((event.cycle, event.fields[0]) for event in events if event.kind == "RESET")
         self.mbist_changes = sorted((event.cycle, event.fields[0]) for event in events if event.kind == "MBIST")
+        self.test_spans = test_mode_spans(events)
         self.changes = defaultdict(list)
         self.writes = []
         self.lost = []
@@ -217,9 +301,9 @@ class Timeline:
         for asserted, release in self.resets:
             if cycle < asserted <= change.high:
                 change.high = asserted - 1
-            if asserted <= cycle < release + HANDOVER_CYCLES:
+            if asserted <= cycle < release:
                 return None
-            if release + HANDOVER_CYCLES <= cycle <= release + HANDOVER_CYCLES + 1:
+            if release <= cycle <= release + HANDOVER_CYCLES + 1:
                 change.optional = True
         return change if change.low <= change.high else None
 
@@ -235,11 +319,11 @@ class Timeline:
         return current | seen
 
     def handover(self, cycle):
-        """'zero' when a read at this cycle is lost to a reset, 'either' on the edges of that span."""
+        """'zero' when a read at this cycle is lost to a reset, 'either' when the reset cuts its hand-over."""
         for asserted, release in self.resets:
-            if asserted < cycle < release + HANDOVER_CYCLES:
+            if asserted < cycle < release:
                 return "zero"
-            if cycle == asserted or release + HANDOVER_CYCLES <= cycle <= release + HANDOVER_CYCLES + 1:
+            if asserted - READ_LOAD_CYCLES <= cycle <= asserted or release <= cycle <= release + HANDOVER_CYCLES + 1:
                 return "either"
         return None
 
@@ -261,7 +345,7 @@ class Replay:
         self.slack = slack
         self.report = report
         self.timeline = Timeline(events)
-        self.chip = model.Chip(layers=layers, auto_ready=False)
+        self.chip = BlockedChip(layers=layers, auto_ready=False, test_spans=self.timeline.test_spans)
         self.judged = []
         self.probes = []
         self.optional_windows = []
@@ -428,6 +512,10 @@ class Replay:
             elif event.kind == "END":
                 actions.append((event.cycle, 8, lambda c=event.cycle: chip.advance(c)))
                 self.optional_windows.append((event.cycle - FLIGHT_CYCLES - CLOSE_LATE, event.cycle))
+
+        # The trigger port belongs to the scan test while test_mode is high
+        for low, high in self.timeline.test_spans:
+            self.optional_windows.append((low - FLIGHT_CYCLES - CLOSE_LATE, high))
 
         return sorted(actions, key=lambda action: (action[0], action[1]))
 
@@ -906,6 +994,13 @@ def check_reads(replay, increments, report):
 def check(lines, layers=8, slack=0):
     report = Report()
     events, report.problems = parse_log(lines)
+
+    # Receive, SPI and transmit pins serve the scan test while test_mode is high
+    spans = test_mode_spans(events)
+    held = {id(event) for event in events if event.kind in TEST_MODE_KINDS and in_spans(event.cycle, spans)}
+    if held:
+        events = [event for event in events if id(event) not in held]
+        report.notes.append(f"{len(held)} record, frame or word lines while test_mode is high are not judged")
     if not any(event.kind == "RESET" for event in events):
         report.problems.append("log has no RESET line")
     if not any(event.kind == "END" for event in events):

@@ -491,3 +491,54 @@ def overloaded_log(overflow):
 def test_overflow_read_allows_lost_records(overflow, good):
     report = check(overloaded_log(overflow))
     assert report.passed == good, report.problems
+
+
+def memory_test_log(spans, status, result):
+    lines = ["RESET 0 10", "READY 620", "MBIST 1000 1"]
+    for low, high in spans:
+        lines += [f"TEST {low} 1", f"TEST {high} 0"]
+    lines += [f"READ 6300 10 {status:04x}", f"READ 6400 11 {result:04x}", "MBIST 6500 0", "READY 7020",
+              f"READ 7100 10 {status & ~bw.STATUS_TX_BUSY | bw.STATUS_READY:04x}", f"READ 7200 11 {result:04x}",
+              "END 7300"]
+    return sorted(lines, key=lambda line: int(line.split()[1]))
+
+
+BLOCKED_STATUS = bw.STATUS_MBIST_DONE | bw.STATUS_MBIST_FAIL | bw.STATUS_TX_BUSY
+CLEAN_STATUS = bw.STATUS_MBIST_DONE | bw.STATUS_TX_BUSY
+
+
+@pytest.mark.parametrize("spans, status, result, good", [
+    ([(1040, 6240)], BLOCKED_STATUS, 0x3FF, True),
+    ([(1040, 6240)], CLEAN_STATUS, 0x000, False),
+    ([(1040, 6240)], BLOCKED_STATUS, 0x001, False),
+    ([], BLOCKED_STATUS, 0x3FF, False),
+    ([], CLEAN_STATUS, 0x000, True),
+    ([(3000, 4000)], BLOCKED_STATUS, 0x3FF, True),
+    ([(3000, 4000)], CLEAN_STATUS, 0x000, True),
+])
+def test_memory_test_with_test_mode_high_fails_every_macro(spans, status, result, good):
+    report = check(memory_test_log(spans, status, result))
+    assert report.passed == good, report.problems
+
+
+def test_pins_are_not_judged_while_test_mode_is_high():
+    lines = ["RESET 0 10", "READY 620", "TEST 700 1", "READ 800 00 1234", "REC 820 A 00080000", "WORD 900 800000",
+             "TEST 1000 0", "READ 1100 00 b7d1", "END 1200"]
+    report = check(lines)
+    assert report.passed, report.problems
+    assert any("test_mode" in note for note in report.notes)
+
+
+@pytest.mark.parametrize("cycle, value, good", [(650, 0x0000, True), (650, 0xB7D1, True), (600, 0x0000, False),
+                                                (717, 0xB7D1, True), (717, 0x0000, True), (725, 0x0000, False)])
+def test_read_cut_by_a_reset_before_its_data_is_loaded_may_return_zero(cycle, value, good):
+    lines = ["RESET 0 10", "READY 620", "RESET 700 712", f"READ {cycle} 00 {value:04x}", "READY 1320", "END 1500"]
+    assert check(lines).passed == good
+
+
+@pytest.mark.parametrize("cycle, value, good", [(706, 0x0A5A, False), (715, 0x0A5A, True), (715, 0x0321, True),
+                                                (725, 0x0321, False)])
+def test_write_in_the_reset_handover_clear_may_be_lost(cycle, value, good):
+    lines = ["RESET 0 10", "READY 620", "RESET 700 712", f"WRITE {cycle} 03 0a5a", "READY 1320",
+             f"READ 1400 03 {value:04x}", "END 1500"]
+    assert check(lines).passed == good

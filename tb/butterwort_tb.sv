@@ -263,8 +263,9 @@ module butterwort_tb;
     $display("RESET %0d %0d", model.cycle_at(asserted), model.cycle_at(reset_release_time));
   endtask
 
-  // log the memory test pin
+  // log the test pins
   always @(mbist_en) $display("MBIST %0d %0d", model.cycle_at($realtime), mbist_en);
+  always @(test_mode) $display("TEST %0d %0d", model.cycle_at($realtime), test_mode);
 
   // Wait for tx_busy to be sampled low. It must not fall before the
   // 512-cycle SRAM clear has run.
@@ -283,14 +284,18 @@ module butterwort_tb;
     note($sformatf("%s: ready %0d cycles after the start", what, cycles));
   endtask
 
-  // check tx_busy during reset
+  // Check the trigger port during reset. A reset clears the transmitter at
+  // once, and a simulation that starts in reset sees it from the 4th edge.
   int reset_cycles = 0;
+  bit powered = 0;
   always @(posedge clk) begin
     if (rst_n) reset_cycles <= 0;
     else begin
       reset_cycles <= reset_cycles + 1;
       if (reset_cycles >= 4 && tx_busy !== 1'b1)
         fail("tx_busy low while rst_n is low");
+      if ((powered || reset_cycles >= 4) && !test_mode && tx_data !== 8'h00)
+        fail($sformatf("tx_data 0x%02x while rst_n is low", tx_data));
     end
   end
 
@@ -476,9 +481,28 @@ module butterwort_tb;
     note($sformatf("%s: every macro reported failing", what));
   endtask
 
+  // Send records on port B from the start of a reset to 100 cycles after
+  // it, ignoring tx_busy. The port is in reset and then not ready, so none
+  // of them may be counted or align the timer.
+  task automatic records_through_reset(real length);
+    model.queue[1].delete();
+    model.through_reset[1] = 1;
+    model.honour_busy[1] = 0;
+    for (int i = 0; i < 60; i++)
+      model.queue[1].push_back(make_fixed(random_range(0, LAYERS - 1), random_range(0, 3), random_range(0, 63),
+                                          random_range(1, 3), frontend_tag(), 0.0, 0));
+    wait_until($realtime + length + 100 * period);
+    model.queue[1].delete();
+    model.through_reset[1] = 0;
+    model.honour_busy[1] = 1;
+  endtask
+
   // reset, then access at once
   task automatic reset_round(string what);
-    chip_reset(100.0);
+    fork
+      records_through_reset(RESET_MIN_NS);
+    join_none
+    chip_reset(RESET_MIN_NS);
     fork
       expect_register(REG_RECORDS, 16'h0000, {what, ", first frame"});
       begin
@@ -1012,7 +1036,7 @@ module butterwort_tb;
     note("records: the first good record aligns the timer at tag 0xfd");
     send_lead(0, 8'hFD, 2);
     expect_register(REG_STATUS, STATUS_READY | STATUS_ALIGNED, "records after alignment");
-    edge8 = u_spi.edge32_after($realtime) - 24 * 100.0;
+    edge8 = u_spi.edge8_after($realtime);
     check_bin("records after alignment", edge8, edge8 + READ_CYCLES * period);
 
     // replace a held bad beat
@@ -1156,7 +1180,7 @@ module butterwort_tb;
     fork
       begin
         wait_until(frame_start + 50.0 + 11 * 100.0 + 20.0);
-        chip_reset(100.0);
+        chip_reset(RESET_MIN_NS);
       end
       u_spi.transfer(1'b0, REG_WEIGHTS, 16'h0456, value);
     join
@@ -1168,7 +1192,7 @@ module butterwort_tb;
 
     // write in the first frame
     note("spi: write in the first frame after a reset");
-    chip_reset(100.0);
+    chip_reset(RESET_MIN_NS);
     fork
       wait_ready("reset before a frame", reset_release_time, READY_CYCLES + 6);
       begin
@@ -1214,7 +1238,7 @@ module butterwort_tb;
     model.stop_timer($realtime, $realtime + 4 * period, FLIGHT_CYCLES * period);
     wait_cycles(random_range(1500, 3000));
     fork
-      chip_reset(100.0);
+      chip_reset(RESET_MIN_NS);
       begin
         #40.0;
         mbist_en = 0;
@@ -1238,18 +1262,132 @@ module butterwort_tb;
     check_counters("mbist");
   endtask
 
+  // Cut frames and SCK edges while spi_cs_n is high reset only the SPI
+  // shift logic. The traffic goes on, the register keeps its value, and a
+  // frame after the minimum gap is taken.
+  task automatic frame_resets_in_traffic();
+    int cut_edges[4] = '{1, 8, 16, 31};
+    bit [15:0] value;
+    note("resets: spi_cs_n alone in traffic");
+    foreach (cut_edges[i]) u_spi.transfer(1'b0, REG_NOISE_LIMIT, 16'h0123, value, cut_edges[i]);
+    u_spi.transfer(1'b1, REG_RECORDS, 16'h0000, value, 12);
+    u_spi.clock_without_frame(40);
+    expect_register(REG_NOISE_LIMIT, model.reg_noise_limit, "after frames cut in traffic");
+    write_register(REG_NOISE_LIMIT, 16'h0123);
+    expect_register(REG_NOISE_LIMIT, 16'h0123, "frame after spi_cs_n in traffic");
+  endtask
+
+  // Place an SCK edge against a reset: inside it, in the hand-over clear of
+  // up to 5 cycles after it, or after that clear.
+  typedef enum int {EDGE_BEFORE, EDGE_IN_RESET, EDGE_IN_CLEAR, EDGE_AFTER} edge_place_t;
+
+  function automatic edge_place_t edge_place(real edge_time, real fall, real rise);
+    if (edge_time < fall) return EDGE_BEFORE;
+    if (edge_time <= rise) return EDGE_IN_RESET;
+    if (edge_time <= rise + (HANDOVER_CYCLES + 1) * period) return EDGE_IN_CLEAR;
+    return EDGE_AFTER;
+  endfunction
+
+  // Reset in each cycle of a write's hand-over into the core, and with its
+  // 32nd edge inside the reset or the hand-over clear after it. A write
+  // whose 32nd edge comes before rst_n falls or while it is low is lost, one
+  // in the clear may be lost, and one after the clear is taken.
+  task automatic write_handover_resets();
+    int offsets[$] = '{-18, -17, -16, -14, -12, -11, -8, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    note("resets: rst_n in each cycle of a write's hand-over");
+    foreach (offsets[i]) begin
+      bit [15:0] value;
+      real edge32;
+      real fall;
+      edge_place_t place;
+      bit good;
+      edge32 = u_spi.edge32_after($realtime);
+      fall = edge32 + offsets[i] * period + 0.25;
+      place = edge_place(edge32, fall, fall + RESET_MIN_NS);
+      fork
+        begin
+          wait_until(fall);
+          chip_reset(RESET_MIN_NS);
+        end
+        u_spi.transfer(1'b0, REG_WEIGHTS, 16'h0A5A, value);
+      join
+      read_register(REG_WEIGHTS, value);
+      case (place)
+        EDGE_AFTER: good = value == 16'h0A5A;
+        EDGE_IN_CLEAR: good = value == 16'h0A5A || value == WEIGHTS_RESET;
+        default: good = value == WEIGHTS_RESET;
+      endcase
+      if (!good)
+        fail($sformatf("write with rst_n falling %0d cycles after its 32nd edge reads 0x%04x", offsets[i], value));
+      if (value == 16'h0A5A) model.register_written(REG_WEIGHTS, value, u_spi.edge32_time);
+    end
+  endtask
+
+  // Reset in each cycle of a read's hand-over into the core, in each SCK
+  // cycle until the 16th edge loads the read data, and with its 8th edge
+  // inside the reset or the hand-over clear. A read whose 8th edge falls
+  // while rst_n is low returns 0, and one cut between its 8th and 16th edges
+  // or in the clear may return 0.
+  task automatic read_handover_resets();
+    int offsets[$] = '{-18, -17, -16, -14, -12, -11, -8, -4, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11,
+                       23, 35, 46, 58, 69, 81, 92};
+    note("resets: rst_n in each cycle of a read's hand-over");
+    foreach (offsets[i]) begin
+      bit [15:0] value;
+      real edge8;
+      real edge16;
+      real fall;
+      edge_place_t place;
+      bit good;
+      edge8 = u_spi.edge8_after($realtime);
+      edge16 = u_spi.edge_after($realtime, 16);
+      fall = edge8 + offsets[i] * period + 0.25;
+      place = edge_place(edge8, fall, fall + RESET_MIN_NS);
+      fork
+        begin
+          wait_until(fall);
+          chip_reset(RESET_MIN_NS);
+        end
+        read_register(REG_ID, value);
+      join
+      case (place)
+        EDGE_IN_RESET: good = value == 16'h0000;
+        EDGE_IN_CLEAR: good = value == 16'h0000 || value == ID_VALUE;
+        EDGE_BEFORE: good = value == ID_VALUE || (value == 16'h0000 && fall < edge16);
+        default: good = value == ID_VALUE;
+      endcase
+      if (!good)
+        fail($sformatf("read with rst_n falling %0d cycles after its 8th edge returns 0x%04x", offsets[i], value));
+    end
+  endtask
+
+  // A bin without hits leaves 17 or 18 cycles after its close, so resets 10
+  // to 19 cycles after the close fall in each cycle of its word's hand-over
+  // to clk_half and of its three beats. The word is cut or sent whole.
+  task automatic word_handover_resets();
+    note("resets: rst_n in each cycle of a trigger word's hand-over");
+    for (int k = 10; k <= 19; k++) begin
+      send_lead(random_range(0, 1), frontend_tag(), random_range(0, LAYERS - 1));
+      wait_until(model.close_from(model.pin_align_time) + k * period + 0.25);
+      chip_reset(RESET_MIN_NS);
+      wait_ready($sformatf("reset %0d cycles after a close", k), reset_release_time, READY_CYCLES + 6);
+    end
+  endtask
+
   // reset in traffic and crossings
   task automatic run_resets();
     bit [15:0] value;
     real effect;
-    note("resets: rst_n alone in traffic and across crossings");
+    note("resets: rst_n and spi_cs_n alone in traffic, together, and in each cycle of the crossings");
     wait_ready("power-on reset", reset_release_time, READY_CYCLES + 6);
     send_lead(0, frontend_tag(), 0);
 
-    // reset at a random point
-    stream(0, 400, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
-    stream(1, 400, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
-    wait_cycles(random_range(200, 700));
+    // cut frames, then reset at a random point
+    stream(0, 1000, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    stream(1, 1000, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    wait_cycles(100);
+    frame_resets_in_traffic();
+    wait_cycles(random_range(50, 300));
     #(random_range(0, 8695) / 1000.0);
     reset_round("reset at a random point");
 
@@ -1263,20 +1401,11 @@ module butterwort_tb;
       reset_round($sformatf("reset %0d half cycles after a second beat", step));
     end
 
-    // Reset 0 to 10 cycles after a write's 32nd edge. The write must be lost.
-    for (int step = 0; step <= 10; step += 2) begin
-      note($sformatf("resets: reset %0d cycles after the 32nd edge of a write", step));
-      effect = u_spi.edge32_after($realtime);
-      fork
-        begin
-          wait_until(effect + step * period + 0.25);
-          chip_reset(100.0);
-        end
-        u_spi.transfer(1'b0, REG_WEIGHTS, 16'h0A5A, value);
-      join
-      wait_ready("reset after a write", reset_release_time, READY_CYCLES + 6);
-      expect_register(REG_WEIGHTS, WEIGHTS_RESET, "write just before a reset");
-    end
+    // resets across the SPI and trigger hand-overs
+    write_handover_resets();
+    read_handover_resets();
+    wait_ready("reset in a read", reset_release_time, READY_CYCLES + 6);
+    word_handover_resets();
 
     // Restart in full traffic, with its 32nd edge 6 cycles into a bin so
     // that no close falls inside the write window.
@@ -1314,7 +1443,7 @@ module butterwort_tb;
       u_spi.transfer(1'b0, REG_SHOWER_THRESHOLD, 16'h0777, value, 17);
       begin
         wait_until(u_spi.frame_start_time + 50.0 + 16 * 100.0 + 100.0);
-        chip_reset(100.0);
+        chip_reset(RESET_MIN_NS);
       end
     join
     wait_ready("rst_n with spi_cs_n", reset_release_time, READY_CYCLES + 6);
@@ -1326,7 +1455,7 @@ module butterwort_tb;
     // due. Shift mode scrambles every register, so only tx_busy is judged
     // there and a reset brings the chip back.
     note("resets: scan shift mode, then a reset");
-    chip_reset(100.0);
+    chip_reset(RESET_MIN_NS);
     wait_ready("reset before shift mode", reset_release_time, READY_CYCLES + 6);
     model.chip_in_reset = 1;
     u_spi.checking = 0;
@@ -1340,7 +1469,7 @@ module butterwort_tb;
     scan_en = 0;
     test_mode = 0;
     repeat (4) @(posedge clk);
-    chip_reset(100.0);
+    chip_reset(RESET_MIN_NS);
     u_spi.checking = 1;
     wait_ready("reset after shift mode", reset_release_time, READY_CYCLES + 6);
     send_lead(0, frontend_tag(), 4);
@@ -1381,10 +1510,12 @@ module butterwort_tb;
 
   // start and end a run
 
+  // Hold the power-on reset for its minimum length with both clocks running.
   task automatic power_on_reset();
     rst_n = 0;
-    #(200.0 + random_range(0, 999) / 100.0);
+    wait_until(((model.clock_phase > rx_phase) ? model.clock_phase : rx_phase) + RESET_MIN_NS);
     rst_n = 1;
+    powered = 1;
     reset_release_time = $realtime;
     model.core_released(reset_release_time);
     u_spi.checking = 1;
@@ -1394,9 +1525,9 @@ module butterwort_tb;
   task automatic finish_run();
     if (model.words_seen > 0) begin
       note($sformatf("%0d trigger words checked, %0d with a shower start", model.words_seen, model.words_found));
-      $display("FIGURE trigger_latency_cycles %0d", $rtoi(model.worst_latency + 0.5));
-      note($sformatf("%0d words timed from the aligning edge at the pins, %0d of them without hits",
-                     model.timed_words, model.quiet_words));
+      $display("FIGURE trigger_latency_cycles %0d", model.worst_latency);
+      note($sformatf("%0d words timed from the interface's aligning edge, %0d of them with that edge exact, %0d without hits",
+                     model.timed_words, model.exact_words, model.quiet_words));
     end
     note($sformatf("%0d records sent, %0d discarded while not ready, %0d SPI frames",
                    model.sent_records[0] + model.sent_records[1], model.discarded, u_spi.frames));
@@ -1435,7 +1566,8 @@ module butterwort_tb;
       "partial", "overflow": watchdog_ns = 200.0e3;
       "workload", "one_layer", "same_word", "records": watchdog_ns = 250.0e3;
       "noise": watchdog_ns = 300.0e3;
-      "mbist", "resets": watchdog_ns = 500.0e3;
+      "mbist": watchdog_ns = 500.0e3;
+      "resets": watchdog_ns = 1200.0e3;
       "window": watchdog_ns = 600.0e3;
       default: watchdog_ns = 900.0e3;
     endcase

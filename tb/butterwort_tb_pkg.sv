@@ -16,6 +16,8 @@ package butterwort_tb_pkg;
   localparam int WRITE_CYCLES = 12;
   localparam int READ_CYCLES = 10;
   localparam int LATENCY_LIMIT = 32;
+  localparam real RESET_MIN_NS = 100.0;
+  localparam int HANDOVER_CYCLES = 5;
 
   // Allow the receive crossing one cycle more than its stated 2 to 4, and
   // the aligning edge three cycles of lateness, so that no tag is judged
@@ -29,15 +31,17 @@ package butterwort_tb_pkg;
   localparam int FLIGHT_CYCLES = 34;
   localparam int MISSING_CYCLES = 40;
 
-  // Place the aligning edge 44.8 to 53.5 ns after the rx_clk edge that
-  // samples the aligning record's second beat, as the interface gives it for
-  // a merge that was asleep. The margin covers the rounding of those figures.
-  localparam real ALIGN_FROM_NS = 44.8;
-  localparam real ALIGN_TO_NS = 53.5;
-  localparam real EDGE_MARGIN_NS = 0.1;
+  // The interface places the aligning edge 44.8 to 53.5 ns after the rx_clk
+  // edge that samples the aligning record's second beat, for a merge that
+  // was asleep. That window is one rx_clk period plus four to five core
+  // periods, so the bench takes the first clk edge after those four core
+  // periods, which is the same edge without the rounding of the figures.
+  // Bins close at that edge plus 23 cycles per bin, and trigger latency is
+  // counted from there.
+  localparam int ALIGN_CYCLES = 4;
 
-  // A record this near another one or a rate-period step may find the merge
-  // awake, which moves the aligning edge one cycle earlier.
+  // A record this near another one or the end of a rate period may find the
+  // merge awake, which moves the aligning edge one cycle earlier.
   localparam int AWAKE_CYCLES = 16;
   localparam int RATE_STEP_CYCLES = 1024;
 
@@ -173,6 +177,7 @@ package butterwort_tb_pkg;
     // feed the senders
     send_item queue[2][$];
     bit honour_busy[2];
+    bit through_reset[2];
     bit idle_noise[2];
     bit sender_busy[2];
     bit busy_sampled;
@@ -188,6 +193,7 @@ package butterwort_tb_pkg;
     bit [15:0] reg_shower_threshold;
     bit [15:0] reg_noise_limit;
     bit [15:0] reg_rate_period;
+    bit rate_written;
 
     // apply the configuration
     int window_length;
@@ -218,11 +224,11 @@ package butterwort_tb_pkg;
 
     // place the aligning edge from the pins
     bit pin_align_known;
-    real pin_align_early;
-    real pin_align_late;
+    real pin_align_time;
     real rate_origin;
     real last_record_time;
     int timed_words;
+    int exact_words;
     int quiet_words;
 
     // count hits per bin
@@ -247,7 +253,7 @@ package butterwort_tb_pkg;
     int discarded;
 
     // collect results
-    real worst_latency;
+    int worst_latency;
     int words_seen;
     int words_found;
     int found_layers[LAYERS];
@@ -258,6 +264,8 @@ package butterwort_tb_pkg;
       rx_period = 10.0;
       honour_busy[0] = 1;
       honour_busy[1] = 1;
+      through_reset[0] = 0;
+      through_reset[1] = 0;
       idle_noise[0] = 0;
       idle_noise[1] = 0;
       sender_busy[0] = 0;
@@ -268,7 +276,7 @@ package butterwort_tb_pkg;
       sent_records[0] = 0;
       sent_records[1] = 0;
       chip_in_reset = 1;
-      worst_latency = -1.0;
+      worst_latency = -1;
       discarded = 0;
       words_seen = 0;
       words_found = 0;
@@ -279,6 +287,7 @@ package butterwort_tb_pkg;
       rate_origin = 0.0;
       last_record_time = -1.0e9;
       timed_words = 0;
+      exact_words = 0;
       quiet_words = 0;
       foreach (found_layers[l]) found_layers[l] = 0;
       reset_state();
@@ -289,14 +298,6 @@ package butterwort_tb_pkg;
       int m;
       m = $rtoi($floor((t - clock_phase) / period + 1.0e-6)) + 1;
       return clock_phase + (m + n - 1) * period;
-    endfunction
-
-    function real first_edge_from(real t);
-      return clock_phase + $ceil((t - clock_phase) / period - 1.0e-6) * period;
-    endfunction
-
-    function real last_edge_to(real t);
-      return clock_phase + $floor((t - clock_phase) / period + 1.0e-6) * period;
     endfunction
 
     function int cycles_since(real from, real t);
@@ -349,6 +350,7 @@ package butterwort_tb_pkg;
       reg_shower_threshold = SHOWER_THRESHOLD_RESET;
       reg_noise_limit = NOISE_LIMIT_RESET;
       reg_rate_period = RATE_PERIOD_RESET;
+      rate_written = 0;
       apply_window(reg_window);
       window_pending = 0;
       apply_weights();
@@ -430,7 +432,10 @@ package butterwort_tb_pkg;
           threshold_changed_at = t;
         end
         REG_NOISE_LIMIT: reg_noise_limit = value & NOISE_LIMIT_MASK;
-        REG_RATE_PERIOD: reg_rate_period = value & RATE_PERIOD_MASK;
+        REG_RATE_PERIOD: begin
+          reg_rate_period = value & RATE_PERIOD_MASK;
+          rate_written = 1;
+        end
         REG_RECORDS: begin
           expect_records = 0;
           if (accepted_maybe != 0) fail("bench: RECORDS cleared with undecided records");
@@ -492,10 +497,19 @@ package butterwort_tb_pkg;
       rate_origin = t;
     endfunction
 
-    function bit near_rate_step(real t);
-      int into;
-      into = $rtoi($floor((t - rate_origin) / period)) % RATE_STEP_CYCLES;
-      return into < AWAKE_CYCLES || into >= RATE_STEP_CYCLES - AWAKE_CYCLES;
+    // The merge is awake early only at a step that ends a rate period while
+    // scans are on. After a RATE_PERIOD write any step may end one.
+    function bit near_period_end(real t);
+      int cycles;
+      int step;
+      int length;
+      cycles = $rtoi($floor((t - rate_origin) / period));
+      step = (cycles + RATE_STEP_CYCLES / 2) / RATE_STEP_CYCLES;
+      if (step == 0 || !reg_ctrl[1]) return 0;
+      if (cycles < step * RATE_STEP_CYCLES - AWAKE_CYCLES || cycles >= step * RATE_STEP_CYCLES + AWAKE_CYCLES)
+        return 0;
+      length = (reg_rate_period == 0) ? 1 : reg_rate_period;
+      return rate_written || step % length == 0;
     endfunction
 
     // align the bin timer
@@ -517,12 +531,14 @@ package butterwort_tb_pkg;
       align_time = edge_after(rx_time, CROSSING_MIN);
       next_close = 1;
 
-      // Judge word times from the pins only when the merge was asleep.
-      pin_align_early = first_edge_from(rx_time + ALIGN_FROM_NS - EDGE_MARGIN_NS);
-      pin_align_late = last_edge_to(rx_time + ALIGN_TO_NS + EDGE_MARGIN_NS);
-      pin_align_known = rx_time - last_record_time > AWAKE_CYCLES * period && !near_rate_step(rx_time);
-      note($sformatf("bin timer aligns to tag 0x%02x (W %0d, L %0d, AHEAD %0d)",
-                     tag, window_length, latency, ahead));
+      // Time words from the interface's aligning edge. A merge that may be
+      // awake aligns one edge earlier, and the bench then takes that edge, so
+      // the latency can be overstated by one cycle but never understated.
+      pin_align_known = rx_time - last_record_time > AWAKE_CYCLES * period && !near_period_end(rx_time);
+      pin_align_time = edge_after(rx_time + rx_period + ALIGN_CYCLES * period, 1);
+      if (!pin_align_known) pin_align_time -= period;
+      note($sformatf("bin timer aligns to tag 0x%02x at %0.3f ns (W %0d, L %0d, AHEAD %0d)",
+                     tag, pin_align_time, window_length, latency, ahead));
     endfunction
 
     function void add_count(int layer, int chip, int threshold, int tag);
@@ -713,9 +729,9 @@ package butterwort_tb_pkg;
       closed = close_time(next_close);
       if (stop_pending && closed > stop_late)
         fail($sformatf("trigger word 0x%06x after the bin timer stopped", word));
-      latency_cycles = (launch_time - closed) / period;
+      latency_cycles = (launch_time - close_from(pin_align_time)) / period;
       if (latency_cycles < 0.0)
-        fail($sformatf("trigger word 0x%06x ends %0.1f cycles before bin 0x%02x can close",
+        fail($sformatf("trigger word 0x%06x ends %0.1f cycles before bin 0x%02x closes",
                        word, -latency_cycles, bin));
       match = -1;
       for (int extra = 0; extra <= pool_size[bin] && match < 0; extra++) begin
@@ -734,10 +750,7 @@ package butterwort_tb_pkg;
       if (total != 0 && (changing(closed, weights_changed_at) || changing(closed, threshold_changed_at)))
         fail("bench: weights or threshold changed at the close of a bin with hits");
       if (pool_size[bin] != 0) resolve_pool(bin, match);
-      if (latency_cycles > worst_latency) worst_latency = latency_cycles;
-      if (latency_cycles > LATENCY_LIMIT + ALIGN_SLACK)
-        fail($sformatf("trigger word of bin 0x%02x leaves %0.1f cycles after the close", bin, latency_cycles));
-      if (pin_align_known) check_pin_latency(bin, launch_time);
+      check_latency(bin, latency_cycles, launch_time);
       words_seen++;
       if (word[22]) begin
         words_found++;
@@ -749,26 +762,26 @@ package butterwort_tb_pkg;
       next_close++;
     endfunction
 
-    // Time a word from the aligning edge that the interface gives. Every word
-    // leaves within the latency limit, and a bin whose own and leaving bins
-    // took no hit leaves 17 or 18 cycles after its close.
-    function void check_pin_latency(int bin, real launch_time);
-      int cycles_early;
-      int cycles_late;
+    // Time a word from its closing edge, the aligning edge plus 23 cycles per
+    // bin. Every word leaves within the latency limit, and a bin whose own
+    // and leaving bins took no hit leaves 17 or 18 cycles after its close.
+    function void check_latency(int bin, real latency_cycles, real launch_time);
+      int cycles;
       bit quiet;
-      cycles_early = $rtoi($floor((launch_time - close_from(pin_align_early)) / period + 0.5));
-      cycles_late = $rtoi($floor((launch_time - close_from(pin_align_late)) / period + 0.5));
+      cycles = $rtoi($floor(latency_cycles + 0.5));
       timed_words++;
-      if (cycles_late > LATENCY_LIMIT)
-        fail($sformatf("trigger word of bin 0x%02x leaves %0d cycles after the close at the pins' aligning edge",
-                       bin, cycles_late));
+      if (cycles > worst_latency) worst_latency = cycles;
+      if (cycles > LATENCY_LIMIT)
+        fail($sformatf("trigger word of bin 0x%02x leaves %0d cycles after its close", bin, cycles));
+      if (!pin_align_known) return;
+      exact_words++;
       quiet = touched[bin] == 0 && touched[(bin - window_length) & 255] == 0
               && launch_time - busy_change_time > BUSY_GUARD_CYCLES * period;
       if (!quiet) return;
       quiet_words++;
-      if (!quiet_latency(cycles_early) && !quiet_latency(cycles_late))
+      if (!quiet_latency(cycles))
         fail($sformatf("trigger word of bin 0x%02x, without hits, leaves %0d cycles after its close, expected %0d or %0d",
-                       bin, cycles_late, QUIET_LATENCY_LOW, QUIET_LATENCY_HIGH));
+                       bin, cycles, QUIET_LATENCY_LOW, QUIET_LATENCY_HIGH));
     endfunction
 
     function real close_from(real aligning_edge);

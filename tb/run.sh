@@ -28,6 +28,13 @@ $root/tb/trigger_monitor.sv
 $root/tb/spi_master.sv
 $root/tb/butterwort_tb.sv"
 
+# Bind the clock gate rules, which reach inside the RTL. Set TB_GATE_RULES=0
+# for a netlist, whose internal names are gone.
+if [ "${TB_GATE_RULES:-1}" != 0 ]; then
+  bench="$bench
+$root/tb/gate_rules.sv"
+fi
+
 # build once
 echo "build: Verilator with $threads threads in $build"
 mkdir -p "$build"

@@ -46,8 +46,8 @@ module rx_sender #(
       @(negedge rx_clk);
       edge_time = $realtime + model.rx_period / 2.0;
 
-      // drop everything in reset
-      if (model.chip_in_reset) begin
+      // drop everything in reset, unless the test sends through it
+      if (model.chip_in_reset && !model.through_reset[PORT]) begin
         held = 0;
         second_item = null;
         model.sender_busy[PORT] = 0;

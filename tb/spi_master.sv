@@ -42,11 +42,19 @@ module spi_master (
       fail("spi_miso not low while spi_cs_n is high");
   end
 
-  // predict the 32nd edge
-  function automatic real edge32_after(real start);
+  // predict the 8th and 32nd edges of the next frame
+  function automatic real edge_after(real start, int number);
     real fall;
     fall = (start > cs_rise_time + CS_GAP) ? start : cs_rise_time + CS_GAP;
-    return fall + SCK_PERIOD / 2.0 + 31.0 * SCK_PERIOD;
+    return fall + SCK_PERIOD / 2.0 + (number - 1) * SCK_PERIOD;
+  endfunction
+
+  function automatic real edge8_after(real start);
+    return edge_after(start, 8);
+  endfunction
+
+  function automatic real edge32_after(real start);
+    return edge_after(start, 32);
   endfunction
 
   function automatic void check_bit(int index, logic early_value, logic late_value);
@@ -54,6 +62,21 @@ module spi_master (
       fail($sformatf("spi_miso bit %0d changes between %0.0f ns after its launch and the sampling edge",
                      index, MISO_VALID));
   endfunction
+
+  // Toggle SCK with random MOSI while spi_cs_n stays high. The shift logic
+  // is held in reset then, so no frame may start.
+  task automatic clock_without_frame(input int edges);
+    if ($realtime < cs_rise_time + CS_GAP) #(cs_rise_time + CS_GAP - $realtime);
+    for (int k = 0; k < edges; k++) begin
+      spi_mosi = 1'($urandom);
+      #(SCK_PERIOD / 2.0);
+      spi_sck = 1;
+      #(SCK_PERIOD / 2.0);
+      spi_sck = 0;
+    end
+    spi_mosi = 0;
+    #(SCK_PERIOD / 2.0);
+  endtask
 
   // Shift one frame. With fewer than 32 edges it is cut short by spi_cs_n.
   task automatic transfer(input bit read, input bit [6:0] address, input bit [15:0] write_data,

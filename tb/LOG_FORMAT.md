@@ -12,6 +12,7 @@ Every line starts with a keyword in capitals followed by fields separated by sin
 | `WRITE <cycle> <addr> <hex16>` | an SPI write frame ends | the 32nd rising `spi_sck` edge |
 | `READ <cycle> <addr> <hex16>` | an SPI read frame ends, with the data returned | the 8th rising `spi_sck` edge |
 | `MBIST <cycle> <0\|1>` | `mbist_en` changes | the change |
+| `TEST <cycle> <0\|1>` | `test_mode` changes | the change |
 | `WORD <cycle> <hex24>` | a trigger word has been received | the rising `tx_clk` edge that sampled its last beat |
 | `END <cycle>` | the run stops | the last cycle |
 
@@ -32,12 +33,12 @@ END 1120
 
 You run `python3 model/check_bench_log.py LOG` on the saved output of one bench run. It prints one `MISMATCH` line for each word or read that differs, a summary line, and then `CHECK PASS` or `CHECK FAIL` with exit status 0 or 1. Add `--layers N` for a build with another `LAYERS` value.
 
-A record reaches the merge 2 to 4 core cycles after the pins, so the checker places it 3 cycles after its `REC` cycle and one cycle per record where both ports deliver together. A record whose outcome would change within 2 cycles either way (for example a hit of the closing bin one cycle before the close) is accepted with either outcome, and the checker then keeps every reading that matches the words seen so far. A register write is applied 12 cycles after its frame ends, and a word whose bin closes inside that gap may show the old or the new `WEIGHTS` or `SHOWER_THRESHOLD`. A read is compared with the values that the register held from its 8th edge to 12 cycles later.
+The checker places each record at the merge 5 to 8 core cycles after its `REC` cycle, and one cycle apart where both ports deliver together. A record whose outcome would change within that window (for example a hit of the closing bin just before the close) is accepted with either outcome, and the checker then keeps every reading that matches the words seen so far. A register write takes effect 1 to 12 cycles after its frame ends, and a word whose bin closes inside that gap may show the old or the new `WEIGHTS` or `SHOWER_THRESHOLD`. A read is compared with the values that the register held from its 8th edge to 10 cycles later. The reference model's page (Reference model, section Checking a bench log) gives every window.
 
-The words of bins that close within 34 cycles before a reset, the start of a memory test, a restart or `END` are optional, because the chip may cut them off. Every other closed bin must produce exactly one word, in order, no earlier than 2 cycles before and no later than 40 cycles after its nominal close. Latency itself is judged by the bench's own `trigger_latency_cycles` figure, not by the checker.
+The words of bins that close within 36 cycles before a reset, the start of a memory test, a restart or `END`, or while `test_mode` is high, are optional, because the chip may cut them off. Every other closed bin must produce exactly one word, in order, no earlier than 2 cycles before and no later than 40 cycles after its nominal close. Latency itself is judged by the bench's own `trigger_latency_cycles` figure, not by the checker.
 
 ## Limits of the check
 
 The model does not simulate the receive FIFOs or the bank queues. When one bank queue is full, records wait at the merge for an unknown time, and you must give that wait to the checker with `--slack N` (in cycles). `DROP_OVERFLOW` is not predicted, so a run whose sender ignores `tx_busy` can only be checked for its words. The first rate period is taken to start when the chip becomes ready, and a noise scan is taken as instantaneous at each period boundary, so a masked pad should take no hits in the first 1,100 cycles of a period in the masking run. Counts above 1023 per threshold are exact, but the checker does not widen them for records near a close.
 
-The model does not know `test_mode`. The `mbist` run holds `test_mode` high through one memory test, which blocks every macro access, so the chip reports all ten macros failing until the next test starts. The checker expects a passing result and reports the two reads of `STATUS` and the two reads of `MBIST_RESULT` in that time as mismatches, so `CHECK FAIL` with exactly those four is the expected outcome for that run.
+The checker follows the specification's rule for `test_mode`: every macro enable is held low while it is high. A memory test whose reads all fall in a `TEST` span, from 512 cycles after `mbist_en` rises to the 5,200-cycle bound of the test, therefore reports every macro failing, with `STATUS.mbist_fail` set and `MBIST_RESULT` at 0x3FF until the next test or reset. A test that the span covers only in part has an unknown result, and those bits are not compared. Receive, SPI and trigger lines inside a `TEST` span are not judged, because `test_mode` gives those pins to the scan test. The `mbist` run holds `test_mode` high through one memory test, and its log compares clean.
