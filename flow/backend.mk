@@ -2,8 +2,12 @@
 
 # Clock tree
 # The flags replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, and the tree builder's own long-wire repair stays
-# off, because its repeaters left 700 um leaf wires behind them.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200
+# off, because its repeaters left 700 um leaf wires behind them. Without a buffer list the tree builder took
+# sg13g2_buf_16 for every buffer, which cost the first routed layout 18 mW of its 31 mW at full load. Small
+# buffers and no dummy loads meet the kit's fanout of eight and the clock pin slew.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+  -buf_list "sg13g2_buf_2 sg13g2_buf_4" -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,8 +18,9 @@ FLOORPLAN_INPUTS = flow/scripts/footprint.tcl flow/scripts/pad_nets.tcl flow/scr
 GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/config.mk
 # backend.mk feeds the stages from the clock tree on.
-CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl
+CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/clock_structure.tcl flow/scripts/cts_post.tcl \
+  flow/scripts/clock_balance.tcl flow/scripts/clock_root.tcl \
+  flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl flow/scripts/input_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl
 ECO_INPUTS = flow/backend.mk flow/scripts/eco.tcl flow/sdc/butterwort_func.sdc flow/sdc/butterwort_shift.sdc \
@@ -55,7 +56,7 @@ define run_step
 endef
 
 .PHONY: synth floorplan global-place place cts global-route route eco final gds layout-picture clock-report \
-  timing-final ci-place \
+  timing-final timing-cts ci-place \
   check-placed check-floorplan check-floorplan-fault timing-place
 
 synth:
@@ -83,12 +84,10 @@ route: global-route
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair the routed database with extracted wires, one mode and corner a round
-# The rounds take the functional mode at the slow corner, its hold at the fast corner, hold in shift mode at
-# the slow corner, the functional mode's last setup misses, slew, capacitance and the large hold misses of
-# the scan inputs, and the setup misses that round 5 leaves on the receive inputs. Rounds 4 and 6 buffer the
-# last setup misses with their own step, since repair_timing stops on them (RSZ-0074) once nets have been
-# routed again. A seventh round for a 10 ps hold miss in shift mode at the fast corner put its buffer at a
-# receive pad, where it cost the receive capture 0.7 ns of setup, and was dropped.
+# Round 1 repairs slew, capacitance, setup and hold in the functional mode at the slow corner and lists the
+# endpoints with little setup slack there. Round 2 repairs hold at the fast corner away from those endpoints,
+# round 3 repairs hold in shift mode at the fast corner, and round 4 repeats round 1 with buffers on the slow
+# nets of the paths that remain, since repair_timing cannot rebuffer nets that were routed again (RSZ-0074).
 # Arguments: round, mode, corner, input, output, repairs.
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) CORNERS=$(3) ECO_INPUT=$(4) \
   ECO_OUTPUT=$(5) ECO_SDC=flow/sdc/butterwort_$(2).sdc ECO_REPAIR="$(6)"
@@ -97,11 +96,9 @@ ECO_ROUND = $(ORFS) run RUN_LOG_NAME_STEM=5_4_extract_$(1)_$(2)_$(3) ECO_STEP=ex
 eco: route
 	$(call run_step,eco,$(ECO_INPUTS),route,6_1_fill.odb,\
 	  $(call ECO_ROUND,1,func,slow,5_route.odb,5_4_eco_1.odb,design setup hold) && \
-	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,hold) && \
-	  $(call ECO_ROUND,3,shift,slow,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
-	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,heavy hold) && \
-	  $(call ECO_ROUND,5,shift,slow,5_4_eco_4.odb,5_4_eco_5.odb,design delay hold) && \
-	  $(call ECO_ROUND,6,func,slow,5_4_eco_5.odb,6_1_fill.odb,heavy resize hold) && \
+	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,guard hold) && \
+	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
+	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,6_1_fill.odb,design heavy resize hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco
@@ -129,6 +126,13 @@ timing-final: final
 	for mode in func shift mbist; do for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl RUN_LOG_NAME_STEM=final_timing_$${mode}_$$corner \
 	    CORNERS=$$corner CHECK_ODB=6_final.odb TIMING_SDC=flow/sdc/butterwort_$$mode.sdc || exit 1; \
+	done; done
+
+# Report clock tree timing in each mode at the slow and fast corners, one corner a session
+timing-cts: cts
+	for mode in func shift mbist; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_timing.tcl RUN_LOG_NAME_STEM=cts_timing_$${mode}_$$corner \
+	    CORNERS=$$corner CHECK_ODB=4_cts.odb TIMING_SDC=flow/sdc/butterwort_$$mode.sdc || exit 1; \
 	done; done
 
 # Report insertion delay, skew and the macro lead at each corner

@@ -1,6 +1,7 @@
 # Clock latency balance
 
 source [file join [file dirname [info script]] pad_nets.tcl]
+source [file join [file dirname [info script]] clock_root.tcl]
 set block [ord::get_db_block]
 
 # Delay steps at the slow corner, each driving one clock pin
@@ -184,7 +185,7 @@ proc split_far_loads {net reach} {
     }
     set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
     incr ::delay_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $group {sta_pin $iterm}] -location $location \
       -buffer_name clock_leaf_$::delay_count -net_name clock_leaf_net_$::delay_count
     incr added
     set far $rest
@@ -217,7 +218,7 @@ proc split_wide_net {net} {
     set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
     incr ::delay_count
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
       -location $location -buffer_name clock_branch_$::delay_count -net_name clock_branch_net_$::delay_count
     incr added
   }
@@ -240,9 +241,12 @@ proc tree_nets {net} {
 # Find the functional clock roots
 set root_net [core_net clk]
 set roots [list $root_net]
+set balanced_roots [list $root_net]
 foreach mux {u_mux_rx u_mux_spi u_mux_half} {
   foreach inst [$block getInsts] {
-    if {[string match "*u_clock_reset.$mux.*" [$inst getName]]} { lappend roots [output_net $inst] }
+    if {![string match "*u_clock_reset.$mux.*" [$inst getName]]} continue
+    lappend roots [output_net $inst]
+    if {$mux ne "u_mux_rx"} { lappend balanced_roots [output_net $inst] }
   }
 }
 
@@ -258,10 +262,14 @@ foreach root $roots {
 puts "clock balance: $split buffers added for far clock loads, $branched for nets over fanout 8"
 
 # Measure the functional trees alone
+# The receive tree is left unbalanced. Its capture registers clock ahead of the FIFO words, which costs a few
+# hold buffers on the capture outputs instead of delay cells that toggle at 100 MHz in every load.
 set_case_analysis 0 [get_ports test_mode]
 set levels {}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} { dict lappend levels [gate_depth $inst] $inst }
+  if {[is_gate $inst] && ![regexp {u_gate_rx|u_rx_fifo_|u_rx_port_} [$inst getName]]} {
+    dict lappend levels [gate_depth $inst] $inst
+  }
 }
 
 # Balance each level of gates, then the roots, twice to trim
@@ -270,21 +278,60 @@ foreach pass {1 2} {
     estimate_parasitics -placement
     set moved 0
     foreach gate [dict get $levels $depth] {
-      incr moved [balance_net [[$gate findITerm GCLK] getNet] 0.05]
+      incr moved [balance_net [[$gate findITerm GCLK] getNet] 0.25]
     }
     puts "clock balance: pass $pass, gate level $depth, $moved groups delayed"
   }
   estimate_parasitics -placement
   set moved 0
-  foreach root $roots { incr moved [balance_net $root 0.05] }
+  foreach root $balanced_roots { incr moved [balance_net $root 0.25] }
   puts "clock balance: pass $pass, roots, $moved groups delayed"
 }
+
+# Clock the divider early
+# The half-rate registers clock a divider clock-to-output, the mux and their own tree after the divider, so
+# the divider leaves the balanced tree and takes a branch of its own from the root buffer, delayed to put the
+# half-rate registers beside the core registers.
+set core_leaves {}
+foreach entry [clock_entries $root_net] { lappend core_leaves {*}[lindex $entry 1] }
+proc find_inst {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { return $inst }
+  }
+  error "no instance matches $pattern"
+}
+set half_mux [find_inst "*u_clock_reset.u_mux_half.*"]
+set divider [find_inst "*u_clock_reset.half_divider_reg*"]
+set divider_clock [$divider findITerm CLK]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+lassign [clock_loads [output_net $half_mux]] gates half_leaves
+foreach gate $gates { lappend half_leaves {*}[gate_leaves $gate] }
+set late [expr {[mean_arrival $half_leaves] - [mean_arrival $core_leaves]}]
+puts [format "clock balance: half-rate registers %.3f ns after the core registers" $late]
+lassign [$divider getLocation] x y
+$divider_clock disconnect
+set root_buffer [clock_root_buffer]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clock_divider]
+$branch_buffer setLocation [expr {$x - 10000}] $y
+$branch_buffer setPlacementStatus PLACED
+[$branch_buffer findITerm A] connect [[$root_buffer findITerm X] getNet]
+set branch_net [odb::dbNet_create $block clock_divider_net]
+[$branch_buffer findITerm X] connect $branch_net
+$divider_clock connect $branch_net
+global_connect
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set late [expr {[mean_arrival $half_leaves] - [mean_arrival $core_leaves]}]
+  puts [format "clock balance: pass %d, half-rate registers %.3f ns after the core registers on the divider branch" \
+    $pass $late]
+  if {$late < -0.05} { insert_delay $divider_clock [expr {-$late}] }
+}
+unset_case_analysis [get_ports test_mode]
 
 # Bring the test clock inputs of the muxes to the core latency
 # In shift mode clk reaches the receive, SPI and half-rate registers through the muxes, so each mux's clk
 # input gets the delay that puts those registers beside the core registers.
-set core_leaves {}
-foreach entry [clock_entries $root_net] { lappend core_leaves {*}[lindex $entry 1] }
 set_case_analysis 1 [get_ports test_mode]
 foreach pass {1 2} {
   estimate_parasitics -placement

@@ -16,3 +16,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro clock: $detached macro clock pins detached from $root_name"
+
+# Buffer the pad and place the gates
+source [file join [file dirname [info script]] clock_structure.tcl]

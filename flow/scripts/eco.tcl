@@ -5,7 +5,7 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the one corner of the round, slow or fast
-#   ECO_REPAIR             any of design, setup, hold
+#   ECO_REPAIR             any of design, setup, heavy, resize, delay, guard, hold
 #   ECO_NAME               the round's name in reports and file names
 # With two corners in one session the divided and forwarded clocks take the slow corner's latency at the
 # fast one too, and repair then chases hold misses on the trigger port that no corner has.
@@ -128,8 +128,30 @@ if {"delay" in $repairs} {
   }
   puts "eco $eco: $delayed delay cells on large hold misses"
 }
+# Keep fast-corner hold buffers off the paths that the slow corner cannot spare
+# A round loads one corner, so a hold round at the fast corner sees no slow-corner setup slack. The last slow
+# round lists every endpoint within 0.4 ns of its setup limit, and a guarded fast round leaves their hold to
+# the slow rounds, which see both checks of the path.
+set guard_file $::env(OBJECTS_DIR)/eco_setup_guard.txt
+if {"guard" in $repairs} {
+  set guarded [get_pins -quiet [split [string trim [read [set handle [open $guard_file]]]] "\n"]]
+  close $handle
+  if {[llength $guarded]} { set_false_path -hold -to $guarded }
+  puts "eco $eco: hold left alone at [llength $guarded] endpoints with little slow-corner setup slack"
+}
 if {"hold" in $repairs} {
   log_cmd repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -repair_tns 100
+}
+if {$::corner eq "slow"} {
+  set close {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.4] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "output"} { lappend close [get_full_name $pin] }
+  }
+  set handle [open $guard_file w]
+  puts $handle [join $close "\n"]
+  close $handle
+  puts "eco $eco: [llength $close] endpoints within 0.4 ns of setup listed for the fast rounds"
 }
 
 # Place only new and resized cells

@@ -1,6 +1,7 @@
 # Macro clock branch
 
 source [file join [file dirname [info script]] pad_nets.tcl]
+source [file join [file dirname [info script]] clock_root.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set db [ord::get_db]
@@ -44,8 +45,8 @@ dict for {group macros} $groups {
 set street_x [ord::dbu_to_microns [expr {($west_right + $east_left) / 2}]]
 
 # Tap the pad net at the core edge below the street
-set root_net [core_net clk]
-set root_buffer [place_new macro_clock_root sg13g2_buf_16 $street_x [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]]
+set root_net [[[clock_root_buffer] findITerm X] getNet]
+set root_buffer [place_new macro_clock_root sg13g2_buf_8 $street_x [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]]
 [$root_buffer findITerm A] connect $root_net
 set spine [new_net macro_clock_spine]
 [$root_buffer findITerm X] connect $spine
@@ -54,7 +55,7 @@ set spine [new_net macro_clock_spine]
 set north_band [expr {[ord::dbu_to_microns [$core yMax]] - 120.0}]
 dict for {group macros} $groups {
   set band_y [expr {$group eq "north" ? $north_band : [ord::dbu_to_microns [dict get $band_middle $group]]}]
-  set band_buffer [place_new macro_clock_$group sg13g2_buf_16 $street_x $band_y]
+  set band_buffer [place_new macro_clock_$group sg13g2_buf_8 $street_x $band_y]
   [$band_buffer findITerm A] connect $spine
   set band_net [new_net macro_clock_${group}_net]
   [$band_buffer findITerm X] connect $band_net

@@ -32,3 +32,31 @@ set_input_delay -clock clk -min 0.0 [all_inputs -no_clocks]
 set shift_outputs [get_ports {tx_data[*] tx_busy spi_miso}]
 set_output_delay -clock clk -max 10.0 $shift_outputs
 set_output_delay -clock clk -min 0.0 $shift_outputs
+
+# Data inputs of the pad capture registers
+# With scan_en held high every scan flop's internal mux selects SCD, but the kit's Liberty gives D
+# unconditional setup and hold checks. The receive and SPI capture registers take their pads on D behind the
+# delay that their functional hold needs, and in shift mode that path would read as a hold miss against the
+# shift clock's insertion delay on pins that capture nothing in this mode. Only the checks from CLK to D of
+# the scan flops that the receive data and SPI input pads reach first are disabled.
+set pad_captures {}
+set seen {}
+set nets [get_nets -of_objects [get_pins {pad_*_rx_a_data_*/p2c pad_*_rx_a_frame/p2c pad_*_rx_b_data_*/p2c
+  pad_*_rx_b_frame/p2c pad_*_spi_mosi/p2c}]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[string match "sg13g2_sdf*" $ref]} {
+        if {[get_property $pin lib_pin_name] eq "D"} { lappend pad_captures $cell }
+      } elseif {![regexp {^(sg13g2_(dfrb|dlh|dll|slgcp|lgcp)|RM_|sg13g2_IOPad)} $ref] && [get_full_name $cell] ni $seen} {
+        lappend seen [get_full_name $cell]
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  set nets $next
+}
+set_disable_timing -from CLK -to D $pad_captures
