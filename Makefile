@@ -41,9 +41,11 @@ ci-early: global-place
 
 # Whole sign-off from a clean checkout
 # The own checks run even when signoff reports misses, and the target fails if either fails.
+# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-scripts own-scripts-faults || status=1; \
 	exit $$status
 

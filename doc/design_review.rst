@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers with no part in it, each working concrete cases through it. A
 second reading of the plan added cases S1 to S5, and rows from F1 on are
-changes to the plan that later measurements called for. Each row gives the failing
+changes to the plan that later measurements called for. Rows C1 to C7 come
+from the review of the revised clock plan (section Clock plan of the
+floorplan), which a reviewer with no part in it worked through with the
+requirements and the plan only. Each row gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -80,11 +83,15 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - A 0.5 ns macro clock lead leaves several hundred macro input pins
        short of the 1.0 ns hold at the slow corner.
      - serious
-     - The macro clock lead is about 0.9 ns at the slow corner and 0.4 ns
-       at the fast one.
-     - ``runs/008-routed-eco.rst``, lead 0.695 ns at the slow corner and
-       0.259 ns at the fast one on the final layout, under target; SRAM
-       input hold is met at every corner
+     - The macro clock lead is 0.9 ns at the slow corner, derived from
+       the SRAM's own timing (section Clock plan of the floorplan): its
+       port B hold of 0.89 ns at the slow corner needs at least 0.82 ns,
+       and the issue paths to port A allow at most 0.90 ns. At the fast
+       corner the SRAM's hold of 0.16 ns is covered by a register's
+       clock-to-output, so any lead of zero or more serves there, and the
+       earlier 0.4 ns figure is dropped.
+     - ``runs/010-clock-rebuild.rst``, lead at the slow and fast corners
+       on the final layout; SRAM input setup and hold in the sign-off run
    * - R10
      - One occupancy flag decided both window commands, so a bin could
        leave the window without being subtracted.
@@ -168,3 +175,74 @@ covers it. Bench runs are named by their ``+test=`` argument.
        read-side count of 8, which leaves room for the eight records that
        can still arrive.
      - ``workload``, ``one_layer``, ``overflow``, unit test ``rx_fifo_tb``
+   * - C1
+     - The partial-load ratio cannot reach 40% with the gating of the plan.
+       One wake opens the merge, the noise banks, all eight accumulation
+       banks and the window engine, and at partial load a record still
+       arrives about every 9 cycles while every bin still closes and sends
+       its marker to all banks. With the tree's partial share at the 0.47
+       of the first routed layout, partial load stays at or above 40.4%
+       whatever the tree costs.
+     - serious
+     - Not fixed. The tree of small buffers brought the tree stage to
+       42.7% (``runs/009-clock-power.rst``). Meeting the ratio needs a
+       wake of its own for the accumulation unit and the window engine,
+       and banks that handle a close marker without opening their clock
+       when their flags are clear, which is an RTL change.
+     - ``runs/009-clock-power.rst``, ``make power-ratios`` on the final
+       netlist
+   * - C2
+     - The macro lead window at the slow corner (0.82 to 0.90 ns) was
+       taken without derates, from one tree, and the lead sits on its
+       upper edge. 5% OCV on the unshared branches, the 1.0 ns hold of the
+       specification or the 1.44 mm spread of the macro taps each closes
+       it.
+     - serious
+     - The bounds are stated as placement figures without derates. The
+       sign-off run times every macro pin with extracted wires and 5%
+       derates at both corners, and the routed ECO closes any miss with
+       the paths' own slack.
+     - ``runs/010-clock-rebuild.rst``, sign-off setup and hold at every
+       corner
+   * - C3
+     - Port B is on the early branch too, so the bank update path (read
+       register, forwarding mux and increment to ``B_DIN``) loses the
+       0.9 ns lead.
+     - serious
+     - No change. The update path has 7.55 ns less the SRAM's setup, and
+       its slack is reported with the sign-off run.
+     - ``runs/010-clock-rebuild.rst``, sign-off setup at the slow corner
+   * - C4
+     - In ``shift`` mode the chains hop between the core, receive, SPI and
+       half-rate trees, which the muxes join onto ``clk`` without a
+       lockup latch, so a hop can miss hold.
+     - serious
+     - The test inputs of the muxes are delayed to the core latency, and
+       hold in ``shift`` mode is repaired at the tree stage (the flow
+       constraints leave ``test_mode`` free) and in a routed ECO round at
+       the fast corner.
+     - sign-off hold in ``shift``, ``make scan-shift-sim``
+   * - C5
+     - The forwarded ``tx_clk`` leaves the divider straight for its pad,
+       while the beats clock after the half-rate tree, so the 1.446 ns
+       window between them at the pins has no stated budget.
+     - minor
+     - The tree stage delays ``tx_clk`` in front of its pad to 0.3 ns
+       ahead of the latest beat, and the port budgets are timed against
+       the generated clock at the pin.
+     - sign-off port budgets in ``func``
+   * - C6
+     - A high ``spi_cs_n`` resets the SPI shift register in ``shift`` mode
+       and empties the chains through it.
+     - minor
+     - No change. The shift constraints, the integration notes and the
+       scan simulation hold ``spi_cs_n`` low through shift.
+     - ``make scan-shift-sim``
+   * - C7
+     - The chain length of about 676 flops does not match the chains of
+       the netlist.
+     - minor
+     - The floorplan gives 798 or 799 flops a chain, 6,391 in all, which
+       the scan simulation counts on the final netlist. The 5,414 flops of
+       the sizing table belong to the first synthesis.
+     - ``make scan-shift-sim``

@@ -219,39 +219,233 @@ Power grid
 ----------
 
 The core ring runs on TopMetal1 (west and east) and TopMetal2 (north and
-south), 10 um wide with 5 um between the two rails, and joins the pad ring at
-every pad. Straps 4 um wide on TopMetal1 and TopMetal2 cross the core at a
-pitch of 75.6 um and reach Metal1 rails through via stacks. Over each macro,
-2 um Metal5 straps at a 20 um pitch cross its upright Metal4 supply pins
-(VDD!, VDDARRAY! and VSS!) and connect up to TopMetal1. Every TopMetal2 line
-keeps 5 um to its neighbours, so the TM2.bR rule holds whatever the width.
+south), 10 um wide with 5 um between the two rails. VSS is the inner rail and
+VDD the outer one. Straps 4 um wide on TopMetal1 and TopMetal2 cross the core
+at a pitch of 75.6 um and reach Metal1 rails through via stacks. Over each
+macro, 2 um Metal5 straps at a 20 um pitch cross its upright Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!) and connect up to TopMetal1. Every TopMetal2
+line keeps 5 um to its neighbours, so the TM2.bR rule holds whatever the
+width.
+
+Supply pads
+~~~~~~~~~~~
+
+Every I/O cell carries the core supplies along the pad row in two buses on
+Metal4 to TopMetal1, with VSS nearer the core and VDD behind it. A VDD pad
+also has a TopMetal2 pin over its VDD bus. Each of the twelve core supply
+pads has straps of its own to its rail, so that no pad reaches the core only
+through the buses of the cells beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Straps
+     - Joined to the rail by
+   * - west and east VSS
+     - TopMetal2, from the ring's pad connection in pdngen, on the pad's
+       TopMetal1 bus
+     - a TopVia2 array onto the TopMetal1 rail
+   * - west and east VDD
+     - TopMetal2, on the pad's TopMetal2 pin
+     - a TopVia2 array onto the TopMetal1 rail
+   * - north and south VDD
+     - TopMetal2, on the pad's TopMetal2 pin
+     - overlap with the TopMetal2 rail
+   * - north and south VSS
+     - TopMetal1, on the pad's TopMetal1 bus, passing under the VDD rail
+     - a TopVia2 array onto the TopMetal2 rail
+
+The ring's pad connection (``-connect_to_pads``) lays a TopMetal2 strap on
+the buses of every I/O cell on the west and east sides. It lands on no VDD
+pad, because the pad's own TopMetal2 covers its VDD bus and leaves no room
+for the via, and on no north or south pad, because a strap from the ring
+would have to cross the other supply's bus. ``flow/scripts/pdn.tcl``
+therefore draws the other straps itself once pdngen has built the ring. A
+strap spans the pad less 7.5 um at each end, which is the width of the VDD
+pad's TopMetal2 pin, and leaves a gap of 5 um beside any other TopMetal1 or
+TopMetal2 wire, such as a core strap or one of pdngen's pad straps. Its
+TopVia2 array follows the kit's via rule (0.9 um cuts, 1.06 um apart).
+
+The floorplan of the current synthesis (``make floorplan``) has these
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Straps, width in um
+   * - ``pad_w06_vdd``
+     - 7.50 and 15.48
+   * - ``pad_w07_vss``
+     - 13.33
+   * - ``pad_n05_vdd``
+     - 65.00
+   * - ``pad_n06_vss``
+     - 6.74 and 35.26
+   * - ``pad_e00_vdd``
+     - 27.50
+   * - ``pad_e01_vss``
+     - 13.33
+   * - ``pad_e14_vdd``
+     - 27.50
+   * - ``pad_e15_vss``
+     - 13.33
+   * - ``pad_s00_vdd``
+     - 65.00
+   * - ``pad_s01_vss``
+     - 14.14 and 27.86
+   * - ``pad_s13_vdd``
+     - 65.00
+   * - ``pad_s14_vss``
+     - 41.20
+
+``scripts/supply_pads.tcl`` follows the special wires and vias of each
+pad's supply from the pad's supply pin, reports the straps that reach the
+ring, and fails unless all twelve pads reach their own rail. A path through
+the I/O cells' buses does not count. You can run it on any database from
+the floorplan on::
+
+   SUPPLY_ODB=build/flow/results/ihp-sg13g2/butterwort/base/2_floorplan.odb \
+     openroad -exit -no_splash scripts/supply_pads.tcl
+
+``tests/cases/cut_pad_straps.tcl`` removes the straps of one pad
+(``FAULT_PAD``) from a copy of a database (``FAULT_IN`` to ``FAULT_OUT``),
+and the check must then fail on that pad.
 
 Clock plan
 ----------
 
+Power budget
+~~~~~~~~~~~~
+
+The clock tree is sized from the two power ratios of the specification:
+standard-cell power at idle at most 15% and at partial load at most 40% of
+full load, on the final netlist. Routing adds wire capacitance to the tree, so
+the tree stage is judged against 12% and 35% with placement parasitics.
+
+The first routed layout (``runs/008-routed-eco.rst``) missed both ratios,
+19.7% and 50.2% of 30.77 mW. Its clock power by branch
+(``runs/009-clock-power.rst``, made by ``scripts/clock_power.tcl``) shows
+where the power went: the tree builder had used ``sg13g2_buf_16`` for every
+one of its 1,894 buffers, and the free registers' tree alone took 2.3 mW in
+every load. The delay cells that balance the tree took 1.0 mW at full load.
+
+At full load the registers draw about 9.3 mW and the logic 3.4 mW whatever the
+tree, and the registers that clock in every cycle (the free registers, the
+receive capture registers and the SPI side) draw 0.94 mW at idle. That leaves
+the tree these budgets with placement parasitics, for a full load of about
+20 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Ratio
+     - Cells
+     - Registers and logic
+     - Clock tree
+   * - idle
+     - 12%
+     - 2.4 mW
+     - 0.98 mW
+     - 1.4 mW
+   * - partial
+     - 35%
+     - 7.0 mW
+     - 4.3 mW
+     - 2.7 mW
+
+Tree
+~~~~
+
+``clk`` enters at the south pad and drives one ``sg13g2_buf_16`` beside the
+pad's core pin, so that the pad sees a single short load. A second one halfway
+to the middle of the die drives the far trunks. The tree builder then builds a
+tree below the root and below every clock gate, from ``sg13g2_buf_2`` leaf
+buffers and ``sg13g2_buf_4`` tree buffers, without dummy loads. Each leaf
+buffer drives at most eight clock pins, which is the kit's fanout limit.
+
+The gates form the hierarchy of the specification, so the registers of one
+unit sit behind one to three gates. The registers behind fewer gates get a
+chain of delay cells at the entry of their group, placed below the gate that
+opens for them, so that the chain switches only when that gate is open. Groups
+within 0.25 ns of the latest group of their gate are left as they are, and
+hold repair covers the rest. The free registers are balanced the same way at
+the root. The receive tree is not balanced. Its capture registers clock ahead
+of the FIFO words by about half a nanosecond, and a few hold buffers on the
+capture outputs cost less than delay cells that switch at 100 MHz in every
+load.
+
+The divider takes its own branch from the root buffer. The half-rate
+registers clock a clock-to-output, the mux and their own tree after the
+divider, so the divider's branch is delayed to put them beside the core
+registers instead of 1.3 ns after them.
+
+Macro branch
+~~~~~~~~~~~~
+
 The macros are clocked from the ungated root (``clk_free``), while the bank
-registers sit behind the unit-level and bank-level gates. The tree is to put
-the macro clock pins on their own branch about 0.9 ns ahead of the bank
-registers at the slow corner (about 0.4 ns at the fast one). That advance adds to
-the read path, whose clock-to-output is 6.6 to 6.9 ns, and covers the
-macros' address and data hold of up to 1.0 ns without delay cells in the pin
-fields. The clock pins of each macro lie near the middle of its pin edge (327
-to 358 um from its west end), so the early branch runs from the ``clk`` pad
-on the south side up the west strip and the street, and taps each row at
-x 442 (west column) and 1207 (east column).
+registers sit behind the unit-level and bank-level gates. The macro clock
+pins have their own branch from the root buffer, which runs up the west
+strip and the street and taps each row at x 442 (west column) and 1207 (east
+column), near the middle of each pin edge. The branch leads the bank registers
+by an amount that the SRAM's own timing sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - SRAM figure
+     - Bound on the lead
+   * - read, ``A_CLK`` to ``A_DOUT`` into the read register
+     - slow
+     - clock-to-output 6.95 ns
+     - at least 0.47 ns
+   * - write, register to ``B_DIN``, ``B_ADDR``, ``B_WEN``
+     - slow
+     - hold 0.89 ns
+     - at least 0.82 ns
+   * - issue, register to ``A_ADDR``, ``A_MEN``
+     - slow
+     - setup up to 0.85 ns
+     - at most 0.90 ns
+   * - write, register to port B
+     - fast
+     - hold 0.16 ns
+     - at least 0 ns
+
+The bounds come from the clock tree database of ``runs/009-clock-power.rst``
+with placement parasitics, each as the lead at which the worst path of its
+kind has zero slack. The SRAM's hold is largest at the slow corner, where a
+register's clock-to-output and wire (0.3 to 0.45 ns) leave about 0.5 ns to the
+lead, and at the fast corner a register's clock-to-output (0.16 ns) alone
+covers the SRAM's hold. The branch therefore leads by 0.9 ns at the slow
+corner, which is set by a delay chain at its root, and any lead of zero or
+more serves at the fast corner. No delay cell is needed in the pin fields.
+
+Receive, scan and SPI inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive inputs have too little hold against the receive clock tree
 (design review R13), because data is valid only 1.0 ns after ``rx_clk`` at
 the pin. Port A's capture registers therefore stay in the west strip and
-port B's in the north band, close to their pads, and the tree stage is to add
-the missing delay on the data side of each capture register, with a delay
-cell where the wire does not supply it.
+port B's in the north band, close to their pads, and the tree stage adds the
+missing delay on the data side of each capture register.
+
+In ``shift`` mode the pads' budgets count from the ``clk`` pin, while the
+registers clock an insertion delay later. The tree stage puts a chain of delay
+cells in front of the scan data pin of each chain head and in front of the
+SPI input registers, sized from the register's clock at the fast corner. The
+capture registers take their pads on D, which shift mode does not use, and
+the shift constraints disable those D checks.
 
 Scan
 ----
 
-Eight chains are stitched by placement after global placement, each about
-676 flops long. Chain n starts at ``rx_a_data[n]`` and ends in a mux at the
+Eight chains are stitched by placement after global placement, each 798 or
+799 flops long. Chain n starts at ``rx_a_data[n]`` and ends in a mux at the
 ``tx_data[n]`` pad that selects the chain in test mode. The divider flop and
 the ten BIST_EN flops stay plain flops outside the chains, and no chain ends
 on a synchronizer's first stage.

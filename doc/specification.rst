@@ -304,10 +304,14 @@ the edge that samples it (R8), which leaves 55 ns inside the chip against
 the 45 ns budget.
 
 The macro clock pins are on ``clk_free``, the ungated root, and are driven
-from their own early branch, about 0.9 ns ahead of the bank registers at the
-slow corner and 0.4 ns at the fast one (R9). The read path gains that lead
-against a clock-to-output of 6.6 to 6.9 ns, and the lead covers the macro's
-address and data hold of up to 1.0 ns without delay cells in the pin fields.
+from their own early branch, 0.9 ns ahead of the bank registers at the slow
+corner (R9). The lead comes from the SRAM's timing. Its port B hold is
+largest at the slow corner (0.89 ns), where the lead must be at least
+0.82 ns, and the issue paths into port A allow at most 0.90 ns. At the fast
+corner the SRAM's hold (0.16 ns) is covered by a register's clock-to-output
+alone, so the lead there needs only to be zero or more. The read path gains
+the lead against a clock-to-output of 6.95 ns at the slow corner.
+
 The FIFO read sides and the hand-over registers of ``trigger_tx`` are also
 on ``clk_free``, so that a FIFO head or a word pulse is seen without waiting
 for a gate.

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # Delay steps at the slow corner, each driving one clock pin
 set ::delay_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
 set ::delay_count 0
+set ::delay_below 0
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -95,7 +96,8 @@ proc mean_arrival {leaves} {
 }
 
 # Put a chain of delay cells in front of a pin
-proc insert_delay {iterm delay} {
+proc insert_delay {iterm delay {pins ""}} {
+  if {$pins eq ""} { set pins [sta_pin $iterm] }
   set core [[ord::get_db_block] getCoreArea]
   lassign [[$iterm getInst] getLocation] x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
@@ -104,11 +106,30 @@ proc insert_delay {iterm delay} {
   foreach {cell step} $::delay_steps {
     while {$delay >= ($cell eq [lindex $::delay_steps end-1] ? 0.6 : 1.0) * $step} {
       incr ::delay_count
-      insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location $location \
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
         -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
       set delay [expr {$delay - $step}]
     }
   }
+}
+
+# Delay a group at its entry, or below its gate where the enable can spare it
+# A chain after a gate switches only while the gate is open. It moves the gate's clock edge earlier against its
+# enable by the chain's delay, so the chain goes there only if the enable keeps 0.3 ns of setup slack.
+proc delay_entry {iterm delay} {
+  set inst [$iterm getInst]
+  if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set slack [get_property [sta_pin [$inst findITerm GATE]] slack_max]
+    if {[string is double -strict $slack] && $slack > $delay + 0.3} {
+      set loads [lmap load [[output_net $inst] getITerms] {
+        expr {[$load isOutputSignal] ? [continue] : [sta_pin $load]}
+      }]
+      insert_delay [$inst findITerm GCLK] $delay $loads
+      incr ::delay_below
+      return
+    }
+  }
+  insert_delay $iterm $delay
 }
 
 # Bring every entry of a net up to its latest one
@@ -125,7 +146,7 @@ proc balance_net {net tolerance} {
   foreach item $means {
     lassign $item iterm mean
     if {$target - $mean > $tolerance} {
-      insert_delay $iterm [expr {$target - $mean}]
+      delay_entry $iterm [expr {$target - $mean}]
       incr moved
     }
   }
@@ -372,4 +393,4 @@ estimate_parasitics -placement
 set late [expr {$data_arrival - [get_property [sta_pin $clock_pin] arrival_max_fall]}]
 puts [format "clock balance: trigger data %.3f ns after tx_clk at the pads with the delay" $late]
 unset_case_analysis [get_ports test_mode]
-puts "clock balance: $::delay_count delay cells inserted"
+puts "clock balance: $::delay_count delay cells inserted, $::delay_below chains below their gates"
