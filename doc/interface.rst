@@ -368,11 +368,14 @@ the first frame may start 100 ns after ``rst_n`` rises, with ``spi_cs_n``
 held high until then.
 
 ``rst_n`` does not reset a frame in progress. It only clears the hand-over
-of reads and writes to the core, from the moment it falls until 5 core
-cycles after it rises. A read whose 8th edge or a write whose 32nd edge
-falls in that time is lost, and the lost read returns 0. Any other frame may
-span a core reset: a write whose 32nd edge comes later takes effect after the
-reset, over the reset value. A write whose 32nd edge comes before ``rst_n``
+of reads and writes to the core, from the moment it falls until at most 5
+core cycles after it rises. A read whose 8th edge or a write whose 32nd edge
+falls while ``rst_n`` is low is lost, and one that falls in the 5 cycles
+after it rises may be lost or taken. A read whose 8th edge comes before
+``rst_n`` falls returns 0 if the reset falls before its 16th edge, because
+the reset clears the acknowledge on both sides. A lost read returns 0. Any
+other frame may span a core reset: a write whose 32nd edge comes later takes
+effect after the reset, over the reset value. A write whose 32nd edge comes before ``rst_n``
 falls never takes effect after the reset, even when the reset comes before
 the write has reached its register. Registers can be read and written during
 the SRAM clear that follows a reset.
