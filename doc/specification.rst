@@ -254,11 +254,10 @@ mark) the transmit gate is still awake, and such a word can leave one or two
 cycles sooner. The bench skips the 17-or-18 check for 24 cycles after each
 change.
 
-The bench measures the latency in every run with traffic and reports at most
-29 cycles. It places the aligning edge at the 2nd rising ``clk`` edge after
-the ``rx_clk`` edge that samples the aligning record's second beat, four or
-five edges ahead of the edge at which the timer aligns, so in the same runs
-the chip's own latency is at most 24 cycles.
+The bench measures the latency of every word in every run with traffic,
+from the bin's close, 23 cycles a bin after the interface's aligning edge,
+to the falling ``tx_clk`` edge that launches the last beat, and reports at
+most 24 cycles (``runs/signoff.csv``).
 
 Clocks
 ------
