@@ -17,7 +17,22 @@ if {$::env(IR_SPEF) ne ""} {
 }
 puts "ir_map: full-load activity from $::env(IR_VCD)"
 read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
-report_power > $::env(IR_OUT)/power.rpt
+report_power -digits 4 > $::env(IR_OUT)/power.rpt
+
+# Write the outline of the die, the core and the macros for the pictures
+set block [ord::get_db_block]
+set outline [open $::env(IR_OUT)/outline.txt w]
+foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
+  puts $outline "$kind [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $outline "macro [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+}
+close $outline
 
 # Write the feed points of one rail
 # The pad ring's own rails are not part of the solved grid, so each supply pad feeds the grid where its

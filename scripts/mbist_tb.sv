@@ -49,6 +49,25 @@ module mbist_tb;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Annotate the layout's delays when an SDF is given
+  string sdf_file;
+  initial
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+      $display("MBIST delays from %s", sdf_file);
+    end
+
+  // Time spi_miso at the pins against the SCK edge that shifts it
+  realtime sck_edge = 0.0;
+  realtime miso_delay_min = 1.0e6;
+  realtime miso_delay_max = 0.0;
+  always @(posedge spi_sck) sck_edge = $realtime;
+  always @(spi_miso)
+    if (!spi_cs_n && sck_edge > 0.0 && $realtime - sck_edge < 50.0) begin
+      if ($realtime - sck_edge < miso_delay_min) miso_delay_min = $realtime - sck_edge;
+      if ($realtime - sck_edge > miso_delay_max) miso_delay_max = $realtime - sck_edge;
+    end
+
   // Poll STATUS until one of its bits is set
   task automatic wait_status(int status_bit, int limit, string what, output logic [15:0] status);
     int start;
@@ -84,6 +103,7 @@ module mbist_tb;
     mbist_en = 1'b0;
     wait_status(0, 2000, "ready again", status);
     $display("MBIST STATUS_AFTER %04x", status);
+    $display("MBIST spi_miso changes %0.3f ns to %0.3f ns after the spi_sck edge", miso_delay_min, miso_delay_max);
     $display("MBIST END");
     $finish;
   end

@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from power_report import ReportError, write_reports
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 LOADS = (("full", "workload"), ("partial", "partial"), ("idle", "idle"))
 LIMITS = {"idle": 15.0, "partial": 40.0}
@@ -115,10 +117,21 @@ def main():
     source = f"SPEF {args.spef}" if args.spef else "parasitics estimated from placement"
     print(f"power_ratios: netlist of {args.odb}, {source}, typical corner")
 
+    # Write the report of each load
+    ratios = {load: 100.0 * cells[load] / cells["full"] for load in LIMITS}
+    try:
+        reports = write_reports(args.build, [load for load, _ in LOADS], windows, annotated, ratios, LIMITS,
+                                ENABLE_LIMIT_PCT, {"odb": args.odb, "spef": args.spef, "liberty": args.liberty})
+    except (OSError, ValueError, ReportError) as error:
+        print(f"power_ratios: FAIL, no reports: {error}")
+        return 1
+    for report in reports:
+        print(f"power_ratios: report in {report}")
+
     # Judge the ratios and the idle enable duty
     failures = []
     for load, limit in LIMITS.items():
-        share = 100.0 * cells[load] / cells["full"]
+        share = ratios[load]
         if share > limit:
             failures.append(f"{load} at {share:.1f}% of full load (at most {limit:.0f}%)")
     idle = windows["idle"]

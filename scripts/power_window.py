@@ -51,8 +51,12 @@ def main():
     timescale_ps = None
     source = open(args.vcd)
     for line in source:
-        header.append(line)
         words = line.split()
+
+        # Leave out the bench's real-valued variables, whose values OpenSTA's VCD reader cannot parse
+        if words[:2] == ["$var", "real"]:
+            continue
+        header.append(line)
         if not words:
             continue
         if words[0] == "$timescale":
@@ -123,7 +127,9 @@ def main():
         if head in "01xzXZ":
             code = line[1:].strip()
             value = head + code
-        elif head in "bBrR":
+        elif head in "rR":
+            continue
+        elif head in "bB":
             code = line.split()[1]
             value = line.strip()
         elif head == "$":

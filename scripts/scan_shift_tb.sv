@@ -56,6 +56,25 @@ module scan_shift_tb;
   logic [15:0] state [CHAINS];
   logic [CHAINS-1:0] scan_in;
 
+  // Annotate the layout's delays when an SDF is given
+  string sdf_file;
+  initial
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+      $display("SCAN delays from %s", sdf_file);
+    end
+
+  // Time the scan outputs at the pins against the clock edge
+  realtime clock_edge = 0.0;
+  realtime output_delay_min = 1.0e6;
+  realtime output_delay_max = 0.0;
+  always @(posedge clk) clock_edge = $realtime;
+  always @(tx_data)
+    if (rst_n) begin
+      if ($realtime - clock_edge < output_delay_min) output_delay_min = $realtime - clock_edge;
+      if ($realtime - clock_edge > output_delay_max) output_delay_max = $realtime - clock_edge;
+    end
+
   // Shift and log both ends
   // spi_cs_n stays low because it holds the SPI frame logic in reset while high, which would cut its chain.
   initial begin
@@ -70,9 +89,10 @@ module scan_shift_tb;
         scan_in[chain] = state[chain][0];
         state[chain] = next_state(state[chain]);
       end
-      $display("SHIFT %0d %02x %02x", cycle, scan_in, tx_data);
+      $display("SHIFT %0d %02x %b", cycle, scan_in, tx_data);
       rx_a_data[7:0] = scan_in;
     end
+    $display("SCAN tx_data changes %0.3f ns to %0.3f ns after the clk edge", output_delay_min, output_delay_max);
     $display("SCAN END");
     $finish;
   end

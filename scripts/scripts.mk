@@ -12,6 +12,7 @@ KEEPOUT_ODB ?= $(FINAL_ODB)
 POWER_ODB ?= $(FINAL_ODB)
 POWER_SPEF ?= $(FINAL_SPEF)
 FUNC_SDC ?= flow/sdc/butterwort_func.sdc
+SDF_CORNERS = slow fast
 
 # Tools and kit views
 SCRIPTS_BUILD ?= build/scripts
@@ -39,14 +40,16 @@ EXPECT_FAIL = scripts/expect_fail.sh
 
 .PHONY: own-scripts own-scripts-faults scan-shift-sim scan-shift-sim-fault xcheck-sim xcheck-sim-fault \
   xcheck-sim-netlist xcheck-sim-netlist-fault mbist-sim mbist-sim-fault gate-coverage gate-coverage-fault \
-  power-ratios power-ratios-fault ir-map ir-map-fault tm2-spacing tm2-spacing-fault keepout-gds keepout-gds-fault \
-  top-layer top-layer-fault
+  power-ratios power-ratios-fault power-reports ir-map ir-map-fault ir-map-pictures tm2-spacing tm2-spacing-fault \
+  keepout-gds keepout-gds-fault top-layer top-layer-fault scan-shift-sim-sdf scan-shift-sim-sdf-fault \
+  mbist-sim-sdf mbist-sim-sdf-fault supply-pads supply-pads-fault clock-power
 
 own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios ir-map \
-  tm2-spacing keepout-gds top-layer
+  tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list
 
 own-scripts-faults: scan-shift-sim-fault xcheck-sim-fault xcheck-sim-netlist-fault mbist-sim-fault \
-  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault top-layer-fault
+  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault top-layer-fault \
+  scan-shift-sim-sdf-fault mbist-sim-sdf-fault supply-pads-fault pad-list-fault
 
 # Netlist and cell models for simulation
 $(SCRIPTS_NETLIST): $(NETLIST_ODB) scripts/write_netlist.tcl
@@ -105,6 +108,45 @@ mbist-sim-fault: $(MBIST_NETLIST) $(SCRIPTS_CELLS)
 	  --fault-model tests/cases/sram_bit_flip.v --fault-instance 'gen_accum\[5\]' \
 	  --build $(SCRIPTS_BUILD)/mbist_fault --threads $(SCRIPTS_THREADS)
 
+# Scan shift and memory test with the layout's delays
+# The SDF of each corner is written from the final database and SPEF. The simulations run in Icarus on the kit's
+# own cell models, since Verilator takes no SDF; each fault twin runs at the slow corner.
+SDF_SIM_ARGS = --kit-cells $(SCRIPTS_KIT_CELLS) --models $(SCRIPTS_KIT_MODELS) --liberty $(SCRIPTS_LIBERTY)
+SDF_FILE = $(SCRIPTS_BUILD)/sdf/butterwort_$(1).sdf
+
+.PRECIOUS: $(SCRIPTS_BUILD)/sdf/butterwort_%.sdf
+
+$(SCRIPTS_BUILD)/sdf/butterwort_%.sdf: $(NETLIST_ODB) $(FINAL_SPEF) scripts/write_sdf.tcl flow/sdc/butterwort_board.sdc
+	@mkdir -p $(@D)
+	SDF_LIBERTY="$(VIEWS_LIBS_$*)" SDF_ODB=$(NETLIST_ODB) SDF_SPEF=$(FINAL_SPEF) \
+	  SDF_SDC=flow/sdc/butterwort_board.sdc SDF_CORNER=$* SDF_OUT=$@ \
+	  openroad -no_splash -exit -threads $(SCRIPTS_THREADS) scripts/write_sdf.tcl
+
+scan-shift-sim-sdf: $(foreach corner,$(SDF_CORNERS),scan-shift-sim-sdf-$(corner))
+
+scan-shift-sim-sdf-%: $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/sdf/butterwort_%.sdf
+	python3 scripts/scan_shift_sim.py $(SCRIPTS_NETLIST) --sdf $(call SDF_FILE,$*) --corner $* $(SDF_SIM_ARGS) \
+	  --build $(SCRIPTS_BUILD)/scan_sdf_$*
+
+scan-shift-sim-sdf-fault: $(SCRIPTS_NETLIST) $(call SDF_FILE,slow)
+	python3 tests/cases/scan_enable_cut.py $(SCRIPTS_NETLIST) $(SCRIPTS_BUILD)/netlist_scan_cut.v
+	$(EXPECT_FAIL) scan-shift-sim-sdf-fault $(SCRIPTS_BUILD)/faults/scan_sdf.log "scan_shift_sim: FAIL 1 of 8" \
+	  python3 scripts/scan_shift_sim.py $(SCRIPTS_BUILD)/netlist_scan_cut.v --sdf $(call SDF_FILE,slow) --corner slow \
+	  $(SDF_SIM_ARGS) --build $(SCRIPTS_BUILD)/scan_sdf_fault
+
+mbist-sim-sdf: $(foreach corner,$(SDF_CORNERS),mbist-sim-sdf-$(corner))
+
+mbist-sim-sdf-%: $(MBIST_NETLIST) $(SCRIPTS_BUILD)/sdf/butterwort_%.sdf
+	python3 scripts/mbist_sim.py $(MBIST_NETLIST) --sdf $(call SDF_FILE,$*) --corner $* $(SDF_SIM_ARGS) \
+	  --build $(SCRIPTS_BUILD)/mbist_sdf_$*
+
+mbist-sim-sdf-fault: $(MBIST_NETLIST) $(call SDF_FILE,slow)
+	$(EXPECT_FAIL) mbist-sim-sdf-fault $(SCRIPTS_BUILD)/faults/mbist_sdf.log \
+	  "mbist_sim: FAIL MBIST_RESULT 0x0080 (bank 5)" \
+	  python3 scripts/mbist_sim.py $(MBIST_NETLIST) --sdf $(call SDF_FILE,slow) --corner slow $(SDF_SIM_ARGS) \
+	  --fault-model tests/cases/sram_bit_flip.v --fault-instance 'gen_accum\[5\]' \
+	  --build $(SCRIPTS_BUILD)/mbist_sdf_fault
+
 # Clock gate coverage
 gate-coverage: $(SCRIPTS_NETLIST)
 	python3 scripts/gate_coverage.py $(SCRIPTS_NETLIST) --liberty $(SCRIPTS_LIBERTY)
@@ -141,6 +183,43 @@ POWER_ARGS = --odb $(POWER_ODB) --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --liber
 power-ratios: $(SCRIPTS_BUILD)/power_sim/power_tb
 	python3 scripts/power_ratios.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/power
 
+# Clock power by branch at each load, from the traces of the last power-ratios run
+clock-power:
+	@for load in full partial idle; do \
+	  test -f $(SCRIPTS_BUILD)/power/$$load.vcd || { echo "clock power: FAIL, no $$load trace; run make power-ratios first"; exit 1; }; \
+	done
+	@mkdir -p $(SCRIPTS_BUILD)/clock_power
+	POWER_ODB=$(POWER_ODB) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=$(FUNC_SDC) POWER_LIBERTY="$(SCRIPTS_LIBERTY)" \
+	  POWER_RC=$(SCRIPTS_PLATFORM)/setRC.tcl POWER_SCOPE=power_trace_top/bench/dut \
+	  POWER_VCDS="$(foreach load,full partial idle,$(load) $(SCRIPTS_BUILD)/power/$(load).vcd)" \
+	  POWER_OUT=$(SCRIPTS_BUILD)/clock_power openroad -no_splash -exit -threads $(SCRIPTS_THREADS) scripts/clock_power.tcl
+	cat $(SCRIPTS_BUILD)/clock_power/clock_power.txt
+
+# Each core supply pad joined to its ring by the layout's own straps
+supply-pads:
+	SUPPLY_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/supply_pads.tcl
+
+supply-pads-fault:
+	@mkdir -p $(SCRIPTS_BUILD)/faults
+	FAULT_IN=$(FINAL_ODB) FAULT_OUT=$(SCRIPTS_BUILD)/faults/cut_pad_straps.odb FAULT_PAD=pad_n06_vss \
+	  openroad -no_splash -exit tests/cases/cut_pad_straps.tcl
+	$(EXPECT_FAIL) supply-pads-fault $(SCRIPTS_BUILD)/faults/supply_pads.log \
+	  "supply_pads: FAIL 1 of 12 pads not joined to the ring: pad_n06_vss" \
+	  env SUPPLY_ODB=$(SCRIPTS_BUILD)/faults/cut_pad_straps.odb openroad -no_splash -exit scripts/supply_pads.tcl
+	rm -f $(SCRIPTS_BUILD)/faults/cut_pad_straps.odb
+
+# Copy the reports of the last power-ratios run into the repository
+POWER_RECORD ?= runs/power
+POWER_REPORTS = $(foreach load,idle partial full,$(SCRIPTS_BUILD)/power/reports/$(load).rst)
+
+power-reports:
+	@for report in $(POWER_REPORTS); do \
+	  test -f $$report || { echo "power reports: FAIL, no $$report; run make power-ratios first"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_RECORD)
+	cp $(POWER_REPORTS) $(POWER_RECORD)/
+	@echo "power reports: idle, partial and full load in $(POWER_RECORD)"
+
 power-ratios-fault: $(SCRIPTS_BUILD)/power_sim_fault/power_tb
 	$(EXPECT_FAIL) power-ratios-fault $(SCRIPTS_BUILD)/faults/power.log \
 	  "gen_accum\[3\].u_accum_bank.u_sram.u_macro/A_MEN high in 100.00% of idle cycles" \
@@ -156,7 +235,18 @@ IR_VCD_CHECK = @test -f $(SCRIPTS_BUILD)/power/full.vcd || { echo "ir map: FAIL,
 
 ir-map:
 	$(IR_VCD_CHECK)
-	python3 scripts/ir_map.py --odb $(IR_ODB) $(IR_ARGS) --build $(SCRIPTS_BUILD)/ir
+	$(SCRIPTS_KLAYOUT_PYTHON) scripts/ir_map.py --odb $(IR_ODB) $(IR_ARGS) --build $(SCRIPTS_BUILD)/ir
+
+# Copy the pictures and the report of the last ir-map run into the repository
+IR_RECORD = $(foreach file,ir_vdd.png ir_vss.png ir_map.rst,$(SCRIPTS_BUILD)/ir/$(file))
+
+ir-map-pictures:
+	@for file in $(IR_RECORD); do \
+	  test -f $$file || { echo "ir map pictures: FAIL, no $$file; run make ir-map first"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_RECORD)
+	cp $(IR_RECORD) $(POWER_RECORD)/
+	@echo "ir map pictures: VDD and VSS maps and their report in $(POWER_RECORD)"
 
 ir-map-fault:
 	$(IR_VCD_CHECK)
@@ -164,7 +254,7 @@ ir-map-fault:
 	FAULT_IN=$(IR_ODB) FAULT_OUT=$(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb \
 	  openroad -no_splash -exit tests/cases/narrow_straps.tcl
 	$(EXPECT_FAIL) ir-map-fault $(SCRIPTS_BUILD)/faults/ir.log "static drop on" \
-	  python3 scripts/ir_map.py --odb $(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb $(IR_ARGS) \
+	  $(SCRIPTS_KLAYOUT_PYTHON) scripts/ir_map.py --odb $(SCRIPTS_BUILD)/ir_fault/narrow_straps.odb $(IR_ARGS) \
 	  --build $(SCRIPTS_BUILD)/ir_fault
 
 # DEF of a database without a GDS, for the layout checks before the final run
