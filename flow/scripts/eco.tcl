@@ -5,7 +5,7 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the one corner of the round, slow or fast
-#   ECO_REPAIR             any of design, setup, heavy, resize, delay, guard, hold
+#   ECO_REPAIR             any of clock, design, setup, heavy, resize, delay, guard, hold
 #   ECO_NAME               the round's name in reports and file names
 # With two corners in one session the divided and forwarded clocks take the slow corner's latency at the
 # fast one too, and repair then chases hold misses on the trigger port that no corner has.
@@ -73,6 +73,26 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+# Strengthen the clock buffers that leave a slow clock pin
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which is about 240 ps at the slow
+# one. The tree is built of small buffers, and a leaf buffer whose pins sit far apart leaves some pins over it,
+# so each driver of a clock pin over 210 ps at the slow corner takes the next larger buffer.
+if {"clock" in $repairs} {
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set resized {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.21} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $stronger $master] || [$inst getName] in $resized} continue
+      replace_cell [$inst getName] [dict get $stronger $master]
+      lappend resized [$inst getName]
+    }
+  }
+  puts "eco $eco: [llength $resized] clock buffers driving slow clock pins made larger"
+}
 if {"design" in $repairs} {
   log_cmd repair_design -slew_margin 20 -cap_margin 20
 }
