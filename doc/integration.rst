@@ -49,39 +49,35 @@ Core supply connection
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every pad cell, I/O filler and corner cell carries the core rails ``vdd``
-and ``vss`` of the pad ring, joined by abutment, so each core supply pad
-feeds the whole pad ring. The core ring lies inside the pad ring, 10 um wide
-per rail, on TopMetal1 along the west and east sides and on TopMetal2 along
-the north and south sides. TopMetal2 straps run from the core ring out to
-the pad ring's rails. Inside the core, 4 um straps on TopMetal1 and
-TopMetal2 at a 75.6 um pitch reach the Metal1 rails through via stacks, and
-Metal5 straps over each SRAM reach its Metal4 supply pins.
+and ``vss`` of the pad ring, joined by abutment. The core ring lies inside
+the pad ring, 10 um wide per rail with the ``VDD`` rail outside, on
+TopMetal1 along the west and east sides and on TopMetal2 along the north
+and south sides. Inside the core, 4 um straps on TopMetal1 and TopMetal2 at
+a 75.6 um pitch reach the Metal1 rails through via stacks, and Metal5 straps
+over each SRAM reach its Metal4 supply pins.
 
-.. list-table:: Straps from the core ring to the pad ring (final database of the routed ECO run, ``make pad-list``)
+Each of the twelve core supply pads is joined to its own rail of the core
+ring by straps of its own, so the IR figures can feed each rail at its six
+pads. A ``VDD`` pad's straps run on TopMetal2 from the pad's TopMetal2 pin
+to the ``VDD`` rail, through a TopVia2 array on the west and east sides. A
+north or south ``VSS`` pad's straps run on TopMetal1 from the pad's bus,
+under the ``VDD`` rail, to the ``VSS`` rail. The west and east ``VSS`` pads
+are joined by the power grid tool's own pad straps. Every strap keeps 5 um
+from the other TopMetal wires. ``make supply-pads`` follows each pad's
+special wires and vias to its rail in the final database and fails if a pad
+is not joined.
+
+.. list-table:: Straps from each core supply pad to its rail (floorplan of ``runs/010-clock-rebuild.rst``)
    :header-rows: 1
 
-   * - Rail
-     - West
-     - North
-     - East
-     - South
-   * - ``VDD``
-     - 20
-     - 0
-     - 22
-     - 0
-   * - ``VSS``
-     - 42
-     - 0
-     - 36
-     - 0
-
-Note that the north and south sides have no straps. The core current of the
-north and south supply pads (``pad_n05_vdd``, ``pad_n06_vss`` and the four
-south ones) flows along the pad ring's rails and through the corner cells to
-the straps on the west and east sides. The static IR figures of the README
-feed each rail at its six pads, so they leave out that stretch of the pad
-ring.
+   * - Pad
+     - Straps
+   * - ``pad_w06_vdd``, ``pad_n06_vss``, ``pad_s01_vss``
+     - 2 each
+   * - ``pad_w07_vss``, ``pad_n05_vdd``, ``pad_e00_vdd``, ``pad_e01_vss``,
+       ``pad_e14_vdd``, ``pad_e15_vss``, ``pad_s00_vdd``, ``pad_s13_vdd``,
+       ``pad_s14_vss``
+     - 1 each
 
 Clocks
 ------

@@ -81,3 +81,27 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, deck clean on the final fill
      - 0.857
+   * - ``009-clock-power`` e1
+     - clock tree, buffer list, placement parasitics
+     - -0.15
+     -
+     - -1.40 (half-rate, slow)
+     - not routed
+     - not routed
+     -
+   * - ``009-clock-power`` e3, stopped
+     - clock tree with moved gates and ``repair_clock_nets``
+     - -1.21
+     -
+     - -2.11 (shift, fast)
+     - not routed
+     - not routed
+     -
+   * - ``009-clock-power`` e7
+     - clock tree of small buffers, chains below the gates
+     - -0.16
+     - -0.31
+     - -0.20 (fast)
+     - not routed
+     - not routed
+     -
