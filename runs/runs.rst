@@ -105,3 +105,11 @@ the standard-cell area without fill.
      - not routed
      - not routed
      -
+   * - ``010-clock-rebuild``
+     - rebuild from a clean checkout, four ECO rounds, sealed and filled GDS, whole sign-off
+     - +0.067
+     - 0
+     - +0.041 (shift, fast)
+     - 0 at global route
+     - 0 router violations, 5 slit markers (Slt.c.TM1, Slt.c.TM2) on the supply pad straps
+     - 0.804
