@@ -268,7 +268,10 @@ TopMetal2 wire, such as a core strap or one of pdngen's pad straps. Its
 TopVia2 array follows the kit's via rule (0.9 um cuts, 1.06 um apart).
 
 The floorplan of the current synthesis (``make floorplan``) has these
-straps.
+straps. Note that the straps wider than 30 um (the three north and south VDD
+pads and two VSS pads) break the kit's slit rule for TopMetal1 and TopMetal2
+(Slt.c.TM1, Slt.c.TM2), which the final DRC of ``runs/010-clock-rebuild.rst``
+found. They must be split into parts of at most 30 um.
 
 .. list-table::
    :header-rows: 1
