@@ -63,20 +63,22 @@ to the ``VDD`` rail, through a TopVia2 array on the west and east sides. A
 north or south ``VSS`` pad's straps run on TopMetal1 from the pad's bus,
 under the ``VDD`` rail, to the ``VSS`` rail. The west and east ``VSS`` pads
 are joined by the power grid tool's own pad straps. Every strap keeps 5 um
-from the other TopMetal wires. ``make supply-pads`` follows each pad's
+from the other TopMetal wires, and none is wider than 28 um, since the kit
+requires slits in wider TopMetal lines. ``make supply-pads`` follows each pad's
 special wires and vias to its rail in the final database and fails if a pad
 is not joined.
 
-.. list-table:: Straps from each core supply pad to its rail (floorplan of ``runs/010-clock-rebuild.rst``)
+.. list-table:: Straps from each core supply pad to its rail (floorplan of the current synthesis)
    :header-rows: 1
 
    * - Pad
      - Straps
-   * - ``pad_w06_vdd``, ``pad_n06_vss``, ``pad_s01_vss``
+   * - ``pad_n05_vdd``, ``pad_n06_vss``, ``pad_s00_vdd``, ``pad_s13_vdd``
+     - 3 each
+   * - ``pad_w06_vdd``, ``pad_s01_vss``, ``pad_s14_vss``
      - 2 each
-   * - ``pad_w07_vss``, ``pad_n05_vdd``, ``pad_e00_vdd``, ``pad_e01_vss``,
-       ``pad_e14_vdd``, ``pad_e15_vss``, ``pad_s00_vdd``, ``pad_s13_vdd``,
-       ``pad_s14_vss``
+   * - ``pad_w07_vss``, ``pad_e00_vdd``, ``pad_e01_vss``, ``pad_e14_vdd``,
+       ``pad_e15_vss``
      - 1 each
 
 Clocks

@@ -121,6 +121,24 @@ proc join_supply_pads {args} {
     }
     lappend spans [list $start $high]
 
+    # Split each span into straps of at most 28 um
+    # The kit wants slits in TopMetal1 and TopMetal2 wider than 30 um (Slt.c), and separate straps 5 um apart
+    # need none.
+    set widest [ord::microns_to_dbu 28.0]
+    set grid [$tech getManufacturingGrid]
+    set parts {}
+    foreach span $spans {
+      lassign $span across_low across_high
+      if {$across_high - $across_low < $narrowest} continue
+      set count [expr {int(ceil(double($across_high - $across_low + $spacing) / ($widest + $spacing)))}]
+      set part [expr {($across_high - $across_low - ($count - 1) * $spacing) / $count / $grid * $grid}]
+      for {set index 0} {$index < $count} {incr index} {
+        set part_low [expr {$across_low + $index * ($part + $spacing)}]
+        lappend parts [list $part_low [expr {$index == $count - 1 ? $across_high : $part_low + $part}]]
+      }
+    }
+    set spans $parts
+
     # Draw the straps, with a via array where the rail lies on the other layer
     set widths {}
     foreach span $spans {
