@@ -93,9 +93,11 @@ the closing bin if its flag is set and two read-and-clears of the leaving
 bin if its own flag is set. Once the hits ahead have issued, the window
 commands take the issue slot and pass the hits that came after the marker.
 When the last window command has left the update stage, the bank weighs its
-sums and reports its layer sum with a done pulse. The leaving flag is
-cleared a few cycles after the close, well before the next boundary admits a
-new bin.
+sums and reports its layer sum with a done pulse. When both flags are clear
+the bank owes no window command and weighs its sums in the next cycle, on
+its control gate and without opening its bank gate. The leaving flag is
+cleared a few cycles after the close, well before the next boundary admits
+a new bin.
 
 Credit loop
 -----------
@@ -209,28 +211,46 @@ because the flush clears the window engine.
 Clock gating
 ------------
 
-The wake request of the merge, the noise banks, the accumulation banks and
-the window engine is the OR of the FIFO valid flags and every unit's busy
-flag, where each busy flag is an OR of valid registers. The close marker and
-the scan start are known a few cycles ahead and are part of the merge's busy
-flag, which covers the cycle of the gate's enable flop. The merge keeps a
-copy of the ingest enable flop on the free-running clock and pops a FIFO
-only when the next edge reaches its registers.
+The ingest gate (merge and noise banks), the accumulation gate and the
+window gate each have a wake request of their own, listed in the
+specification. Each busy flag is an OR of valid registers, and a unit also
+wakes for the flags of the stage that feeds it, which rise a cycle before
+its input does and so cover the cycle of the gate's enable flop. The close
+marker and the scan start are known a few cycles ahead and are part of the
+merge's busy flag. The merge keeps a copy of the ingest enable flop on the
+free-running clock and pops a FIFO only when the next edge reaches its
+registers.
+
+Before alignment the banks and the window engine are idle, so only the
+FIFO valid flags and the merge and noise flags decide when the ingest gate
+opens for the aligning record, which gives the aligning edge of the
+interface specification. At partial load the ingest gate opens for each
+record, the accumulation gate for the hits and markers on their way to the
+banks, and the window gate only for the done pulses of each close.
 
 Each bank has its own gate below the unit gate, and register groups (queue
-entries, flags, latched bins, read data, write history, sums, products,
-layer sum) have gates below that. Every gate in these units is also open
-while reset is asserted, so that a simulation whose reset net starts low
-still resets every flop. Each unit takes this from a local flop that reset
-sets and the first edge after it clears, which keeps the reset tree out of
-its gate enable paths. The edge that this flop lets through after reset
-loads only values derived from the reset state, and the period counter
-repeats its gate condition so that it does not count on that edge. The flop,
-and a bank's registered flush, sweep start and marker, carry a keep
-attribute, because flat synthesis would otherwise merge the identical copies
-of all banks into one flop. About 35 flops run on the free-running clock:
-the core control, the period prescaler, the copy of the ingest enable and
-the merge's reset flop. In the idle bench run no macro enable rises and the
+entries, flags, latched bins, read data, write history, sums) have gates
+below that. An accumulation bank also has a control gate beside its bank
+gate for its registered flush, sweep start and marker, the close
+parameters, the products, the layer sum and the done pulse. The control gate
+opens while a command input or one of these registers is set. A close whose
+closing and leaving bins are both empty runs on the control gate alone, so a
+bank without hits sees five control edges per bin and no bank edge.
+
+Every gate in these units is also open while reset is asserted, so that a
+simulation whose reset net starts low still resets every flop. Each unit
+takes this from a local flop that reset sets and the first edge after it
+clears, which keeps the reset tree out of its gate enable paths. The edge
+that this flop lets through after reset loads only values derived from the
+reset state, and the period counter and the window settings repeat their
+gate condition so that they do not load on that edge. The flop, and a
+bank's registered flush, sweep start and marker, carry a keep attribute,
+because flat synthesis would otherwise merge the identical copies of all
+banks into one flop. About 25 flops run on the free-running clock: the core
+control, the period prescaler, the copy of the ingest enable and the
+merge's reset flop. The window length, the closing latency and the lead
+change only at the flush of a restart and sit behind a gate of their own on
+that clock. In the idle bench run no macro enable rises and the
 unit gates stay closed after ready.
 
 Unit test

@@ -184,13 +184,18 @@ covers it. Bench runs are named by their ``+test=`` argument.
        of the first routed layout, partial load stays at or above 40.4%
        whatever the tree costs.
      - serious
-     - Not fixed. The tree of small buffers brought the tree stage to
-       42.7% (``runs/009-clock-power.rst``). Meeting the ratio needs a
-       wake of its own for the accumulation unit and the window engine,
-       and banks that handle a close marker without opening their clock
-       when their flags are clear, which is an RTL change.
-     - ``runs/009-clock-power.rst``, ``make power-ratios`` on the final
-       netlist
+     - The tree of small buffers brought the tree stage to 42.7%
+       (``runs/009-clock-power.rst``), and the RTL is changed for the
+       rest. The ingest, accumulation and window gates each take a wake
+       request of their own. An accumulation bank handles a close marker
+       whose closing and leaving bins are both empty on a control gate
+       beside its bank gate, with the same done pulse and layer sum, and
+       leaves the bank gate closed. The window settings, which change only
+       at a restart, sit behind their own gate. The ratios on the final
+       netlist wait for the next rebuild.
+     - ``idle``, ``partial`` and ``workload`` with the gate rules of
+       ``make bench``, ``tests/unit/run_gate_rules.sh``, ``make
+       power-ratios`` on the final netlist
    * - C2
      - The macro lead window at the slow corner (0.82 to 0.90 ns) was
        taken without derates, from one tree, and the lead sits on its

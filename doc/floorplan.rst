@@ -267,11 +267,11 @@ pad's TopMetal2 pin, and leaves a gap of 5 um beside any other TopMetal1 or
 TopMetal2 wire, such as a core strap or one of pdngen's pad straps. Its
 TopVia2 array follows the kit's via rule (0.9 um cuts, 1.06 um apart).
 
-The floorplan of the current synthesis (``make floorplan``) has these
-straps. Note that the straps wider than 30 um (the three north and south VDD
-pads and two VSS pads) break the kit's slit rule for TopMetal1 and TopMetal2
-(Slt.c.TM1, Slt.c.TM2), which the final DRC of ``runs/010-clock-rebuild.rst``
-found. They must be split into parts of at most 30 um.
+A wide strap is drawn as parts of at most 28 um with 5 um gaps, because the
+kit requires slits in TopMetal1 and TopMetal2 wider than 30 um (Slt.c.TM1,
+Slt.c.TM2). The rebuild of ``runs/010-clock-rebuild.rst`` still had single
+straps up to 65 um wide, and its DRC found five slit markers on them. The
+floorplan of the current synthesis (``make floorplan``) has these straps.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +283,9 @@ found. They must be split into parts of at most 30 um.
    * - ``pad_w07_vss``
      - 13.33
    * - ``pad_n05_vdd``
-     - 65.00
+     - 18.33, 18.33 and 18.34
    * - ``pad_n06_vss``
-     - 6.74 and 35.26
+     - 6.74, 15.13 and 15.13
    * - ``pad_e00_vdd``
      - 27.50
    * - ``pad_e01_vss``
@@ -295,13 +295,13 @@ found. They must be split into parts of at most 30 um.
    * - ``pad_e15_vss``
      - 13.33
    * - ``pad_s00_vdd``
-     - 65.00
+     - 18.33, 18.33 and 18.34
    * - ``pad_s01_vss``
      - 14.14 and 27.86
    * - ``pad_s13_vdd``
-     - 65.00
+     - 18.33, 18.33 and 18.34
    * - ``pad_s14_vss``
-     - 41.20
+     - 18.10 and 18.10
 
 ``scripts/supply_pads.tcl`` follows the special wires and vias of each
 pad's supply from the pad's supply pin, reports the straps that reach the
@@ -358,6 +358,16 @@ the tree these budgets with placement parasitics, for a full load of about
      - 7.0 mW
      - 4.3 mW
      - 2.7 mW
+
+At partial load the gating decides more than the tree does. The ingest,
+accumulation and window gates open on wake requests of their own
+(specification, section Clock gating), so the window engine's tree runs
+only for the done pulses of each close, and the level-1 trees of the three
+units follow their own traffic. An accumulation bank whose closing and
+leaving bins are both empty handles a close on its control gate, a small
+group beside the bank gate, so the six banks without hits keep their bank
+trees still. The window engine's settings sit behind a gate on the
+free-running clock, because they change only at a restart.
 
 Tree
 ~~~~

@@ -122,8 +122,9 @@ input is the unit's wake request. The receive enable flop runs on
 ``clk_rx_root``, the transmit one on ``clk_half`` and the others on
 ``clk_free``. A unit that raises its wake in cycle ``n`` gets clock edges
 from ``n + 2`` on. ``scan_en`` opens every gate in shift mode. The ingest,
-accumulation and window enable flops share one wake request, so they carry a
-keep attribute, without which flat synthesis merges them into one flop.
+accumulation and window enable flops each take their own wake request. They
+carry a keep attribute, because the flow places each one beside its gate by
+name.
 
 The periphery units keep their own register-group gates below the unit
 gates, so they have a ``scan_en`` input for the gates' test pins.

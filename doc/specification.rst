@@ -329,9 +329,41 @@ those. At least 90% of the flops are behind a gate. In ``shift`` mode
 
 The receive gate's wake is tied high, because the capture registers must
 see every frame, and a port that slept while the core was not ready would
-pair a stale first beat after it woke. The merge, noise, accumulation and
-window units share one wake request, the OR of the FIFO valid flags and
-every unit's busy flag.
+pair a stale first beat after it woke. Each of the three datapath gates has
+its own wake request, an OR of registered flags that rise at least one
+cycle before the unit's registers must load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Wake request
+   * - ``u_gate_ingest`` (merge and noise banks)
+     - Both FIFO valid flags, the busy flags of the merge and of both noise
+       banks, and the core control's busy flag.
+   * - ``u_gate_accum`` (all accumulation banks)
+     - The path flags of both noise banks (a hit or close marker on its
+       way to a bank), the busy flag of every accumulation bank, and the
+       core control's busy flag.
+   * - ``u_gate_window`` (window engine)
+     - The weighing and done flags of every accumulation bank, the window
+       engine's busy flag, and the core control's busy flag.
+
+The core control is busy outside its ready state, which covers the flushes
+and sweep starts that reach all three units. The merge counts a credit for
+every hit that a bank has not yet issued, and its busy flag includes these
+credits, so the ingest gate is open when a bank returns one.
+
+An accumulation bank whose closing and leaving bins both have clear
+occupancy flags handles the close marker without opening its bank gate. Its
+registered control inputs, the close parameters, the weighing and the done
+pulse sit behind a control gate of their own beside the bank gate, and run
+at the same edges as for any other close, so the window engine sees the
+same done pulse and layer sum. The bank gate opens for queued hits, window
+commands, commands in the read and update stages, a credit to return, a
+sweep, an arriving hit or flush, and a close marker whose closing or leaving
+bin is occupied.
 
 Resets
 ------

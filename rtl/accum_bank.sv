@@ -29,6 +29,7 @@ module accum_bank
   output logic        done,
   output logic [19:0] layer_sum,
   output logic        busy,
+  output logic        reporting,
   output logic        sweeping,
 
   input  logic        bist_enable,
@@ -55,9 +56,34 @@ module accum_bank
   // edge after reset, and every group that this edge still loads takes values derived from its reset state.
   logic resetting;
 
+  // Gate the control group
+  // Every unit-clock register of the bank sits behind this gate, which opens while a command input or one of
+  // the registers below it is set. It keeps the bank quiet while the unit clock runs for the other banks.
+  logic control_clock;
+  logic control_active;
+  logic flush_reg;
+  logic sweep_start_reg;
+  logic marker_reg;
+  logic report_active;
+
+  assign control_active = flush
+                       || sweep_start
+                       || marker
+                       || flush_reg
+                       || sweep_start_reg
+                       || marker_reg
+                       || report_active;
+
+  clock_gate u_gate_control (
+    .clk_in      (clk),
+    .enable      (control_active || resetting),
+    .test_enable (scan_en),
+    .clk_out     (control_clock)
+  );
+
   // Keep one copy per bank
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       resetting <= 1'b1;
     end else begin
@@ -66,15 +92,10 @@ module accum_bank
   end
 
   // Register the control inputs
-  // Flush, sweep start and the close marker cross the die and are acted on one cycle later, on the unit clock,
-  // which runs while they are in flight. Flat synthesis would merge the identical copies of all banks into one
-  // flop, so each bank keeps its own.
-  logic flush_reg;
-  logic sweep_start_reg;
-  logic marker_reg;
-
+  // Flush, sweep start and the close marker cross the die and are acted on one cycle later. Flat synthesis
+  // would merge the identical copies of all banks into one flop, so each bank keeps its own.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       flush_reg <= 1'b0;
       sweep_start_reg <= 1'b0;
@@ -97,7 +118,7 @@ module accum_bank
   logic [3:0] weight_3_reg;
 
   clock_gate u_gate_capture (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (marker || resetting),
     .test_enable (scan_en),
     .clk_out     (capture_clock)
@@ -191,11 +212,21 @@ module accum_bank
   assign closing_flag = flags[window_close_bin[4:0]];
   assign leaving_flag = flags[leaving_bin[4:0]];
 
+  // Recognize a close without window commands
+  // With both flags clear the bank only weighs its sums again, which the control group does while the bank
+  // gate stays closed. The leaving flag is already clear, and the latched bins and the hit count ahead are
+  // read only by window commands, so skipping their loads changes nothing.
+  logic empty_close;
+  logic close_request;
+
+  assign empty_close = marker_reg && !closing_flag && !leaving_flag;
+  assign close_request = marker_reg && !empty_close;
+
   // Clear the leaving bin before setting the new hit
   // The two never share an entry while L + AHEAD + W is at most 30.
   always_comb begin
     flags_next = flags;
-    if (marker_reg) begin
+    if (close_request) begin
       flags_next[leaving_bin[4:0]] = 1'b0;
     end
     if (hit_valid) begin
@@ -205,7 +236,7 @@ module accum_bank
 
   clock_gate u_gate_flags (
     .clk_in      (bank_clock),
-    .enable      (marker_reg || hit_valid || flush_reg || resetting),
+    .enable      (close_request || hit_valid || flush_reg || resetting),
     .test_enable (scan_en),
     .clk_out     (flags_clock)
   );
@@ -226,7 +257,7 @@ module accum_bank
 
   clock_gate u_gate_bins (
     .clk_in      (bank_clock),
-    .enable      (marker_reg || resetting),
+    .enable      (close_request || resetting),
     .test_enable (scan_en),
     .clk_out     (bins_clock)
   );
@@ -248,6 +279,7 @@ module accum_bank
   logic       window_ready;
   logic [1:0] window_step;
   logic       weigh_start;
+  logic       weigh_empty;
 
   assign window_ready = window_pending != 4'd0 && ahead == 4'd0;
 
@@ -272,7 +304,7 @@ module accum_bank
       close_active <= 1'b0;
       window_pending <= '0;
       ahead <= '0;
-    end else if (marker_reg) begin
+    end else if (close_request) begin
       close_active <= 1'b1;
       window_pending <= {leaving_flag, leaving_flag, closing_flag, closing_flag};
       ahead <= queue_count - 4'(queue_pop);
@@ -533,6 +565,8 @@ module accum_bank
   end
 
   // Weigh each threshold
+  // Weighing and the done pulse run behind the control gate, so a close with both flags clear reaches the
+  // window engine at the same edges as any other close without opening the bank gate.
   logic             window_in_flight;
   logic [2:0][17:0] products;
   logic             products_clock;
@@ -540,10 +574,10 @@ module accum_bank
   logic             layer_clock;
 
   assign window_in_flight = (read_valid && read_command != COMMAND_HIT) || update_window;
-  assign weigh_start = close_active && window_pending == 4'd0 && !window_in_flight;
+  assign weigh_start = (close_active && window_pending == 4'd0 && !window_in_flight) || weigh_empty;
 
   clock_gate u_gate_products (
-    .clk_in      (bank_clock),
+    .clk_in      (control_clock),
     .enable      (weigh_start || resetting),
     .test_enable (scan_en),
     .clk_out     (products_clock)
@@ -561,7 +595,7 @@ module accum_bank
 
   // Add the weighted thresholds
   clock_gate u_gate_layer (
-    .clk_in      (bank_clock),
+    .clk_in      (control_clock),
     .enable      (weigh_valid || resetting),
     .test_enable (scan_en),
     .clk_out     (layer_clock)
@@ -576,17 +610,29 @@ module accum_bank
   end
 
   // Report progress
-  always_ff @(posedge bank_clock or negedge rst_n) begin
+  assign report_active = empty_close || weigh_start || weigh_valid || done;
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
+      weigh_empty <= 1'b0;
       weigh_valid <= 1'b0;
       done <= 1'b0;
-      release_credit <= 1'b0;
     end else begin
+      weigh_empty <= empty_close && !flush_reg;
       weigh_valid <= weigh_start && !flush_reg;
       done <= weigh_valid && !flush_reg;
+    end
+  end
+
+  always_ff @(posedge bank_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      release_credit <= 1'b0;
+    end else begin
       release_credit <= queue_pop && !flush_reg;
     end
   end
+
+  assign reporting = weigh_valid || done;
 
   // Sweep every word to zero
   // The sweep runs after reset without a start pulse, since the memory contents are unknown at power-up.
@@ -611,18 +657,22 @@ module accum_bank
   assign sweeping = sweep_active;
 
   // Request clock edges
-  assign busy = queue_count != 4'd0
-             || marker_reg
-             || close_active
-             || read_valid
-             || update_valid
-             || weigh_valid
-             || done
-             || release_credit
-             || sweep_active
-             || sweep_start_reg;
+  // The bank gate leaves out the marker of a close without window commands, and the weighing and done pulse
+  // of every close. The busy flag still covers them for the unit gate.
+  logic bank_work;
 
-  assign bank_active = busy || hit_valid || flush_reg;
+  assign bank_work = queue_count != 4'd0
+                  || close_request
+                  || close_active
+                  || read_valid
+                  || update_valid
+                  || release_credit
+                  || sweep_active
+                  || sweep_start_reg;
+
+  assign busy = bank_work || marker_reg || weigh_empty || weigh_valid || done;
+
+  assign bank_active = bank_work || hit_valid || flush_reg;
 
   // Attach the memory and its test collar
   logic        macro_bist_enable;

@@ -38,13 +38,16 @@ module butterwort_core
   logic gclk_regs;
   logic gclk_mbist;
   logic gclk_tx;
+  logic gclk_memory;
   logic rst_clk_n;
   logic rst_rx_n;
   logic rst_half_n;
   logic mem_block;
   logic mbist_en_sync;
   logic spi_reset_window;
-  logic datapath_wake;
+  logic ingest_wake;
+  logic accum_wake;
+  logic window_wake;
   logic tx_wake;
   logic regs_wake;
   logic mbist_wake;
@@ -58,12 +61,13 @@ module butterwort_core
     .scan_en          (scan_en),
     .mbist_en         (mbist_en),
     .rx_wake          (1'b1),
-    .ingest_wake      (datapath_wake),
-    .accum_wake       (datapath_wake),
-    .window_wake      (datapath_wake),
+    .ingest_wake      (ingest_wake),
+    .accum_wake       (accum_wake),
+    .window_wake      (window_wake),
     .tx_wake          (tx_wake),
     .regs_wake        (regs_wake),
     .mbist_wake       (mbist_wake),
+    .memory_wake      (ingest_wake || accum_wake || mbist_wake),
     .clk_free         (clk_free),
     .clk_rx_root      (clk_rx_root),
     .clk_spi          (clk_spi),
@@ -76,6 +80,7 @@ module butterwort_core
     .gclk_regs        (gclk_regs),
     .gclk_mbist       (gclk_mbist),
     .gclk_tx          (gclk_tx),
+    .gclk_memory      (gclk_memory),
     .rst_clk_n        (rst_clk_n),
     .rst_rx_n         (rst_rx_n),
     .rst_half_n       (rst_half_n),
@@ -307,7 +312,7 @@ module butterwort_core
     .clk_free        (clk_free),
     .rst_n           (rst_clk_n),
     .scan_en         (scan_en),
-    .ingest_wake     (datapath_wake),
+    .ingest_wake     (ingest_wake),
     .fifo_a_valid    (fifo_a_valid),
     .fifo_a_data     (fifo_a_data),
     .fifo_a_pop      (fifo_a_pop),
@@ -352,7 +357,7 @@ module butterwort_core
 
   noise_bank #(.GROUP(1'b0)) u_noise_bank_0 (
     .clk            (gclk_ingest),
-    .clk_memory     (clk_free),
+    .clk_memory     (gclk_memory),
     .clk_mbist      (gclk_mbist),
     .rst_n          (rst_clk_n),
     .scan_en        (scan_en),
@@ -390,7 +395,7 @@ module butterwort_core
 
   noise_bank #(.GROUP(1'b1)) u_noise_bank_1 (
     .clk            (gclk_ingest),
-    .clk_memory     (clk_free),
+    .clk_memory     (gclk_memory),
     .clk_mbist      (gclk_mbist),
     .rst_n          (rst_clk_n),
     .scan_en        (scan_en),
@@ -435,6 +440,7 @@ module butterwort_core
   logic [LAYERS-1:0]       bank_done;
   logic [LAYERS-1:0][19:0] bank_layer_sum;
   logic [LAYERS-1:0]       bank_busy;
+  logic [LAYERS-1:0]       bank_reporting;
   logic [LAYERS-1:0]       bank_sweeping;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_accum
@@ -442,7 +448,7 @@ module butterwort_core
 
     accum_bank u_accum_bank (
       .clk            (gclk_accum),
-      .clk_memory     (clk_free),
+      .clk_memory     (gclk_memory),
       .clk_mbist      (gclk_mbist),
       .rst_n          (rst_clk_n),
       .scan_en        (scan_en),
@@ -464,6 +470,7 @@ module butterwort_core
       .done           (bank_done[layer]),
       .layer_sum      (bank_layer_sum[layer]),
       .busy           (bank_busy[layer]),
+      .reporting      (bank_reporting[layer]),
       .sweeping       (bank_sweeping[layer]),
       .bist_enable    (bist_enable),
       .bist_read      (bist_read),
@@ -524,16 +531,25 @@ module butterwort_core
     .busy              (engine_busy)
   );
 
-  // Wake the datapath units together
+  // Wake each datapath unit
   // Every busy flag is a register, and each item moves one stage per edge, so a flag raised two cycles ahead
-  // of an edge covers the enable flop in clock_reset.
-  assign datapath_wake = fifo_a_valid
-                      || fifo_b_valid
-                      || merge_busy
-                      || noise_busy != 2'd0
-                      || bank_busy != '0
-                      || engine_busy
-                      || control_busy;
+  // of an edge covers the enable flop in clock_reset. A unit also wakes for the flag of the stage that feeds
+  // it: the noise path ahead of a bank hit or marker, and a bank's weighing ahead of its done pulse. The
+  // bank credits that the merge counts cover the release pulses coming back from the banks. The core control
+  // is busy outside the ready state, where flushes and sweep starts reach all three units.
+  assign ingest_wake = fifo_a_valid
+                    || fifo_b_valid
+                    || merge_busy
+                    || noise_busy != 2'd0
+                    || control_busy;
+
+  assign accum_wake = noise_path_busy != 2'd0
+                   || bank_busy != '0
+                   || control_busy;
+
+  assign window_wake = bank_reporting != '0
+                    || engine_busy
+                    || control_busy;
 
   // Send trigger words
   logic       tx_hold;

@@ -16,6 +16,7 @@ module clock_reset (
   input  logic tx_wake,
   input  logic regs_wake,
   input  logic mbist_wake,
+  input  logic memory_wake,
 
   output logic clk_free,
   output logic clk_rx_root,
@@ -30,6 +31,7 @@ module clock_reset (
   output logic gclk_regs,
   output logic gclk_mbist,
   output logic gclk_tx,
+  output logic gclk_memory,
 
   output logic rst_clk_n,
   output logic rst_rx_n,
@@ -168,8 +170,7 @@ module clock_reset (
   end
 
   // Keep one enable flop per gate
-  // The ingest, accumulation and window gates share one wake request, and flat synthesis would merge their
-  // flops into one, which the flow could then not place beside each gate by name.
+  // The flow places each flop beside its gate by name, so synthesis must neither merge nor rename them.
   (* keep *)
   always_ff @(posedge clk_free or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
@@ -184,6 +185,22 @@ module clock_reset (
       window_enable_reg <= window_wake;
       regs_enable_reg <= regs_wake;
       mbist_enable_reg <= mbist_wake;
+    end
+  end
+
+  // Hold the memory gate open one cycle longer
+  // A macro samples its enables one edge after the bank register that drives them, so its gate stays open for
+  // one cycle after the wake falls.
+  logic memory_wake_last;
+  logic memory_enable_reg;
+
+  always_ff @(posedge clk_free or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      memory_wake_last <= 1'b1;
+      memory_enable_reg <= 1'b1;
+    end else begin
+      memory_wake_last <= memory_wake;
+      memory_enable_reg <= memory_wake || memory_wake_last;
     end
   end
 
@@ -236,6 +253,13 @@ module clock_reset (
     .enable      (mbist_enable_reg),
     .test_enable (scan_en),
     .clk_out     (gclk_mbist)
+  );
+
+  clock_gate u_gate_memory (
+    .clk_in      (clk_free),
+    .enable      (memory_enable_reg),
+    .test_enable (scan_en),
+    .clk_out     (gclk_memory)
   );
 
   clock_gate u_gate_tx (

@@ -90,9 +90,6 @@ module window_engine
       flush_window <= 1'b0;
       sweep_start_noise <= 1'b0;
       sweep_start_accum <= 1'b0;
-      window_len <= WINDOW_LEN_RESET;
-      latency <= LATENCY_RESET;
-      ahead <= AHEAD_RESET;
     end else begin
       flush_window <= 1'b0;
       sweep_start_noise <= 1'b0;
@@ -135,9 +132,6 @@ module window_engine
             state <= STATE_FLUSH;
             flush_window <= 1'b1;
             sweep_start_accum <= 1'b1;
-            window_len <= cfg_window_len;
-            latency <= cfg_latency;
-            ahead <= cfg_ahead;
           end
         end
 
@@ -165,6 +159,30 @@ module window_engine
   end
 
   assign control_busy = state != STATE_READY;
+
+  // Take the window settings at the flush
+  // The settings change only here, so their gate opens for the flush entry alone. The load repeats the gate
+  // condition, so that the edge that the reset flop lets through changes nothing.
+  logic settings_clock;
+
+  clock_gate u_gate_settings (
+    .clk_in      (clk_free),
+    .enable      (flush_entry || resetting),
+    .test_enable (scan_en),
+    .clk_out     (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_len <= WINDOW_LEN_RESET;
+      latency <= LATENCY_RESET;
+      ahead <= AHEAD_RESET;
+    end else if (flush_entry) begin
+      window_len <= cfg_window_len;
+      latency <= cfg_latency;
+      ahead <= cfg_ahead;
+    end
+  end
 
   // Collect the layer sums
   // Each bank reports once per close. A restart drains the closes already under way, so their words are

@@ -61,28 +61,46 @@ module gate_rules;
   end
 
   // Collect the unit wake requests and gate pins
-  // The ingest, accumulation and window gates share the datapath's wake
-  // request, the OR of the FIFO valid flags and every datapath unit's busy
-  // flag. The receive gate's wake is tied high.
-  logic datapath_wake;
+  // Each datapath unit wakes for its own busy flag, the core control's busy
+  // flag and the flags of the stage that feeds it: the ingest gate for the
+  // FIFO valid flags, the accumulation gate for the noise path, the window
+  // gate for the banks' weighing and done pulses. The receive gate's wake is
+  // tied high.
+  logic ingest_wake;
+  logic accum_wake;
+  logic window_wake;
+  logic [LAYERS-1:0] bank_busy;
+  logic [LAYERS-1:0] bank_reporting;
   logic [UNITS-1:0] wake;
   logic [UNITS-1:0] gate;
   string unit_names[UNITS] = '{"receive", "ingest", "accumulation", "window", "register", "memory test", "transmit"};
 
-  assign datapath_wake = butterwort_tb.dut.u_core.fifo_a_valid
-                      || butterwort_tb.dut.u_core.fifo_b_valid
-                      || butterwort_tb.dut.u_core.merge_busy
-                      || butterwort_tb.dut.u_core.noise_busy != 2'd0
-                      || butterwort_tb.dut.u_core.bank_busy != '0
-                      || butterwort_tb.dut.u_core.engine_busy
-                      || butterwort_tb.dut.u_core.control_busy;
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_bank_flags
+    assign bank_busy[layer] = butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.busy;
+    assign bank_reporting[layer] = butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.weigh_valid
+                                || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.done;
+  end
+
+  assign ingest_wake = butterwort_tb.dut.u_core.fifo_a_valid
+                    || butterwort_tb.dut.u_core.fifo_b_valid
+                    || butterwort_tb.dut.u_core.merge_busy
+                    || butterwort_tb.dut.u_core.noise_busy != 2'd0
+                    || butterwort_tb.dut.u_core.control_busy;
+
+  assign accum_wake = butterwort_tb.dut.u_core.noise_path_busy != 2'd0
+                   || bank_busy != '0
+                   || butterwort_tb.dut.u_core.control_busy;
+
+  assign window_wake = bank_reporting != '0
+                    || butterwort_tb.dut.u_core.engine_busy
+                    || butterwort_tb.dut.u_core.control_busy;
 
   assign wake = {butterwort_tb.dut.u_core.tx_wake,
                  butterwort_tb.dut.u_core.mbist_wake,
                  butterwort_tb.dut.u_core.regs_wake,
-                 datapath_wake,
-                 datapath_wake,
-                 datapath_wake,
+                 window_wake,
+                 accum_wake,
+                 ingest_wake,
                  1'b1};
 
   assign gate = {butterwort_tb.dut.u_core.u_clock_reset.u_gate_tx.u_cell.GATE,
@@ -148,16 +166,28 @@ module gate_rules;
   end
 
   // Check the bank gates
-  // A bank gate may be open only while the bank is busy, a command arrives
+  // A bank gate may be open only while the bank has work, a command arrives
   // at it, or its reset flop lets the first edge after reset through. An
   // accumulation bank takes its flush from a register, a noise bank takes it
   // and its other commands straight from the merge and the window engine.
+  // The work of an accumulation bank leaves out a close marker whose closing
+  // and leaving bins are both empty, and the weighing and done pulse that
+  // follow a close, which run on the unit clock.
   for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_accum
     bank_gate_rule #(.KIND("accumulation bank"), .INDEX(layer)) u_rule (
       .clk    (butterwort_tb.clk),
       .judged (judged),
       .gate   (butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.u_gate_bank.u_cell.GATE),
-      .work   (butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.busy
+      .work   (butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.queue_count != 4'd0
+               || (butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.marker_reg
+                   && (butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.closing_flag
+                       || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.leaving_flag))
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.close_active
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.read_valid
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.update_valid
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.release_credit
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.sweep_active
+               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.sweep_start_reg
                || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.hit_valid
                || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.flush_reg
                || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.resetting)
@@ -189,6 +219,32 @@ module gate_rules;
              || butterwort_tb.dut.u_core.u_noise_bank_1.flush
              || butterwort_tb.dut.u_core.u_noise_bank_1.resetting)
   );
+
+  // Check the memory gate
+  // Every macro samples its enables on the memory gate's clock, so the gate
+  // must be open before any edge at which an enable of any macro is high.
+  logic [LAYERS+1:0] macro_enabled;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_macro
+    assign macro_enabled[layer] = butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.u_sram.a_men
+                               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.u_sram.b_men
+                               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.u_sram.a_bist_men
+                               || butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.u_sram.b_bist_men;
+  end
+
+  assign macro_enabled[LAYERS] = butterwort_tb.dut.u_core.u_noise_bank_0.u_sram.a_men
+                              || butterwort_tb.dut.u_core.u_noise_bank_0.u_sram.b_men
+                              || butterwort_tb.dut.u_core.u_noise_bank_0.u_sram.a_bist_men
+                              || butterwort_tb.dut.u_core.u_noise_bank_0.u_sram.b_bist_men;
+  assign macro_enabled[LAYERS+1] = butterwort_tb.dut.u_core.u_noise_bank_1.u_sram.a_men
+                                || butterwort_tb.dut.u_core.u_noise_bank_1.u_sram.b_men
+                                || butterwort_tb.dut.u_core.u_noise_bank_1.u_sram.a_bist_men
+                                || butterwort_tb.dut.u_core.u_noise_bank_1.u_sram.b_bist_men;
+
+  always @(negedge butterwort_tb.clk)
+    if (judged && macro_enabled != '0
+        && butterwort_tb.dut.u_core.u_clock_reset.u_gate_memory.u_cell.GATE !== 1'b1)
+      fail($sformatf("gate rules: memory gate is closed before an edge with macro enables %b", macro_enabled));
 endmodule
 
 bind butterwort_tb gate_rules u_gate_rules ();

@@ -45,9 +45,36 @@ dict for {group macros} $groups {
 set street_x [ord::dbu_to_microns [expr {($west_right + $east_left) / 2}]]
 
 # Tap the pad net at the core edge below the street
+# The memory clock gate moves there and takes the tap, so the whole branch stops with the gate.
 set root_net [[[clock_root_buffer] findITerm X] getNet]
-set root_buffer [place_new macro_clock_root sg13g2_buf_8 $street_x [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]]
-[$root_buffer findITerm A] connect $root_net
+set root_y [expr {[ord::dbu_to_microns [$core yMin]] + 4.0}]
+set tap_net $root_net
+set memory_gate [$block findInst u_core.u_clock_reset.u_gate_memory.u_cell]
+if {$memory_gate ne "NULL"} {
+  $memory_gate setLocation [ord::microns_to_dbu [expr {$street_x - 12.0}]] [ord::microns_to_dbu $root_y]
+  $memory_gate setPlacementStatus PLACED
+  set old_net [[$memory_gate findITerm CLK] getNet]
+  [$memory_gate findITerm CLK] disconnect
+  [$memory_gate findITerm CLK] connect $root_net
+
+  # Remove the tree buffers that drove only the gate
+  while {$old_net ne "NULL" && $old_net ne $root_net && [llength [$old_net getITerms]] == 1} {
+    set driver [[$old_net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]]} break
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+  set tap_net [[$memory_gate findITerm GCLK] getNet]
+  if {$tap_net eq "NULL"} {
+    set tap_net [new_net macro_clock_gated]
+    [$memory_gate findITerm GCLK] connect $tap_net
+  }
+  puts "macro clock: memory gate [$memory_gate getName] placed at the branch root"
+}
+set root_buffer [place_new macro_clock_root sg13g2_buf_8 $street_x $root_y]
+[$root_buffer findITerm A] connect $tap_net
 set spine [new_net macro_clock_spine]
 [$root_buffer findITerm X] connect $spine
 
