@@ -89,6 +89,8 @@ route: global-route
 # endpoints with little setup slack there. Round 2 repairs hold at the fast corner away from those endpoints,
 # round 3 repairs hold in shift mode at the fast corner, and round 4 repeats round 1 with buffers on the slow
 # nets of the paths that remain, since repair_timing cannot rebuffer nets that were routed again (RSZ-0074).
+# Round 5 extracts round 4's wires and repairs only slew and capacitance, since round 4 repairs against the
+# wires of round 3 and its own routing lengthens some of the nets it buffered.
 # Arguments: round, mode, corner, input, output, repairs.
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) CORNERS=$(3) ECO_INPUT=$(4) \
   ECO_OUTPUT=$(5) ECO_SDC=flow/sdc/butterwort_$(2).sdc ECO_REPAIR="$(6)"
@@ -99,7 +101,8 @@ eco: route
 	  $(call ECO_ROUND,1,func,slow,5_route.odb,5_4_eco_1.odb,clock design setup hold) && \
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,guard hold) && \
 	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
-	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,6_1_fill.odb,clock design heavy resize hold) && \
+	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,clock design heavy resize hold) && \
+	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,design) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco

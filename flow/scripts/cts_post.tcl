@@ -34,6 +34,32 @@ source $scripts/clock_balance.tcl
 source $scripts/macro_clock.tcl
 detailed_placement
 
+# Space the clock wires that switch in every cycle
+# The free registers' tree, the trunk, the macro branch and the receive tree up to its word gates run at
+# idle too, and routed at the minimum spacing their coupling doubled the tree stage's estimate of their
+# power. Twice the spacing on every layer roughly halves the coupling. The receive unit gate is always open.
+create_ndr -name clock_spaced -spacing *2
+proc spaced_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match "*u_clock_reset.u_mux_*" [$inst getName]] ||
+        ([string match "*u_gate_rx*" [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets {*}[spaced_nets [$out getNet]] }
+      }
+    }
+  }
+  return $nets
+}
+set spaced [lsort -unique [concat [spaced_nets [core_net clk]] [spaced_nets [core_net rx_clk]]]]
+foreach net $spaced {
+  assign_ndr -ndr clock_spaced -net [$net getName]
+}
+puts "clock structure: [llength $spaced] clock nets that switch at idle routed at twice the spacing"
+
 # Read the flow constraints again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
