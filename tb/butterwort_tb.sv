@@ -392,8 +392,6 @@ module butterwort_tb;
   // run the memory test
   task automatic memory_test(string what);
     real start;
-    bit [15:0] status;
-    bit done;
     note($sformatf("%s: mbist_en rises", what));
     start = $realtime;
     mbist_en = 1;
@@ -410,8 +408,13 @@ module butterwort_tb;
       model.queue[1].push_back(make_fixed(random_range(0, LAYERS - 1), 0, i, 1, frontend_tag(), 0.0, 2));
     wait_senders();
     model.honour_busy[1] = 1;
+    memory_test_done(what, start);
+  endtask
 
-    // poll STATUS until done
+  // poll STATUS until done
+  task automatic memory_test_done(string what, real start);
+    bit [15:0] status;
+    bit done;
     wait_until(start + (MBIST_CYCLES - 600) * period);
     done = 0;
     while (!done) begin
@@ -432,6 +435,53 @@ module butterwort_tb;
       @(posedge tx_clk or negedge mbist_en or negedge rst_n);
       if (mbist_en && rst_n && !tx_busy) fail($sformatf("%s: tx_busy low during the memory test", what));
     end
+  endtask
+
+  // Raise mbist_en in full traffic 22 cycles after the first beat of a
+  // word. Words of a steady stream start 22 or 24 cycles apart, so the
+  // request reaches the core while the next word is on the pins. That word
+  // must leave whole, records from the rise on are discarded without a
+  // count, and tx_busy rises within 12 cycles and stays high.
+  task automatic memory_test_in_traffic(string what);
+    real start;
+    int started;
+    note($sformatf("%s: both ports at full rate over all layers", what));
+    send_lead(0, frontend_tag(), 1);
+    stream(0, 400, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    stream(1, 400, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    wait_cycles(300);
+
+    // Time the rise from the last word. Records are judged as the sender
+    // starts their second beat, so the window of records in flight is set
+    // before it.
+    started = u_monitor.words_started;
+    while (u_monitor.words_started == started) @(posedge clk);
+    start = u_monitor.word_start_fall + (BIN_CYCLES - 1) * period + 0.25;
+    model.unsure_from = start - MBIST_FLIGHT_CYCLES * period;
+    model.unsure_to = start;
+    wait_until(start);
+    started = u_monitor.words_started;
+    mbist_en = 1;
+    note($sformatf("%s: mbist_en rises with records in flight", what));
+    model.stop_timer(start, start + 4 * period, FLIGHT_CYCLES * period);
+
+    // check tx_busy from its latest edge on
+    wait_until(start + MBIST_BUSY_CYCLES * period);
+    @(posedge tx_clk);
+    if (!tx_busy) fail($sformatf("%s: tx_busy low %0d cycles after mbist_en rose", what, MBIST_BUSY_CYCLES));
+    fork
+      busy_watch(what);
+    join_none
+    note($sformatf("%s: the word on the pins at the rise started %0.2f ns before it", what,
+                   start - u_monitor.word_start_fall));
+
+    // drop records the senders have not started
+    wait_cycles(8);
+    model.queue[0].delete();
+    model.queue[1].delete();
+    wait_senders();
+    note($sformatf("%s: %0d records discarded so far while not ready", what, model.discarded));
+    memory_test_done(what, start);
   endtask
 
   // leave the memory test
@@ -896,6 +946,44 @@ module butterwort_tb;
     check_counters("noise");
     note($sformatf("noise: %0d records of the noisy pads could go either way", model.masked_maybe));
     clear_counters("noise");
+    align_in_scan();
+  endtask
+
+  // Align the bin timer while noise memory 0 scans. Hits on layer 2 in one
+  // rate period make the memory scan at the next step, and a restart in
+  // between leaves the timer unaligned until a record arrives 150 cycles
+  // into that scan. The aligning hit and a stream on layers 0 to 3 then
+  // share the noise queue with the scan commands.
+  task automatic align_in_scan();
+    real step;
+    note("noise: bin timer alignment during a noise scan");
+    step = model.step_after($realtime + 100 * period);
+    wait_until(step + 30 * period);
+    for (int i = 0; i < 4; i++)
+      model.queue[0].push_back(make_record(2, random_range(2, 3), random_range(0, 9), 1, random_range(0, 1),
+                                           $realtime, 2));
+    wait_senders();
+
+    // clear before the next step
+    wait_until(step + 150 * period);
+    restart_window("restart before a noise scan");
+    step += RATE_STEP_CYCLES * period;
+    if ($realtime > step + 100 * period) fail("bench: restart ended too late for the noise scan");
+    model.scan_from = step + 20 * period;
+    model.scan_to = step + 500 * period;
+    wait_until(step + 150 * period);
+    note($sformatf("noise: aligning record 150 cycles after the step at %0.1f ns, scan running", step));
+    send_lead(1, frontend_tag(), 1);
+
+    // Leave the bins around the aligning record free of hits. Their words
+    // leave 17 or 18 cycles after the close by the parity of the tx_clk
+    // edge, and bins 23 cycles apart alternate, so one aligning edge off by
+    // one moves some word out of that range.
+    wait_bins(4);
+    stream(0, 60, 2.0 * model.rx_period, 8'h0F, 3'b111, 1, 1, 2, $realtime);
+    stream(1, 60, 2.0 * model.rx_period, 8'h0F, 3'b111, 1, 1, 2, $realtime);
+    settle();
+    check_counters("noise alignment in a scan");
   endtask
 
   // sweep window lengths and restarts
@@ -1252,9 +1340,9 @@ module butterwort_tb;
     blocked_memory_test("memory test with the macros blocked");
     memory_test_exit("blocked memory test exit", 1);
 
-    // test again, then traffic
-    memory_test("full memory test after the reset");
-    memory_test_exit("second memory test exit");
+    // test again in traffic, then traffic
+    memory_test_in_traffic("memory test in traffic");
+    memory_test_exit("memory test in traffic exit");
     send_lead(0, frontend_tag(), 1);
     stream(0, 100, 4.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
     stream(1, 100, 4.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
@@ -1531,6 +1619,9 @@ module butterwort_tb;
     end
     note($sformatf("%0d records sent, %0d discarded while not ready, %0d SPI frames",
                    model.sent_records[0] + model.sent_records[1], model.discarded, u_spi.frames));
+    if (model.late_changes > 0)
+      note($sformatf("%0d synchronizer changes passed one edge late, %0d of them on an aligning record",
+                     model.late_changes, model.late_aligns));
     $display("END %0d", model.cycle_at($realtime));
     $display("BENCH PASS");
     $finish;

@@ -31,6 +31,13 @@ package butterwort_tb_pkg;
   localparam int FLIGHT_CYCLES = 34;
   localparam int MISSING_CYCLES = 40;
 
+  // A record whose second beat reaches the pins less than this many cycles
+  // before mbist_en rises may be counted or discarded. mbist_en reaches the
+  // core through a synchronizer, so STATUS.ready falls up to 6 cycles after
+  // it, and tx_busy follows within 4 more and leaves on a falling tx_clk edge.
+  localparam int MBIST_FLIGHT_CYCLES = 10;
+  localparam int MBIST_BUSY_CYCLES = 12;
+
   // The interface places the aligning edge 44.8 to 53.5 ns after the rx_clk
   // edge that samples the aligning record's second beat, for a merge that
   // was asleep. That window is one rx_clk period plus four to five core
@@ -94,6 +101,11 @@ package butterwort_tb_pkg;
   localparam bit [15:0] STATUS_MBIST_FAIL = 16'h0008;
   localparam bit [15:0] STATUS_TX_BUSY = 16'h0010;
   localparam bit [15:0] ALL_MACROS = 16'h03FF;
+
+  // Late synchronizer flops act in this run only, in make bench.
+  function automatic bit late_sync_run(string test);
+    return test == "resets";
+  endfunction
 
   typedef enum int {MASK_NEVER, MASK_SURE, MASK_MAYBE} mask_expect_t;
   typedef enum int {FATE_NONE, FATE_ACCEPT, FATE_LATE, FATE_EARLY, FATE_MALFORMED,
@@ -225,8 +237,15 @@ package butterwort_tb_pkg;
     // place the aligning edge from the pins
     bit pin_align_known;
     real pin_align_time;
+    int align_port;
+    bit align_late;
+    int late_changes;
+    int late_aligns;
     real rate_origin;
     real last_record_time;
+    bit noise_hit;
+    real scan_from;
+    real scan_to;
     int timed_words;
     int exact_words;
     int quiet_words;
@@ -286,9 +305,16 @@ package butterwort_tb_pkg;
       pin_align_known = 0;
       rate_origin = 0.0;
       last_record_time = -1.0e9;
+      noise_hit = 0;
+      scan_from = -1.0;
+      scan_to = -1.0;
       timed_words = 0;
       exact_words = 0;
       quiet_words = 0;
+      late_changes = 0;
+      late_aligns = 0;
+      align_port = 0;
+      align_late = 0;
       foreach (found_layers[l]) found_layers[l] = 0;
       reset_state();
     endfunction
@@ -489,12 +515,20 @@ package butterwort_tb_pkg;
       unsure_to = -1.0;
       chip_in_reset = 1;
       busy_sampled = 1;
+      noise_hit = 0;
     endfunction
 
     // Rate periods count from the end of a core reset.
     function void core_released(real t);
       chip_in_reset = 0;
       rate_origin = t;
+    endfunction
+
+    // find the next rate period step, counted from the end of the reset
+    function real step_after(real t);
+      real step;
+      step = RATE_STEP_CYCLES * period;
+      return rate_origin + ($rtoi($floor((t - rate_origin) / step)) + 1) * step;
     endfunction
 
     // The merge is awake early only at a step that ends a rate period while
@@ -512,8 +546,24 @@ package butterwort_tb_pkg;
       return rate_written || step % length == 0;
     endfunction
 
+    // A noise scan keeps the merge awake, and one may run from the first
+    // period end after a hit until the next reset. The interface names only
+    // the end of a period, so the aligning edge while a scan runs follows
+    // the specification's datapath chapter, the second edge after the
+    // crossing when the ingest clock runs.
+    function bit scan_may_run(real t);
+      int steps;
+      int length;
+      if (!noise_hit) return 0;
+      steps = $rtoi($floor((t - rate_origin) / period + AWAKE_CYCLES)) / RATE_STEP_CYCLES;
+      length = (reg_rate_period == 0) ? 1 : reg_rate_period;
+      return rate_written ? steps >= 1 : steps >= length;
+    endfunction
+
     // align the bin timer
-    function void align(int tag, real rx_time);
+    function void align(int tag, real rx_time, int port);
+      bit awake;
+      string merge_state;
       if (epoch_live) begin
         if (stop_pending) epoch_live = 0;
         else fail("bench: alignment while bins are still closing");
@@ -528,17 +578,41 @@ package butterwort_tb_pkg;
       stop_pending = 0;
       tag0 = tag;
       align_rx_time = rx_time;
+      align_port = port;
+      align_late = 0;
       align_time = edge_after(rx_time, CROSSING_MIN);
       next_close = 1;
 
       // Time words from the interface's aligning edge. A merge that may be
       // awake aligns one edge earlier, and the bench then takes that edge, so
       // the latency can be overstated by one cycle but never understated.
-      pin_align_known = rx_time - last_record_time > AWAKE_CYCLES * period && !near_period_end(rx_time);
+      // A test that starts a scan itself knows that the merge is awake, and
+      // then takes the earlier edge as exact.
+      awake = rx_time >= scan_from && rx_time <= scan_to;
+      pin_align_known = awake || (rx_time - last_record_time > AWAKE_CYCLES * period && !near_period_end(rx_time)
+                                  && !scan_may_run(rx_time));
       pin_align_time = edge_after(rx_time + rx_period + ALIGN_CYCLES * period, 1);
-      if (!pin_align_known) pin_align_time -= period;
-      note($sformatf("bin timer aligns to tag 0x%02x at %0.3f ns (W %0d, L %0d, AHEAD %0d)",
-                     tag, pin_align_time, window_length, latency, ahead));
+      if (awake || !pin_align_known) pin_align_time -= period;
+      if (awake) merge_state = ", merge awake for a noise scan";
+      else if (!pin_align_known) merge_state = ", merge may be awake";
+      else merge_state = "";
+      note($sformatf("bin timer aligns to tag 0x%02x at %0.3f ns (W %0d, L %0d, AHEAD %0d%s)",
+                     tag, pin_align_time, window_length, latency, ahead, merge_state));
+    endfunction
+
+    // A write pointer flop that passes the aligning record one edge late
+    // moves the aligning edge one edge later. The record is written one
+    // rx_clk period after the edge that samples its second beat, and its
+    // pointer meets the first clk edge after that.
+    function void sync_late(int port, real t);
+      late_changes++;
+      if (!aligned || align_late || port != align_port) return;
+      if (t <= align_rx_time + rx_period || t > align_rx_time + rx_period + period) return;
+      align_late = 1;
+      late_aligns++;
+      pin_align_time += period;
+      note($sformatf("write pointer of port %s passes the aligning record one edge late, aligning edge now %0.3f ns",
+                     (port == 0) ? "A" : "B", pin_align_time));
     endfunction
 
     function void add_count(int layer, int chip, int threshold, int tag);
@@ -615,7 +689,8 @@ package butterwort_tb_pkg;
       $display("REC %0d %s %08x", cycle_at(rx_time), (port == 0) ? "A" : "B", record);
       if (rx_time >= unsure_from && rx_time <= unsure_to && !chip_in_reset) begin
 
-        // A record this near a restart may be taken before it or discarded by it.
+        // A record this near a restart or the start of a memory test may be
+        // taken before it or discarded by it.
         if (malformed) fail("bench: malformed record at a restart");
         accepted_maybe++;
         touched[tag]++;
@@ -628,13 +703,14 @@ package butterwort_tb_pkg;
         fate = FATE_MALFORMED;
       end else begin
         if (!aligned) begin
-          align(tag, rx_time);
+          align(tag, rx_time, port);
           fate = FATE_ACCEPT;
         end else begin
           if (rx_time - align_rx_time < 4 * period && tag != tag0)
             fail("bench: two records with different tags could align the timer");
           fate = timing_fate(tag, rx_time, (item == null) ? 2 : item.backlog_cycles, kind);
         end
+        if (fate != FATE_LATE && fate != FATE_EARLY) noise_hit = 1;
         if (fate == FATE_LATE) expect_late++;
         else if (fate == FATE_EARLY) expect_early++;
         else if (fate == FATE_POOL) begin

@@ -35,6 +35,13 @@ if [ "${TB_GATE_RULES:-1}" != 0 ]; then
 $root/tb/gate_rules.sv"
 fi
 
+# Bind the late synchronizer flops, which force first-stage flops inside the
+# RTL in the runs that late_sync_run names. Set TB_LATE_SYNC=0 for a netlist.
+if [ "${TB_LATE_SYNC:-1}" != 0 ]; then
+  bench="$bench
+$root/tb/late_sync.sv"
+fi
+
 # build once
 echo "build: Verilator with $threads threads in $build"
 mkdir -p "$build"
@@ -51,11 +58,13 @@ fi
 # run every test from the project root
 passed=0
 failed=0
+total=0
 for test in $tests; do
   log="$build/$test.log"
   start=$(date +%s.%N)
   "$build/obj/butterwort_tb" +test="$test" +period_ns="$period_ns" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
@@ -65,5 +74,6 @@ for test in $tests; do
     printf '%-10s FAIL  %5.1f s  %s\n' "$test" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
   fi
 done
+printf 'total %0.1f s of runs\n' "$total"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

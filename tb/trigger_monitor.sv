@@ -14,12 +14,16 @@ module trigger_monitor (
   int beats;
   bit [23:0] word;
   real last_fall;
+  real word_start_fall;
+  int words_started;
 
   initial begin
     enabled = 0;
     beats = 0;
     word = '0;
     last_fall = 0.0;
+    word_start_fall = 0.0;
+    words_started = 0;
   end
 
   // wait for the first reset
@@ -64,6 +68,8 @@ module trigger_monitor (
         if (tx_data[7]) begin
           word[23:16] = tx_data;
           beats = 1;
+          word_start_fall = last_fall;
+          words_started++;
         end else if (tx_data != 8'h00) begin
           fail($sformatf("tx_data 0x%02x outside a word", tx_data));
         end
