@@ -7,7 +7,9 @@ second reading of the plan added cases S1 to S5, and rows from F1 on are
 changes to the plan that later measurements called for. Rows C1 to C7 come
 from the review of the revised clock plan (section Clock plan of the
 floorplan), which a reviewer with no part in it worked through with the
-requirements and the plan only. Each row gives the failing
+requirements and the plan only. Rows C8 to C15 come from a second such
+review, of the revised clock gating (wakes of their own for the datapath
+units, the bank's control gate and the memory gate). Each row gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -251,3 +253,77 @@ covers it. Bench runs are named by their ``+test=`` argument.
        the scan simulation counts on the final netlist. The 5,414 flops of
        the sizing table belong to the first synthesis.
      - ``make scan-shift-sim``
+   * - C8
+     - The macro clock lead has no margin. The plan's bounds (at least
+       0.82 ns for port B hold, at most 0.90 ns for port A issue) leave an
+       80 ps window before routing, and 5% of derate on about 2.5 ns and
+       1.6 ns of insertion after the root would move each bound by about
+       0.2 ns. A gate cell now starts the branch.
+     - serious
+     - Not changed. The bounds of row R9 were taken with placement
+       parasitics and no derate. Sign-off times every macro pin with the
+       routed parasitics and its derates at every corner, and the lead is
+       set again on each tree. Separate leads for ``A_CLK`` and ``B_CLK``
+       are the next step if a macro pin misses.
+     - sign-off ``slack`` at every corner, ``make clock-report``
+   * - C9
+     - The accumulation wake seemed to leave out a bank's weighing and done
+       flags, so an occupied close at the end of traffic would stop before
+       its layer sum loads and its word would leave past 32 cycles.
+     - serious
+     - No fault in the RTL, whose bank busy flag covers the registered
+       marker, the weighing and the done flags. The specification now says
+       so in the wake table.
+     - ``workload``, ``partial``, ``window`` with the gate rules
+   * - C10
+     - The memory gate could stop the first sweep write after a reset if
+       its enable flop were cleared by reset, and word 0 of every macro
+       would keep its power-up contents.
+     - serious
+     - No fault in the RTL. Both flops of the memory gate are set by reset,
+       like every enable flop, and the specification now says so.
+     - ``resets`` with the gate rules, which fail any edge that the memory
+       gate stops while a macro enable is high
+   * - C11
+     - Idle is measured from reset, before the timer aligns. After traffic
+       the timer stays aligned, a bin closes every 23 cycles and each close
+       wakes the ingest, accumulation and window gates, the control gates
+       of all eight banks and the transmitter. About 250 flop edges per
+       cycle would add at least 0.43 mW.
+     - serious
+     - Open. The bench's ``idle`` run, which the requirements' idle (clock
+       running, no frames, SPI quiet) describes, starts from reset. Idle
+       after traffic is not measured. A close of only empty banks could
+       skip the marker and let the window engine form the zero word.
+     - not covered
+   * - C12
+     - The window settings could be applied by the memory test, which also
+       flushes the window engine.
+     - minor
+     - No fault in the RTL. The settings load only on the flush that a
+       restart enters from the drain state, and the datapath chapter now
+       says the flush of a restart.
+     - ``mbist``, ``window``
+   * - C13
+     - The bin timer's gate, open while aligned, could not pass the
+       aligning edge.
+     - minor
+     - No fault in the RTL. The timer's gate opens for the aligning record
+       as well, and every run with traffic aligns.
+     - every run with traffic
+   * - C14
+     - The aligning edge comes one edge earlier than the interface stated
+       when a record reaches an awake merge, for example a few cycles after
+       a malformed record or while a noise scan runs.
+     - minor
+     - The interface's bin timer section now gives every such case. The
+       bench takes the earlier edge in the noise scan case.
+     - ``noise``, ``records``
+   * - C15
+     - At partial load the ingest gate, and with it the memory gate, never
+       closes, so the macro branch and all twenty macro clock pins toggle
+       while at most four macros are in use.
+     - minor
+     - Open. The memory gate serves idle. Gating each macro row at its tap
+       from the stages ahead of each macro enable would serve partial load.
+     - ``make power-ratios``

@@ -369,6 +369,13 @@ group beside the bank gate, so the six banks without hits keep their bank
 trees still. The window engine's settings sit behind a gate on the
 free-running clock, because they change only at a restart.
 
+At idle, the trees that still run are those of the free registers, the
+trunk and the receive ports. The routed layout of
+``runs/010-clock-rebuild.rst`` drew twice the tree stage's estimate in
+them, most of it in the coupling of wires routed at the minimum spacing,
+so the tree stage gives the nets of those trees (279 nets) a rule of twice
+the spacing on every layer, and the macro branch stops behind its gate.
+
 Tree
 ~~~~
 
@@ -398,12 +405,14 @@ registers instead of 1.3 ns after them.
 Macro branch
 ~~~~~~~~~~~~
 
-The macros are clocked from the ungated root (``clk_free``), while the bank
-registers sit behind the unit-level and bank-level gates. The macro clock
-pins have their own branch from the root buffer, which runs up the west
-strip and the street and taps each row at x 442 (west column) and 1207 (east
-column), near the middle of each pin edge. The branch leads the bank registers
-by an amount that the SRAM's own timing sets:
+The macro clock pins have their own branch, while the bank registers sit
+behind the unit-level and bank-level gates. The branch starts at the memory
+gate (specification, section Clock gating), which the tree stage moves to
+the core's south edge below the street and feeds straight from the root
+buffer, so that the whole branch, its delay chain and the ten macros' clock
+pins stop at idle. The branch runs up the street and taps each row near the
+middle of each pin edge. It leads the bank registers by an amount that the
+SRAM's own timing sets:
 
 .. list-table::
    :header-rows: 1

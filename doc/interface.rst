@@ -232,8 +232,10 @@ The aligning edge is the 6th or 7th rising ``clk`` edge after the ``rx_clk``
 edge that samples the aligning record's second beat at the pins (44.8 to
 53.5 ns later, depending on the phase between the two clocks). It comes one
 edge later when a synchronizer flop resolves late. It comes one edge earlier
-when the record arrives in the last few cycles of a rate period while
-``CTRL.scan_en`` is set, because the merge is then already awake.
+whenever the merge is already awake as the record reaches it: while a noise
+scan runs, in the last few cycles of a rate period while ``CTRL.scan_en`` is
+set, and within a few cycles after an earlier record, a malformed one
+included.
 
 Bin ``tag0 - L + k`` closes at the aligning edge plus ``23 * k`` core
 cycles, for ``k`` = 1, 2 and so on. The trigger latency of a bin is counted

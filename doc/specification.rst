@@ -345,7 +345,9 @@ cycle before the unit's registers must load:
    * - ``u_gate_accum`` (all accumulation banks)
      - The path flags of both noise banks (a hit or close marker on its
        way to a bank), the busy flag of every accumulation bank, and the
-       core control's busy flag.
+       core control's busy flag. A bank's busy flag covers its queue, its
+       registered marker, its window commands and the weighing and done
+       flags of every close, an empty one included.
    * - ``u_gate_window`` (window engine)
      - The weighing and done flags of every accumulation bank, the window
        engine's busy flag, and the core control's busy flag.
@@ -364,6 +366,18 @@ same done pulse and layer sum. The bank gate opens for queued hits, window
 commands, commands in the read and update stages, a credit to return, a
 sweep, an arriving hit or flush, and a close marker whose closing or leaving
 bin is occupied.
+
+The macro clock pins hang on their own early branch (section Macro clock
+of the floorplan), and a memory gate ``u_gate_memory`` at the root of that
+branch stops all ten macros' clocks together. Its wake request is the OR of
+the ingest, accumulation and memory test wakes, and its enable flop holds
+the gate open for one more cycle after the request falls, because a macro
+samples its enables one edge after the bank register that drives them.
+Like every enable flop it is set by reset, so the first sweep write after a
+reset reaches the macros. At idle the branch and the macros' own clock pins
+are still. No macro enable
+may be high before an edge that the memory gate stops, and the bench's gate
+rules check exactly that in every run.
 
 Resets
 ------

@@ -11,13 +11,15 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# Each fault holds a gate enable at 1, which changes only power, so that
-# only the gate rules can catch it. The bank fault holds every accumulation
-# bank's gate open.
-names=(ingest_enable bank_gate)
-files=(clock_reset.sv accum_bank.sv)
-originals=("ingest_enable_reg <= ingest_wake;" ".enable      (bank_active || resetting),")
-faults=("ingest_enable_reg <= 1'b1;" ".enable      (1'b1),")
+# The first two faults hold a gate enable at 1, which changes only power, so
+# that only the gate rules can catch them. The bank fault holds every
+# accumulation bank's gate open. The memory fault wakes the macro branch for
+# the memory test alone, so that its gate stops the macros in traffic.
+names=(ingest_enable bank_gate memory_wake)
+files=(clock_reset.sv accum_bank.sv butterwort_core.sv)
+originals=("ingest_enable_reg <= ingest_wake;" ".enable      (bank_active || resetting)," \
+  ".memory_wake      (ingest_wake || accum_wake || mbist_wake),")
+faults=("ingest_enable_reg <= 1'b1;" ".enable      (1'b1)," ".memory_wake      (mbist_wake),")
 
 # list a design's files, package first
 design_of() {
