@@ -23,7 +23,7 @@ CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/clock_structu
   flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl flow/scripts/input_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl
-ECO_INPUTS = flow/backend.mk flow/scripts/eco.tcl flow/sdc/butterwort_func.sdc flow/sdc/butterwort_shift.sdc \
+ECO_INPUTS = flow/flow.mk flow/backend.mk flow/scripts/eco.tcl flow/sdc/butterwort_func.sdc flow/sdc/butterwort_shift.sdc \
   flow/sdc/butterwort_mission.sdc flow/sdc/butterwort_board.sdc
 FINAL_INPUTS = flow/backend.mk
 
@@ -84,7 +84,8 @@ route: global-route
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair the routed database with extracted wires, one mode and corner a round
-# Round 1 strengthens the clock buffers that leave a slow clock pin, then repairs slew, capacitance, setup
+# Round 1 strengthens the clock buffers that leave a slow clock pin, shortens receive capture chains that miss
+# setup, then repairs slew, capacitance, setup
 # and hold in the functional mode at the slow corner and lists the
 # endpoints with little setup slack there. Round 2 repairs hold at the fast corner away from those endpoints,
 # round 3 repairs hold in shift mode at the fast corner, and round 4 repeats round 1 with buffers on the slow
@@ -98,10 +99,10 @@ ECO_ROUND = $(ORFS) run RUN_LOG_NAME_STEM=5_4_extract_$(1)_$(2)_$(3) ECO_STEP=ex
   $(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) ECO_STEP=repair $(ECO_ARGS)
 eco: route
 	$(call run_step,eco,$(ECO_INPUTS),route,6_1_fill.odb,\
-	  $(call ECO_ROUND,1,func,slow,5_route.odb,5_4_eco_1.odb,clock design setup hold) && \
+	  $(call ECO_ROUND,1,func,slow,5_route.odb,5_4_eco_1.odb,clock receive design setup hold) && \
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,guard hold) && \
 	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
-	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,clock design heavy resize hold) && \
+	  $(call ECO_ROUND,4,func,slow,5_4_eco_3.odb,5_4_eco_4.odb,clock receive design heavy resize hold) && \
 	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,design) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 

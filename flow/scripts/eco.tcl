@@ -5,7 +5,7 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the one corner of the round, slow or fast
-#   ECO_REPAIR             any of clock, design, setup, heavy, resize, delay, guard, hold
+#   ECO_REPAIR             any of clock, receive, design, setup, heavy, resize, delay, guard, hold
 #   ECO_NAME               the round's name in reports and file names
 # With two corners in one session the divided and forwarded clocks take the slow corner's latency at the
 # fast one too, and repair then chases hold misses on the trigger port that no corner has.
@@ -92,6 +92,40 @@ if {"clock" in $repairs} {
     }
   }
   puts "eco $eco: [llength $resized] clock buffers driving slow clock pins made larger"
+}
+# Shorten the receive capture chains that miss setup
+# The tree stage sizes each capture register's data chain for hold in both functional and shift mode, but
+# the shift constraints no longer time those data pins, and on a fast receive tree the chain can pass the
+# input budget. Each chain loses its last delay cell while setup is short of 0.3 ns and hold at this corner
+# keeps over 1.5 ns, which leaves the fast corner, where the cells are about twice as fast, with ample hold.
+set rewired {}
+if {"receive" in $repairs} {
+  set shortened 0
+  foreach inst [$block getInsts] {
+    if {![string match "*u_rx_port_*.capture_*" [$inst getName]]} continue
+    set data [$inst findITerm D]
+    while {1} {
+      set net [$data getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match "clock_delay_*" [$cell getName]] || [llength [$net getITerms]] != 2} break
+      set sta_data [get_pins "[$inst getName]/D"]
+      set setup [get_property $sta_data slack_max]
+      set hold [get_property $sta_data slack_min]
+      set step [expr {[get_property [get_pins "[$cell getName]/X"] arrival_max_rise] -
+        [get_property [get_pins "[$cell getName]/A"] arrival_max_rise]}]
+      if {$setup >= 0.3 || $hold - $step < 1.5} break
+      set input_net [[$cell findITerm A] getNet]
+      $data disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $data connect $input_net
+      lappend rewired $input_net
+      incr shortened
+    }
+  }
+  puts "eco $eco: $shortened delay cells taken out of receive capture chains"
 }
 if {"design" in $repairs} {
   log_cmd repair_design -slew_margin 20 -cap_margin 20
@@ -199,6 +233,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+foreach net $rewired {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
