@@ -276,9 +276,12 @@ every layer sum against a model in the testbench.
      - pass
    * - 100 closes with random hits at up to one per cycle, windows 4 and 8
      - pass
+   * - hits of the closing bin queued ahead of the marker behind the four
+       window commands of the previous close (3 and then 1 queued)
+     - pass
    * - flush and sweep of a restart
      - pass
 
-Disabling either forwarding path or the wait for hits ahead of the marker
-makes the test fail. Reading a bin whose flag is clear is not detected,
+Disabling either forwarding path or the wait for hits ahead of the marker,
+or holding bit 0 of the count of hits ahead at 0, makes the test fail. Reading a bin whose flag is clear is not detected,
 since it only costs power.

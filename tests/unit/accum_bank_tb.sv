@@ -25,6 +25,7 @@ module accum_bank_tb;
   logic        done;
   logic [19:0] layer_sum;
   logic        busy;
+  logic        reporting;
   logic        sweeping;
   logic        bist_fail;
 
@@ -54,6 +55,7 @@ module accum_bank_tb;
     .done          (done),
     .layer_sum     (layer_sum),
     .busy          (busy),
+    .reporting     (reporting),
     .sweeping      (sweeping),
     .bist_enable   (1'b0),
     .bist_read     (1'b0),
@@ -69,6 +71,8 @@ module accum_bank_tb;
   int counts [512][3];
   int sums [2][3];
   int expected_sums [$];
+  int expected_bins [$];
+  int queued_ahead = -1;
   int errors = 0;
   int credits = 0;
   int dones = 0;
@@ -99,6 +103,7 @@ module accum_bank_tb;
   // Outputs are judged only once reset has acted on the random start state.
   always @(posedge clk) begin : check_results
     int expected;
+    int bin;
     if (rst_n && release_credit) begin
       credits--;
     end
@@ -109,11 +114,21 @@ module accum_bank_tb;
         errors++;
       end else begin
         expected = expected_sums.pop_front();
+        bin = expected_bins.pop_front();
         if (int'(layer_sum) != expected) begin
-          $display("ERROR: close %0d layer sum %0d, expected %0d", dones, layer_sum, expected);
+          $display("ERROR: close %0d (bin %0d) layer sum %0d, expected %0d", dones, bin, layer_sum, expected);
           errors++;
         end
       end
+    end
+  end
+
+  // Record the hits queued ahead of each close
+  // Taken from the queue itself as the bank registers its marker, so the record does not depend on the count
+  // that the bank keeps for the wait.
+  always @(posedge clk) begin
+    if (rst_n && dut.close_request) begin
+      queued_ahead = int'(dut.queue_count) - int'(dut.queue_pop);
     end
   end
 
@@ -135,6 +150,7 @@ module accum_bank_tb;
         end
       end
       expected_sums.push_back(weighted_total());
+      expected_bins.push_back(bin);
       markers++;
     end
     if (valid) begin
@@ -207,6 +223,60 @@ module accum_bank_tb;
     end
   endtask
 
+  // Close a bin with hits queued ahead of its marker
+  // The close before it holds hits in both its own and its leaving bin, so its four window commands stop the
+  // issue slot and the hits of the next bin that arrive at one per cycle stay queued until the next marker.
+  // Idle cycles during the stop and the empty marker cycle set how many are left, and every one of them is of
+  // the closing bin, so a window read that starts early misses the last one.
+  task automatic queued_close(input int first_bin, input int gaps, input int expected_ahead);
+    int closing = first_bin + 3;
+    int sent = 0;
+    string label = $sformatf("hits queued ahead of the marker, bin %0d", closing);
+    $display("%s", label);
+    window_len = 3'd1;
+    idle(2);
+
+    // Fill the bin that leaves at the stopping close
+    drive(1'b1, first_bin, 1, 1'b0, 0);
+    drive(1'b1, 256 + first_bin, 3, 1'b0, 0);
+    drive(1'b0, 0, 1, 1'b1, first_bin);
+    wait_quiet();
+    drive(1'b0, 0, 1, 1'b1, first_bin + 1);
+    wait_quiet();
+
+    // Stop the issue slot with four window commands
+    drive(1'b1, first_bin + 2, 2, 1'b0, 0);
+    drive(1'b1, 256 + first_bin + 2, 1, 1'b0, 0);
+    idle(2);
+    drive(1'b0, 0, 1, 1'b1, first_bin + 2);
+
+    // Send hits of the closing bin until the close has reported
+    repeat (gaps) begin
+      idle(1);
+    end
+    while (!reporting) begin
+      drive(1'b1, 256 * (sent % 2) + closing, 1 + sent % 3, 1'b0, 0);
+      sent++;
+    end
+    queued_ahead = -1;
+    drive(1'b0, 0, 1, 1'b1, closing);
+    wait_quiet();
+
+    // Check that the case queued what it meant to
+    $display("close of bin %0d: hits queued ahead %0d", closing, queued_ahead);
+    if (queued_ahead != expected_ahead) begin
+      $display("ERROR: close of bin %0d had %0d hits queued ahead, expected %0d", closing, queued_ahead, expected_ahead);
+      errors++;
+    end
+
+    // Let both bins leave the window
+    drive(1'b0, 0, 1, 1'b1, closing + 1);
+    wait_quiet();
+    drive(1'b0, 0, 1, 1'b1, closing + 2);
+    wait_quiet();
+    check_memory(label);
+  endtask
+
   initial begin
     $display("accum_bank_tb: start");
     model_clear();
@@ -258,6 +328,10 @@ module accum_bank_tb;
     drive(1'b0, 0, 1, 1'b1, 16);
     wait_quiet();
     check_memory("read-and-clear");
+
+    // Hits queued behind a stopped issue slot
+    queued_close(20, 0, 3);
+    queued_close(30, 2, 1);
 
     // Closes under a full queue
     $display("closes with random hits, window 4");
