@@ -373,7 +373,8 @@ At idle, the trees that still run are those of the free registers, the
 trunk and the receive ports. The routed layout of
 ``runs/010-clock-rebuild.rst`` drew twice the tree stage's estimate in
 them, most of it in the coupling of wires routed at the minimum spacing,
-so the tree stage gives the nets of those trees (279 nets) a rule of twice
+so the tree stage gives the nets of those trees (232 nets in
+``runs/011-wakes-and-memory-gate.rst``) a rule of twice
 the spacing on every layer, and the macro branch stops behind its gate.
 
 Tree

@@ -68,7 +68,7 @@ requires slits in wider TopMetal lines. ``make supply-pads`` follows each pad's
 special wires and vias to its rail in the final database and fails if a pad
 is not joined.
 
-.. list-table:: Straps from each core supply pad to its rail (floorplan of the current synthesis)
+.. list-table:: Straps from each core supply pad to its rail (layout of ``runs/011-wakes-and-memory-gate.rst``)
    :header-rows: 1
 
    * - Pad

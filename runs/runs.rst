@@ -113,3 +113,19 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, 5 slit markers (Slt.c.TM1, Slt.c.TM2) on the supply pad straps
      - 0.804
+   * - ``011-wakes-and-memory-gate`` e8
+     - previous RTL with split straps and spaced clock nets, routed, power before the ECO
+     -
+     -
+     -
+     - 0 at global route
+     - 0 router violations
+     -
+   * - ``011-wakes-and-memory-gate``
+     - rebuild with the new wakes and the memory gate, five ECO rounds, sealed and filled GDS, whole sign-off
+     - -0.750
+     - -13.47
+     - +0.038 (fast)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.819
