@@ -76,6 +76,14 @@ source $scripts/input_hold.tcl
 # that neither corner has.
 set_false_path -to [get_ports {tx_data[*] tx_busy}]
 
+# Leave the half-rate clock's hold to the routed ECO
+# With both corners loaded, clk_half takes the slow corner's latency up to its divider at the fast corner too,
+# so hold into the trigger transmitter's registers reads 3.4 ns short at the fast corner (66 endpoints, -3.72 ns
+# on the tree of runs/011). Repair then stops on those paths and leaves every real hold miss of the tree in
+# place. Hold from and to clk_half is repaired in the ECO at the fast corner alone.
+set_false_path -hold -from [get_clocks clk_half]
+set_false_path -hold -to [get_clocks clk_half]
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

@@ -1,14 +1,17 @@
 # Timing ECO on the routed database
 #
-# One round in one sign-off mode at one corner: extract the routed wires, repair with the mode's constraints,
-# then place, route and fill only what changed. The environment names the round:
+# One round in one sign-off mode at one or both corners: extract the routed wires, repair with the mode's
+# constraints, then place, route and fill only what changed. The environment names the round:
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
-#   CORNERS                the one corner of the round, slow or fast
-#   ECO_REPAIR             any of clock, receive, design, setup, heavy, resize, delay, guard, hold
+#   CORNERS                the corners of the round: slow, fast, or slow fast
+#   ECO_REPAIR             any of clock, receive, design, cap, setup, heavy, resize, delay, hold, half
 #   ECO_NAME               the round's name in reports and file names
-# With two corners in one session the divided and forwarded clocks take the slow corner's latency at the
-# fast one too, and repair then chases hold misses on the trigger port that no corner has.
+# A round with both corners repairs hold with the slow corner's setup slack in view, so that no hold buffer
+# goes onto a path that cannot afford it at the slow corner. With two corners in one session the divided
+# clock clk_half takes the slow corner's latency up to its divider at the fast one too (3.4 ns late on this
+# tree), so such a round leaves hold on every path from or to clk_half alone, and a round at the fast corner
+# alone repairs those (repair 'half'). The trigger port is left to the clock scripts in every round.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,30 +20,32 @@ log_cmd read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set eco $::env(ECO_NAME)
-set ::corner $::env(CORNERS)
+set ::corners $::env(CORNERS)
 set repairs $::env(ECO_REPAIR)
 set block [ord::get_db_block]
 
-if {[llength $::corner] != 1} { error "eco $eco: one corner a round, not '$::corner'" }
+if {[llength $::corners] < 1 || [llength $::corners] > 2 || [llength [lsearch -all -inline -not -regexp $::corners {^(slow|fast)$}]]} {
+  error "eco $eco: corners must be slow, fast or both, not '$::corners'"
+}
 
 # Extract the routed wires
 # The kit's extraction rules and cut resistances, with the capacitance scaled by 1.12 at the slow corner
 # and 0.88 at the fast one, as the sign-off corners take them. Extraction rewrites the router's patches, so
-# it runs in a session of its own (ECO_STEP = extract) that leaves the database alone.
+# it runs in a session of its own for each corner (ECO_STEP = extract) that leaves the database alone.
 proc eco_extract {name} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set scale [dict get {slow 1.12 fast 0.88} $::corner]
+  set scale [dict get {slow 1.12 fast 0.88} $::corners]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   adjust_rc -cc_factor $scale -gndc_factor $scale
-  write_spef $::env(OBJECTS_DIR)/eco_${name}.spef
+  write_spef $::env(OBJECTS_DIR)/eco_${name}_$::corners.spef
 }
 
 proc eco_report {eco when} {
-  puts [format "eco %s %s at %s: %d slew and %d capacitance over" $eco $when $::corner \
+  puts [format "eco %s %s at %s: %d slew and %d capacitance over" $eco $when $::corners \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_worst_slack -max
   report_worst_slack -min
@@ -49,15 +54,37 @@ proc eco_report {eco when} {
 }
 
 if {$::env(ECO_STEP) eq "extract"} {
+  if {[llength $::corners] != 1} { error "eco $eco: extraction takes one corner a session" }
   eco_extract $eco
   exit
 }
-read_spef $::env(OBJECTS_DIR)/eco_${eco}.spef
+if {[llength $::corners] == 1} {
+  read_spef $::env(OBJECTS_DIR)/eco_${eco}_$::corners.spef
+} else {
+  foreach corner $::corners { read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${eco}_$corner.spef }
+}
 
 # Leave the trigger port to its clock scripts
 # Its budgets count from the forwarded tx_clk, whose latency the clock scripts set against the beats; repair
 # on it would move the beats away from the clock.
 set_false_path -to [get_ports {tx_data[*] tx_busy}]
+
+# Leave the half-rate clock's hold to the one-corner rounds
+# In a round with both corners, hold from and to clk_half is 3.4 ns too pessimistic at the fast corner on
+# capture and as much too optimistic on launch. A round with 'half' at the fast corner alone repairs hold on
+# those paths and on no other.
+set half_clock [get_clocks -quiet clk_half]
+if {[llength $half_clock] && [llength $::corners] > 1} {
+  set_false_path -hold -from $half_clock
+  set_false_path -hold -to $half_clock
+  puts "eco $eco: hold from and to clk_half left to the fast-corner round"
+}
+if {"half" in $repairs} {
+  if {![llength $half_clock] || $::corners ne "fast"} { error "eco $eco: 'half' needs clk_half and the fast corner alone" }
+  set others [get_clocks [lmap clock [all_clocks] {expr {[get_full_name $clock] eq "clk_half" ? [continue] : [get_full_name $clock]}}]]
+  set_false_path -hold -from $others -to $others
+  puts "eco $eco: hold repaired only on paths from or to clk_half"
+}
 
 eco_report $eco before
 
@@ -130,6 +157,46 @@ if {"receive" in $repairs} {
 if {"design" in $repairs} {
   log_cmd repair_design -slew_margin 20 -cap_margin 20
 }
+# Split the nets that stay over their capacitance limit
+# Inside a round, repair_design sizes a net from its global route estimate, which a long routed net exceeds,
+# and on the rebuild of runs/011 it left two pins over their limit. Each driver still over its limit at this
+# round's extraction gets a buffer halfway between it and the middle of its loads, which halves the wire that
+# it drives. The output pads' own pad pins carry the board load and are left alone.
+if {"cap" in $repairs} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set split {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
+    set box [$iterm getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set box [$load getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {!$loads} continue
+    set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $loads) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $loads) / 2}]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split_net
+    dict set split [$net getName] 1
+  }
+  puts "eco $eco: [dict size $split] nets over their capacitance limit split by a buffer"
+}
 if {"setup" in $repairs} {
   log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
 }
@@ -182,32 +249,9 @@ if {"delay" in $repairs} {
   }
   puts "eco $eco: $delayed delay cells on large hold misses"
 }
-# Keep fast-corner hold buffers off the paths that the slow corner cannot spare
-# A round loads one corner, so a hold round at the fast corner sees no slow-corner setup slack. The last slow
-# round lists every endpoint within 0.4 ns of its setup limit, and a guarded fast round leaves their hold to
-# the slow rounds, which see both checks of the path.
-set guard_file $::env(OBJECTS_DIR)/eco_setup_guard.txt
-if {"guard" in $repairs} {
-  set guarded [get_pins -quiet [split [string trim [read [set handle [open $guard_file]]]] "\n"]]
-  close $handle
-  if {[llength $guarded]} { set_false_path -hold -to $guarded }
-  puts "eco $eco: hold left alone at [llength $guarded] endpoints with little slow-corner setup slack"
-}
 if {"hold" in $repairs} {
-  log_cmd repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -repair_tns 100
+  log_cmd repair_timing -hold -hold_margin 0.08 -setup_margin 0.1 -repair_tns 100
 }
-if {$::corner eq "slow"} {
-  set close {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.4] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "output"} { lappend close [get_full_name $pin] }
-  }
-  set handle [open $guard_file w]
-  puts $handle [join $close "\n"]
-  close $handle
-  puts "eco $eco: [llength $close] endpoints within 0.4 ns of setup listed for the fast rounds"
-}
-
 # Place only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {

@@ -104,9 +104,13 @@ global_connect
 puts "macro clock: [dict size $groups] bands, branch rooted at [$root_net getName]"
 
 # Set the lead on the bank registers at the slow corner
-# A delay chain at the root of the branch sets the lead. Its cells run slower than their nominal delay into
-# the root buffer, so the first pass fills nine tenths of the gap and the second trims.
-set lead 0.9
+# A delay chain at the root of the branch sets the lead. The cells' delay into the root buffer differs from
+# their nominal delay, so the first pass fills nine tenths of the gap and two more trim it.
+# The lead is set with placement parasitics, and routing takes about 0.27 ns off it at the slow corner (1.031
+# at the tree, 0.760 routed in runs/011, where the register tree's upper nets have twice the spacing and the
+# branch has not). The tree aims at 1.15 ns for about 0.9 ns routed, which the SRAM's hold at the fast corner
+# needs (0.266 ns there left 675 hold misses at the macro pins) and the port A issue paths allow.
+set lead 1.15
 set macro_pins {}
 foreach macros [dict values $groups] {
   foreach macro $macros {
@@ -119,7 +123,7 @@ foreach entry [clock_entries $root_net] {
     if {[regexp {u_noise_bank_|gen_accum} [[$iterm getInst] getName]]} { lappend bank_leaves $iterm }
   }
 }
-foreach {pass share} {1 0.9 2 1.0 3 0.0} {
+foreach {pass share} {1 0.9 2 1.0 3 1.0 4 0.0} {
   estimate_parasitics -placement
   set bank_mean [mean_arrival $bank_leaves]
   set macro_mean [mean_arrival $macro_pins]
