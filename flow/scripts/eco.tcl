@@ -168,11 +168,16 @@ if {"cap" in $repairs} {
   set text [sta::redirect_string_end]
   set split {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]]} continue
+    if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # Look the pin up in the database by its instance and pin name; the database escapes bus brackets
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]] }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL"} {
+      puts "eco $eco: capacitance miss at $inst_name/$pin_name not found in the database, left as it is"
+      continue
+    }
+    if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
     set box [$iterm getBBox]
@@ -191,8 +196,15 @@ if {"cap" in $repairs} {
     if {!$loads} continue
     set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $loads) / 2}]]
     set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $loads) / 2}]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    set sta_pin [get_pins -quiet "$inst_name/$pin_name"]
+    if {![llength $sta_pin]} { set sta_pin [get_pins -quiet [regsub -all {([][])} "$inst_name/$pin_name" {\\\1}]] }
+    if {![llength $sta_pin]} {
+      puts "eco $eco: capacitance miss at $inst_name/$pin_name not found in the timing graph, left as it is"
+      continue
+    }
+    insert_buffer -net [get_nets -of_objects $sta_pin] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
       -buffer_name eco_split -net_name eco_split_net
+    puts [format "eco %s: %s/%s split by a buffer at (%.1f, %.1f)" $eco $inst_name $pin_name $x $y]
     dict set split [$net getName] 1
   }
   puts "eco $eco: [dict size $split] nets over their capacitance limit split by a buffer"
