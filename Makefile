@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/reports.mk
 include model/model.mk
 include scripts/scripts.mk
 
