@@ -85,14 +85,15 @@ route: global-route
 
 # Repair the routed database with extracted wires, one mode a round at one corner or both
 # Round 1 loads both corners: it strengthens the clock buffers that leave a slow clock pin, shortens receive
-# capture chains that miss setup, repairs slew, capacitance and setup at the slow corner, and hold at both
-# corners with the slow corner's setup slack in view. Round 2 repairs, at the fast corner alone, the hold of
+# capture chains that miss setup, strengthens weak buffers on paths short of setup or recovery, repairs slew,
+# capacitance and setup at the slow corner, and hold at both corners with the slow corner's setup slack in
+# view. Round 2 repairs, at the fast corner alone, the hold of
 # the paths from and to clk_half, which a session with both corners times wrongly. Round 3 repairs hold in
 # shift mode at the fast corner. Round 4 repeats round 1 with buffers on the slow nets of the paths that
 # remain, since repair_timing cannot rebuffer nets that were routed again (RSZ-0074). Round 5 extracts
-# round 4's wires and repairs only slew and capacitance, splitting any net that repair_design leaves over its
-# limit, since round 4 repairs against the wires of round 3 and its own routing lengthens some of the nets
-# it buffered.
+# round 4's wires, strengthens weak buffers again and repairs only slew and capacitance, splitting any net
+# that repair_design leaves over its limit, since round 4 repairs against the wires of round 3 and its own
+# routing lengthens some of the nets it buffered.
 # Arguments: round, mode, corner (slow, fast or both), input, output, repairs.
 ECO_CORNERS = $(if $(filter both,$(1)),slow fast,$(1))
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) ECO_INPUT=$(4) \
@@ -102,11 +103,11 @@ ECO_ROUND = $(foreach corner,$(call ECO_CORNERS,$(3)),$(ORFS) run RUN_LOG_NAME_S
   $(ORFS) run RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) ECO_STEP=repair CORNERS="$(call ECO_CORNERS,$(3))" $(ECO_ARGS)
 eco: route
 	$(call run_step,eco,$(ECO_INPUTS),route,6_1_fill.odb,\
-	  $(call ECO_ROUND,1,func,both,5_route.odb,5_4_eco_1.odb,clock receive design setup hold) && \
+	  $(call ECO_ROUND,1,func,both,5_route.odb,5_4_eco_1.odb,clock receive weak design setup hold) && \
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,half hold) && \
 	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
-	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive design heavy resize setup hold) && \
-	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,design cap) && \
+	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive weak design heavy resize setup hold) && \
+	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design cap) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco

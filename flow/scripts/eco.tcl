@@ -5,7 +5,7 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the corners of the round: slow, fast, or slow fast
-#   ECO_REPAIR             any of clock, receive, design, cap, setup, heavy, resize, delay, hold, half
+#   ECO_REPAIR             any of clock, receive, weak, design, cap, setup, heavy, resize, delay, hold, half
 #   ECO_NAME               the round's name in reports and file names
 # A round with both corners repairs hold with the slow corner's setup slack in view, so that no hold buffer
 # goes onto a path that cannot afford it at the slow corner. With two corners in one session the divided
@@ -153,6 +153,28 @@ if {"receive" in $repairs} {
     }
   }
   puts "eco $eco: $shortened delay cells taken out of receive capture chains"
+}
+# Strengthen the weak buffers of the paths short of setup or recovery, before any other change
+# repair_design splits a net over the fanout limit with the smallest buffer, sized on the estimate of a net
+# that its routing then makes longer, and repair_timing leaves recovery paths alone. On the rebuild of
+# runs/012 two such sg13g2_buf_1 on the reset tree, at 1.2 and 1.3 ns of slew, took the reset's recovery from
+# +1.11 ns to -0.78 ns over rounds 1 and 4. With the round's extracted wires, each buffer on a path within
+# 0.3 ns of its limit whose output slew is over 0.4 ns takes a larger size.
+if {"weak" in $repairs} {
+  set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set resized {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.3] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.4} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $stronger $master] || [$inst getName] in $resized} continue
+      replace_cell [$inst getName] [dict get $stronger $master]
+      lappend resized [$inst getName]
+    }
+  }
+  puts "eco $eco: [llength $resized] weak buffers on paths within 0.3 ns of their limit made larger"
 }
 if {"design" in $repairs} {
   log_cmd repair_design -slew_margin 20 -cap_margin 20
