@@ -85,15 +85,19 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - A 0.5 ns macro clock lead leaves several hundred macro input pins
        short of the 1.0 ns hold at the slow corner.
      - serious
-     - The macro clock lead is 0.9 ns at the slow corner, derived from
-       the SRAM's own timing (section Clock plan of the floorplan): its
-       port B hold of 0.89 ns at the slow corner needs at least 0.82 ns,
-       and the issue paths to port A allow at most 0.90 ns. At the fast
-       corner the SRAM's hold of 0.16 ns is covered by a register's
-       clock-to-output, so any lead of zero or more serves there, and the
-       earlier 0.4 ns figure is dropped.
-     - ``runs/010-clock-rebuild.rst``, lead at the slow and fast corners
-       on the final layout; SRAM input setup and hold in the sign-off run
+     - The macro clock lead is about 0.9 ns at the slow corner on the
+       routed layout, set from the SRAM's own timing at its pins
+       (floorplan, section Macro branch), where the read path gains it and
+       the issue and write data paths lose it. The first bounds (at least
+       0.82 ns for port B hold at the slow corner, a 0.16 ns hold at the
+       fast corner) came from placement parasitics; routed, at a lead of
+       0.760 ns, the slow corner's hold at the macro pins keeps 0.19 ns on
+       the functional pins and 0.03 ns on the BIST pins, and the fast
+       corner's SRAM hold reaches 0.64 ns, so the short paths
+       into the SRAM take hold buffers placed with both corners loaded
+       (row C8).
+     - ``runs/012-two-corner-hold.rst``, ``make sram-timing`` on the
+       routed layout; SRAM input setup and hold in the sign-off run
    * - R10
      - One occupancy flag decided both window commands, so a bin could
        leave the window without being subtracted.
@@ -260,12 +264,22 @@ covers it. Bench runs are named by their ``+test=`` argument.
        1.6 ns of insertion after the root would move each bound by about
        0.2 ns. A gate cell now starts the branch.
      - serious
-     - Not changed. The bounds of row R9 were taken with placement
-       parasitics and no derate. Sign-off times every macro pin with the
-       routed parasitics and its derates at every corner, and the lead is
-       set again on each tree. Separate leads for ``A_CLK`` and ``B_CLK``
-       are the next step if a macro pin misses.
-     - sign-off ``slack`` at every corner, ``make clock-report``
+     - Changed after ``runs/011-wakes-and-memory-gate.rst``, where the
+       routed lead came to 0.760 ns at the slow corner and 0.266 ns at the
+       fast one and left 675 fast-corner hold misses, most at the macro
+       pins, whose buffers then cost 0.75 ns of setup. The window of row
+       R9 is dropped: the lead is now read from the routed SRAM pin timing
+       (``make sram-timing``), where the read path gains it and the issue
+       and write data paths lose it at the slow corner, and it aims at
+       about 0.9 ns routed, with the 0.27 ns that routing takes off it
+       allowed for at the tree. The SRAM's hold at the fast corner (up to
+       0.46 ns on ``B_DIN``, 0.64 ns on the address) exceeds what any such
+       lead gives there, so those hold buffers go in with both corners
+       loaded (floorplan, section Hold repair). Separate leads for
+       ``A_CLK`` and ``B_CLK`` would gain little: both ports' paths bound
+       the lead at the slow corner, and the fast misses are on both.
+     - ``runs/012-two-corner-hold.rst``, ``make sram-timing``, sign-off
+       ``slack`` at every corner, ``make clock-report``
    * - C9
      - The accumulation wake seemed to leave out a bank's weighing and done
        flags, so an occupied close at the end of traffic would stop before

@@ -413,40 +413,75 @@ the core's south edge below the street and feeds straight from the root
 buffer, so that the whole branch, its delay chain and the ten macros' clock
 pins stop at idle. The branch runs up the street and taps each row near the
 middle of each pin edge. It leads the bank registers by an amount that the
-SRAM's own timing sets:
+SRAM's own timing sets. ``make sram-timing`` times each macro's pins at the
+slow and fast corners with extracted wires; on the routed database of
+``runs/011-wakes-and-memory-gate.rst`` before its ECO, with a lead of
+0.760 ns at the slow corner and 0.266 ns at the fast one, it gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Corner
-     - SRAM figure
-     - Bound on the lead
+     - Worst slack over the ten macros (ns)
+     - Effect of a longer lead
    * - read, ``A_CLK`` to ``A_DOUT`` into the read register
      - slow
-     - clock-to-output 6.95 ns
-     - at least 0.47 ns
-   * - write, register to ``B_DIN``, ``B_ADDR``, ``B_WEN``
+     - setup +0.335 (bank 3)
+     - gains it
+   * - issue, register to ``A_MEN``, ``A_ADDR``
      - slow
-     - hold 0.89 ns
-     - at least 0.82 ns
-   * - issue, register to ``A_ADDR``, ``A_MEN``
+     - setup -0.034 (``A_MEN``, bank 1), +2.269 (``A_ADDR``)
+     - loses it
+   * - write, register to ``B_DIN``
      - slow
-     - setup up to 0.85 ns
-     - at most 0.90 ns
-   * - write, register to port B
+     - setup +0.312 (bank 3), hold +0.274
+     - loses it for setup
+   * - write and issue, register to ``B_DIN``, ``B_ADDR``, ``A_ADDR`` and
+       the BIST inputs
      - fast
-     - hold 0.16 ns
-     - at least 0 ns
+     - hold -0.132 (``A_ADDR``, bank 2), -0.115 (``B_DIN``, bank 2),
+       -0.162 (port B's BIST inputs, bank 5)
+     - gains about a third of the slow corner's change
 
-The bounds come from the clock tree database of ``runs/009-clock-power.rst``
-with placement parasitics, each as the lead at which the worst path of its
-kind has zero slack. The SRAM's hold is largest at the slow corner, where a
-register's clock-to-output and wire (0.3 to 0.45 ns) leave about 0.5 ns to the
-lead, and at the fast corner a register's clock-to-output (0.16 ns) alone
-covers the SRAM's hold. The branch therefore leads by 0.9 ns at the slow
-corner, which is set by a delay chain at its root, and any lead of zero or
-more serves at the fast corner. No delay cell is needed in the pin fields.
+The SRAM's hold at the fast corner reaches 0.46 ns on ``B_DIN`` and 0.64 ns
+on the address pins at the slews of these nets, more than a register's
+clock-to-output and wire, so any lead that the slow corner allows leaves
+short paths into the SRAM that need hold buffers there. The address paths
+have over 2 ns of setup to spare at the slow corner, the write data paths
+0.3 to 1.3 ns. The lead is therefore set at about 0.9 ns at the slow corner
+on the routed layout, which puts the read and issue paths about even, and
+the fast-corner hold buffers go in with both corners loaded, so that none
+lands on a path whose slow setup cannot pay for it (section Hold repair).
+
+A delay chain at the root of the branch sets the lead with placement
+parasitics. Routing took 0.27 ns off it at the slow corner in ``runs/011``
+(1.031 ns at the tree, 0.760 ns routed), since the register tree's upper nets
+have twice the spacing and the branch has not, so the tree stage aims at
+1.15 ns. No delay cell is needed in the pin fields.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold buffers go in with the slow and fast corners loaded together, at the
+tree stage and in ECO rounds 1 and 4, so that each buffer is placed with the
+slow corner's setup slack of its path in view. In such a session the divided
+clock ``clk_half`` takes the slow corner's latency up to its divider at the
+fast corner as well, 3.4 ns too late on this tree, which made the tree
+stage of ``runs/011`` stop its hold repair on 66 false misses into the
+trigger transmitter. Hold from and to ``clk_half`` is therefore left out of
+the two-corner sessions and repaired in ECO round 2 at the fast corner alone.
+
+Recovery
+~~~~~~~~
+
+The reset fans out from its synchronizer to every register through a tree
+of buffers that synthesis and repair build, and its recovery check at the
+slow corner is timed like setup. ``repair_timing`` repairs no recovery path,
+and ``repair_design`` splits a net over the fanout limit of eight with the
+smallest buffer. ECO rounds 1, 4 and 5 therefore first make every buffer
+larger whose output slew is over 0.4 ns on a path within 0.3 ns of its
+limit, with the round's extracted wires (``runs/012-two-corner-hold.rst``).
 
 Receive, scan and SPI inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

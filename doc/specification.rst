@@ -303,13 +303,15 @@ the edge that samples it (R8), which leaves 55 ns inside the chip against
 the 45 ns budget.
 
 The macro clock pins are on ``clk_free``, the ungated root, and are driven
-from their own early branch, 0.9 ns ahead of the bank registers at the slow
-corner (R9). The lead comes from the SRAM's timing. Its port B hold is
-largest at the slow corner (0.89 ns), where the lead must be at least
-0.82 ns, and the issue paths into port A allow at most 0.90 ns. At the fast
-corner the SRAM's hold (0.16 ns) is covered by a register's clock-to-output
-alone, so the lead there needs only to be zero or more. The read path gains
-the lead against a clock-to-output of 6.95 ns at the slow corner.
+from their own early branch, which leads the bank registers by about 0.9 ns
+at the slow corner on the routed layout (R9). The lead comes from the SRAM's
+timing. At the slow corner the read path gains the lead against a
+clock-to-output of 6.95 ns, and the issue paths into port A lose it. At the
+fast corner the SRAM's hold at the slews of its input nets reaches 0.46 ns
+on ``B_DIN`` and 0.64 ns on the address pins, more than a register's
+clock-to-output and wire, while the lead there is only about a third of the
+slow one. The short paths into the SRAM therefore take hold buffers, which
+are placed with the slow corner's setup slack in view.
 
 The FIFO read sides and the hand-over registers of ``trigger_tx`` are also
 on ``clk_free``, so that a FIFO head or a word pulse is seen without waiting

@@ -129,3 +129,19 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.819
+   * - ``012-two-corner-hold`` e9
+     - ECO rounds 1 and 2 with both corners for hold, on the routed database of ``runs/011``
+     - +0.159 (estimate)
+     -
+     - +0.080 (estimate)
+     -
+     -
+     -
+   * - ``012-two-corner-hold``
+     - tree stage to sealed and filled GDS with two-corner hold repair, five ECO rounds, whole sign-off
+     - -0.797 (recovery; data +0.046)
+     - -53.25
+     - +0.010 (slow)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.813

@@ -11,15 +11,19 @@ SRAM macros and about 33,000 standard cells.
 ![Routed chip](doc/layout.png)
 
 The picture shows the routed, sealed and filled chip of the rebuild in
-`runs/011-wakes-and-memory-gate.rst`: the pad ring with each core supply pad
+`runs/012-two-corner-hold.rst`: the pad ring with each core supply pad
 strapped to the core ring, the five macro rows with their Metal5 straps, the
 channels between them, the east column, and the analog keep-out in the
 northeast corner. It is drawn by `flow/scripts/layout_picture.py`
 (`make layout-picture`).
 
-**The design is not signed off.** The whole `signoff run` on the rebuilt layout ends in SIGNOFF FAIL: setup misses by 0.750 ns at the slow corner and two pins break their capacitance limit. DRC with density and LVS are clean, hold is met everywhere, and the idle and partial-load power ratios now hold on the final netlist. Every check that fails stands
-in `signoff/pending` or in the list below with its figure and cause. This is
-not release 1.0.
+**The design is not signed off.** The whole `signoff run` on the rebuilt
+layout ends in SIGNOFF FAIL on one group: the reset's recovery check misses
+by 0.797 ns at the slow corner. Setup on every data path, hold, slew,
+capacitance and fanout, DRC with density and LVS pass. The partial-load
+power ratio misses by 0.1 point (40.1% of full load) on the final netlist.
+Every check that fails stands in `signoff/pending` or in the list below
+with its figure and cause. This is not release 1.0.
 
 The RTL was frozen at commit 9e39ab8 and changed under the freeze at commit
 5d87d0b, with the power table of `runs/010-clock-rebuild.rst` as its reason:
@@ -31,48 +35,50 @@ and full-load runs match the previous RTL.
 
 ## Targets
 
-Figures come from the rebuild of `runs/011-wakes-and-memory-gate.rst`:
-`make gds NUM_CORES=8` from a clean checkout of commit 6a097b9, started
-again at the ECO stage on commit cf8731c, then `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` on commit 399e732 (which changes no flow input), with
-the whole `signoff run` recorded in `runs/signoff.csv` and the own checks
-run with `make own-scripts own-scripts-faults` on the same layout. Rows that
+Figures come from the rebuild of `runs/012-two-corner-hold.rst`: `make gds
+NUM_CORES=8` from the clock tree on, on commit 48b7e5d, started again at
+the ECO stage on commit b118568, then `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` on commit 3fade35 (which changes no flow input),
+with the whole `signoff run` recorded in `runs/signoff.csv` and the own
+checks run with `make own-scripts own-scripts-faults` on the same layout.
+The stages up to detailed placement are those of
+`runs/011-wakes-and-memory-gate.rst`, whose inputs did not change. Rows that
 name another run come from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Records per bin at full load | at least 19.9 | 20.00 | `runs/011-wakes-and-memory-gate.rst` |
-| Records dropped at full load | 0 | 0 | `runs/011-wakes-and-memory-gate.rst` |
-| Hits per bin on one layer | at least 18.9 | 19.01 | `runs/011-wakes-and-memory-gate.rst` |
-| Trigger latency, worst bin over all runs, from the bin's close | at most 32 cycles | 24 | `runs/011-wakes-and-memory-gate.rst` |
-| Coverage, lines and branches | at least 90% | 97.7%, 97.1% | `runs/011-wakes-and-memory-gate.rst` |
-| Mutants caught, all modules and control | 85% and 70% | **25 of 30 (83.3%)**, 17 of 20 (85%); in `signoff/pending` | `runs/011-wakes-and-memory-gate.rst` |
-| Standard cells (logic, without synthesis buffers) | about 32,000 | 32,010 at synthesis, 33,286 logic cells in sign-off's count | `runs/002-layers-cell-count.rst`, `runs/011-wakes-and-memory-gate.rst` |
-| Die area | at most 8,066,000 um2 | 8,065,600 um2 (2840 um square) | `runs/011-wakes-and-memory-gate.rst` |
-| Utilization | 52% at the floorplan | 52.0% at the first synthesis, 52.1% routed | `runs/001-first-placement.rst`, `runs/011-wakes-and-memory-gate.rst` |
-| Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 cells, 0 Metal1 to Metal5 shapes in the final GDS (`make keepout-gds`) | `runs/011-wakes-and-memory-gate.rst` |
-| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | **-0.750 ns** in `func` and `mbist` at slow, 38 of 14,046 endpoints (+0.870 typical, +1.124 fast, +16.63 in `shift`) | `runs/011-wakes-and-memory-gate.rst` |
-| Hold at slow, typical and fast | at least 0 | `func` and `mbist` +0.125, +0.131, +0.038 ns; `shift` +0.190, +0.131, +0.038 ns | `runs/011-wakes-and-memory-gate.rst` |
-| Slew, capacitance and fanout limits | none over | no slew or fanout miss; **2 pins** over their capacitance limit at slow (`wire12389/X` 341.6 fF against 300, `A_DOUT[0]` of bank 7's SRAM 67.4 fF against 64), 1 at typical | `runs/011-wakes-and-memory-gate.rst` |
-| Macro clock lead, from the SRAM's timing | 0.82 to 0.90 ns at slow, zero or more at fast | **0.760 ns** at slow, 0.266 ns at fast (`make clock-report`) | `runs/011-wakes-and-memory-gate.rst` |
-| Clock pin slew at typical | at most 150 ps | 112 ps | `runs/011-wakes-and-memory-gate.rst` |
-| Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at global route | `runs/011-wakes-and-memory-gate.rst` |
-| Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/011-wakes-and-memory-gate.rst` |
-| DRC with density | clean | clean, density included (3 of 3 items) | `runs/011-wakes-and-memory-gate.rst` |
-| LVS, equivalence, gate-level simulation | clean | LVS, equivalence and the twelve runs on the final netlist pass | `runs/011-wakes-and-memory-gate.rst` |
-| Static IR drop at the workload's power | at most 1.6% | 0.16% | `runs/011-wakes-and-memory-gate.rst` |
-| IR map at 1.25 times full load, each rail fed at its six pads | at most 2% per rail | VDD 0.530%, VSS 0.568% (`runs/power/ir_map.rst`) | `runs/011-wakes-and-memory-gate.rst` |
-| Core supply pads joined to the core grid | 12 of 12 | 12 of 12 (`make supply-pads`) | `runs/011-wakes-and-memory-gate.rst` |
-| Idle cell power | at most 15% of full load | 14.2% of 20.16 mW | `runs/011-wakes-and-memory-gate.rst` |
-| Partial-load cell power | at most 40% of full load | 39.9% | `runs/011-wakes-and-memory-gate.rst` |
-| Macro enables low at idle | at least 99% of cycles | 100% (high in 0.00% of 4,000 idle cycles) | `runs/011-wakes-and-memory-gate.rst` |
-| Flops behind clock gates | at least 90% | 97.1% of 6,412 | `runs/011-wakes-and-memory-gate.rst` |
-| Scan shift, eight chains | every chain shifts | 8 of 8 chains, 6,401 flops, at 40 ns, without delays and with the layout's delays at slow and fast | `runs/011-wakes-and-memory-gate.rst` |
-| Memory test on the netlist | passes, and fails on a faulty SRAM | passes without delays and with the layout's delays at slow and fast; a faulty SRAM in bank 5 reads 0x0080 | `runs/011-wakes-and-memory-gate.rst` |
-| No unknown control output after reset | 0 samples | 0 of 6,748 samples | `runs/011-wakes-and-memory-gate.rst` |
-| TopMetal2 spacing (TM2.bR) | no violation | 0 gaps, 185 wide parts | `runs/011-wakes-and-memory-gate.rst` |
-| Pad ring against the pad list | 74 pads match | 74 of 74 (`make pad-list`) | `runs/011-wakes-and-memory-gate.rst` |
-| Chip-level sign-off | SIGNOFF PASS | **SIGNOFF FAIL** | `runs/011-wakes-and-memory-gate.rst` |
+| Records per bin at full load | at least 19.9 | 20.00 | `runs/012-two-corner-hold.rst` |
+| Records dropped at full load | 0 | 0 | `runs/012-two-corner-hold.rst` |
+| Hits per bin on one layer | at least 18.9 | 19.01 | `runs/012-two-corner-hold.rst` |
+| Trigger latency, worst bin over all runs, from the bin's close | at most 32 cycles | 24 | `runs/012-two-corner-hold.rst` |
+| Coverage, lines and branches | at least 90% | 97.7%, 97.1% | `runs/012-two-corner-hold.rst` |
+| Mutants caught, all modules and control | 85% and 70% | **25 of 30 (83.3%)**, 17 of 20 (85%); in `signoff/pending` | `runs/012-two-corner-hold.rst` |
+| Standard cells (logic, without synthesis buffers) | about 32,000 | 32,010 at synthesis, 33,286 logic cells in sign-off's count | `runs/002-layers-cell-count.rst`, `runs/012-two-corner-hold.rst` |
+| Die area | at most 8,066,000 um2 | 8,065,600 um2 (2840 um square) | `runs/012-two-corner-hold.rst` |
+| Utilization | 52% at the floorplan | 52.0% at the first synthesis, 52.0% routed | `runs/001-first-placement.rst`, `runs/012-two-corner-hold.rst` |
+| Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 cells, 0 Metal1 to Metal5 shapes in the final GDS (`make keepout-gds`) | `runs/012-two-corner-hold.rst` |
+| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | data paths +0.046 ns in `func` and `mbist`; **reset recovery -0.797 ns**, 168 of 6,412 registers, 53.25 ns in all (+0.863 typical, +1.121 fast, +16.65 in `shift`) | `runs/012-two-corner-hold.rst` |
+| Hold at slow, typical and fast | at least 0 | `func` and `mbist` +0.010, +0.088, +0.052 ns; `shift` +0.103, +0.109, +0.075 ns | `runs/012-two-corner-hold.rst` |
+| Slew, capacitance and fanout limits | none over | none over, every mode and corner | `runs/012-two-corner-hold.rst` |
+| Macro clock lead, from the SRAM's pin timing | about 0.9 ns at slow, SRAM pins met at both corners | 0.884 ns at slow, 0.336 ns at fast (`make clock-report`); SRAM pins met, worst setup +0.163 ns at slow, worst hold +0.083 ns at fast (`make sram-timing`) | `runs/012-two-corner-hold.rst` |
+| Clock pin slew at typical | at most 150 ps | 118 ps | `runs/012-two-corner-hold.rst` |
+| Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at global route | `runs/012-two-corner-hold.rst` |
+| Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/012-two-corner-hold.rst` |
+| DRC with density | clean | clean, density included (3 of 3 items) | `runs/012-two-corner-hold.rst` |
+| LVS, equivalence, gate-level simulation | clean | LVS, equivalence and the twelve runs on the final netlist pass | `runs/012-two-corner-hold.rst` |
+| Static IR drop at the workload's power | at most 1.6% | 0.17% | `runs/012-two-corner-hold.rst` |
+| IR map at 1.25 times full load, each rail fed at its six pads | at most 2% per rail | VDD 0.511%, VSS 0.424% (`runs/power/ir_map.rst`) | `runs/012-two-corner-hold.rst` |
+| Core supply pads joined to the core grid | 12 of 12 | 12 of 12 (`make supply-pads`) | `runs/012-two-corner-hold.rst` |
+| Idle cell power | at most 15% of full load | 14.3% of 20.04 mW | `runs/012-two-corner-hold.rst` |
+| Partial-load cell power | at most 40% of full load | **40.1%** | `runs/012-two-corner-hold.rst` |
+| Macro enables low at idle | at least 99% of cycles | 100% (high in 0.00% of 4,000 idle cycles) | `runs/012-two-corner-hold.rst` |
+| Flops behind clock gates | at least 90% | 97.1% of 6,412 | `runs/012-two-corner-hold.rst` |
+| Scan shift, eight chains | every chain shifts | 8 of 8 chains, 6,401 flops, at 40 ns, without delays and with the layout's delays at slow and fast | `runs/012-two-corner-hold.rst` |
+| Memory test on the netlist | passes, and fails on a faulty SRAM | passes without delays and with the layout's delays at slow and fast; a faulty SRAM in bank 5 reads 0x0080 | `runs/012-two-corner-hold.rst` |
+| No unknown control output after reset | 0 samples | 0 of 6,748 samples | `runs/012-two-corner-hold.rst` |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 gaps, 185 wide parts | `runs/012-two-corner-hold.rst` |
+| Pad ring against the pad list | 74 pads match | 74 of 74 (`make pad-list`) | `runs/012-two-corner-hold.rst` |
+| Chip-level sign-off | SIGNOFF PASS | **SIGNOFF FAIL** | `runs/012-two-corner-hold.rst` |
 
 ## Closed and open
 
@@ -97,36 +103,46 @@ Closed:
 - The clock tree of small buffers with its chains below the gates, the
   divider's own branch, the gated macro branch, and twice the spacing on
   the clock nets that switch at idle.
-- The power ratios hold on the final netlist: idle 14.2% and partial load
-  39.9% of 20.16 mW (limits 15% and 40%).
 - The back end from the clock tree through five ECO rounds to a sealed and
-  filled GDS, rebuilt by make from a clean checkout at 8 threads, with DRC
-  (density included) and LVS clean: the split supply pad straps cleared the
-  slit markers, and ECO round 5 cleared every slew miss.
+  filled GDS, rebuilt by make at 8 threads, with DRC (density included) and
+  LVS clean. Hold buffers go in with the slow and fast corners loaded
+  together, at the tree stage and in ECO rounds 1 and 4, and the half-rate
+  clock's hold, which such a session times wrongly, in a fast-corner round
+  of its own; setup on every data path and hold pass in every mode and
+  corner.
+- The macro lead is set from the routed SRAM pin timing (`make
+  sram-timing`): 0.884 ns at the slow corner, every SRAM pin met at both
+  corners.
+- No pin over its slew, capacitance or fanout limit: ECO round 5 splits a
+  net that stays over its limit.
 - Hand-off: views (`make views`), power reports for idle, partial and full
   load by group and unit, the IR map of each rail (`runs/power/`), and scan
   and memory test simulations with the layout's delays.
 
 Open:
 
-- Setup misses by 0.750 ns at the slow corner in `func` and `mbist` (38 of
-  14,046 endpoints, 13.5 ns in all), on noise bank 0's write data into its
-  SRAM (`B_DIN`) and the merge's malformed flag. ECO round 2 found 675 hold
-  misses at the fast corner, most at the SRAM pins, because the macro lead
-  at the fast corner fell to 0.266 ns (0.408 ns before), and its 910 hold
-  buffers went onto paths that round 1 had not listed within 0.4 ns of slow
-  setup. Rounds 4 and 5 do not run setup repair. The fix is at the tree
-  stage (the lead at the fast corner, review row C8) and in the ECO (a
-  wider guard and setup repair in round 4); neither was run.
-- The macro lead is 0.760 ns at the slow corner, under the 0.82 ns that
-  the plan derives for port B hold; sign-off's hold at the slow corner
-  passes (+0.125 ns), so the bound is conservative, but the lead is not
-  where the plan sets it.
-- Two pins are over their capacitance limit at the slow corner
-  (`wire12389/X` 341.6 fF against 300 fF, `A_DOUT[0]` of bank 7's SRAM
-  67.4 fF against 64 fF) and one at typical. Round 5, which extracts again
-  and repairs only slew and capacitance, cleared every slew miss but added
-  only two buffers.
+- The reset's recovery check misses by 0.797 ns at the slow corner in
+  `func` and `mbist` (168 of 6,412 registers, 53.25 ns in all), from the
+  reset synchronizer to the divider and the registers of banks 5 and 7 and
+  the window engine. Before the ECO it had +1.11 ns. ECO rounds 1 and 4 split
+  a reset net over the fanout limit with `sg13g2_buf_1` cells that routing
+  left at 1.2 to 1.3 ns of slew, and `repair_timing` repairs no recovery
+  path. Commit 93076c8 makes every buffer larger whose slew is over 0.4 ns
+  on a path within 0.3 ns of its limit, first in rounds 1, 4 and 5; on this
+  layout's database before round 5 it took the path to +0.05 ns, but the
+  ECO stage with it has not run to a signed-off layout.
+- The partial-load power ratio misses by 0.1 point: 40.1% of 20.04 mW
+  (idle 14.3%). Partial and idle power are those of
+  `runs/011-wakes-and-memory-gate.rst`; full load fell by 0.12 mW with the
+  receive capture chains, now sized for functional hold only. The trees
+  below the unit gates switch at partial load almost as at full load (the
+  accumulation unit's tree reaches all eight bank gates), and the free and
+  receive trees in every load. The fix is at the tree stage: bank gates at
+  the root of the accumulation branch, a gate for each macro row (review
+  row C15), or twice the spacing on the trees below the unit gates. None
+  was built.
+- Hold at the slow corner has 10 ps to spare on a path from `clk_half`,
+  whose hold no round repairs at the slow or typical corner.
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
   17 of 20 in control logic. The five survivors change nothing at the
   chip's pins (`tb/MUTANTS.rst`): the count of hits ahead of a close is
@@ -138,15 +154,9 @@ Open:
   which are the bond pads' own TopMetal2 pins. It was tried again on this
   layout and still fails on them. `make top-layer` stands in and finds every
   signal wire on Metal1 to Metal5.
-- Partial load meets its ratio by 0.1 point (39.9%), within what a rebuild
-  can move. The memory gate never closes at partial load (review row C15),
-  and idle after traffic, with the timer aligned and a close every bin, is
-  not measured (row C11).
-- The tree stage still sizes the receive capture chains for shift mode
-  (`flow/scripts/receive_hold.tcl`), which the shift constraints no longer
-  time; the ECO takes out the surplus (79 delay cells).
-- The insertion delay is 6.8 ns at the slow corner, as in
-  `runs/010-clock-rebuild.rst`.
+- Idle after traffic, with the timer aligned and a close every bin, is not
+  measured (review row C11).
+- The insertion delay is 6.7 ns at the slow corner.
 - The delay-annotated simulations run in Icarus, which reads the timing
   checks of the cell models but does not evaluate them, and state-dependent
   delays are left out (`runs/010-clock-rebuild.rst` lists what was not
@@ -168,6 +178,7 @@ Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make gds` | the back end through the routed ECO to the sealed and filled GDS |
 | `make clock-report` | insertion delay, skew and the macro lead at each corner |
+| `make sram-timing` | setup and hold at each SRAM's pin groups at the slow and fast corners |
 | `make timing-final` | routed timing in every mode at the slow and fast corners |
 | `make views` | the hand-off views (GDS, LEF, netlist, pad list, SDC per mode, SPEF and Liberty per corner) |
 | `make own-scripts` | the project's own checks on the final layout, and `make power-reports ir-map-pictures` copies their reports into `runs/power` |
@@ -175,10 +186,10 @@ Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the CI checks: model tests, lock, design, bench, coverage and mutants, flow to global placement with its checks, and the early sign-off run |
 
 The test command is `make ci`, which `.ci/run` calls. The whole flow takes
-about three hours on 8 threads: 55 min to the routed database, 100 min for
-the five ECO rounds, and 20 min for finishing, seal ring and fill. `make
-signoff` adds about an hour for `signoff run` and 50 min for the own checks
-(`runs/011-wakes-and-memory-gate.rst`). `make clock-power` splits the clock power
+about two and a half hours on 8 threads: about 50 min to the routed
+database, 67 min for the five ECO rounds, and 20 min for finishing, seal
+ring and fill. `make signoff` adds 76 min for `signoff run` and about an
+hour for the own checks (`runs/012-two-corner-hold.rst`). `make clock-power` splits the clock power
 by branch after `make power-ratios`, and `make timing-cts` reports the
 clock tree database in every mode and corner.
 
