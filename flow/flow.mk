@@ -91,9 +91,10 @@ route: global-route
 # the paths from and to clk_half, which a session with both corners times wrongly. Round 3 repairs hold in
 # shift mode at the fast corner. Round 4 repeats round 1 with buffers on the slow nets of the paths that
 # remain, since repair_timing cannot rebuffer nets that were routed again (RSZ-0074). Round 5 extracts
-# round 4's wires, strengthens weak buffers again and repairs only slew and capacitance, splitting any net
-# that repair_design leaves over its limit, since round 4 repairs against the wires of round 3 and its own
-# routing lengthens some of the nets it buffered.
+# round 4's wires, strengthens weak buffers again and repairs slew and capacitance, splitting any net that
+# repair_design leaves over its limit, since round 4 repairs against the wires of round 3 and its own routing
+# lengthens some of the nets it buffered. It also repairs hold at the slow corner, where the paths from and
+# to clk_half, which rounds 1 and 4 leave out, are timed correctly in a session of one corner.
 # Arguments: round, mode, corner (slow, fast or both), input, output, repairs.
 ECO_CORNERS = $(if $(filter both,$(1)),slow fast,$(1))
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) ECO_INPUT=$(4) \
@@ -107,7 +108,7 @@ eco: route
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,half hold) && \
 	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
 	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive weak design heavy resize setup hold) && \
-	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design cap) && \
+	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design cap hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco
