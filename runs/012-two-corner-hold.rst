@@ -404,9 +404,41 @@ stopped at the power-ratio failure, and the remaining checks ran with
    * - signal layers
      - pass, every signal wire on Metal1 to Metal5
 
+Experiment e10
+--------------
+
+``make gds NUM_CORES=8`` on commit 93076c8, whose ECO rounds 1, 4 and 5
+strengthen weak buffers first, in a build folder that holds this run's
+results through detailed routing, so the run started at the ECO stage.
+The rounds made 11, 14 and 0 buffers larger. Round 5 found the worst
+setup, recovery included, at +0.09 ns before its changes (this run: -0.78)
+and one hold miss at the slow corner, -0.20 ns. ``signoff run --only
+slack,electrical -j 6`` on its final layout::
+
+    PASS  electrical   28 of 28 items passed, 123 s
+    FAIL  slack        51 of 57 items passed, 123 s
+            fail hold/func/slow_1p08V_125C: -0.19629 ns (at least 0), u_core.u_trigger_tx.tx_data[2]$_DFF_PN0_/Q
+              to u_core.gen_accum[3].u_accum_bank.products[52]$_DFF_PN0_/SCD; 1 of 13865 endpoints miss, by 0.1963 ns in all
+            fail hold/func/typ_1p20V_25C: -0.024593 ns (at least 0), the same path
+            fail hold/shift/slow_1p08V_125C: -0.10352 ns (at least 0), the same path
+            fail hold/shift/typ_1p20V_25C: -0.003189 ns (at least 0), the same path
+            fail hold/mbist/slow_1p08V_125C and hold/mbist/typ_1p20V_25C: as in func
+    figures: period_ns=8.696 setup_slack_ns=0.089485 hold_slack_ns=-0.19629
+
+Setup and recovery pass in every mode and corner (+0.089 ns), and one
+endpoint misses hold: a scan path from the half-rate transmitter into bank
+3, which launches on ``clk_half``. Rounds 1 and 4 leave such paths out and
+round 2 repairs them at the fast corner only, so no round repairs them at
+the slow corner (this run kept them at +0.010 ns). Commit c564d69 adds hold
+repair at the slow corner to round 5; run on this experiment's database
+before round 5, it added 2 hold buffers and took hold to +0.15 ns with
+setup unchanged (+0.09 ns). That ECO has not run to a final layout. The
+power ratios of e10's final netlist are those of this run: idle 14.3%,
+partial load 40.1% of 20.05 mW (``make power-ratios``, fail).
+
 What was not run
 ----------------
 
-ECO rounds 1, 4 and 5 with the weak-buffer step of commit 93076c8 were not
-part of this run. ``signoff run --release`` was not run. Idle after traffic
-was not measured.
+The ECO of commit c564d69 and a whole sign-off run on e10's layout were
+not run; e10 ran only the slack and electrical groups. ``signoff run
+--release`` was not run. Idle after traffic was not measured.

@@ -145,3 +145,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.813
+   * - ``012-two-corner-hold`` e10
+     - ECO with the weak-buffer step on the routed database of ``runs/012``, sealed and filled GDS, sign-off slack and electrical
+     - +0.089
+     - 0
+     - -0.196 (slow, one endpoint)
+     - 0 at global route
+     - not checked
+     -

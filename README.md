@@ -128,9 +128,14 @@ Open:
   a reset net over the fanout limit with `sg13g2_buf_1` cells that routing
   left at 1.2 to 1.3 ns of slew, and `repair_timing` repairs no recovery
   path. Commit 93076c8 makes every buffer larger whose slew is over 0.4 ns
-  on a path within 0.3 ns of its limit, first in rounds 1, 4 and 5; on this
-  layout's database before round 5 it took the path to +0.05 ns, but the
-  ECO stage with it has not run to a signed-off layout.
+  on a path within 0.3 ns of its limit, first in rounds 1, 4 and 5. Run on
+  the same routed database (experiment e10 in
+  `runs/012-two-corner-hold.rst`), it took setup and recovery to +0.089 ns
+  in every mode and corner, with the electrical group passing, but left one
+  scan path from `clk_half` into bank 3 short of hold at the slow corner
+  (-0.196 ns), since no round repaired such paths there. Commit c564d69 adds
+  that repair to round 5 (+0.15 ns on e10's database before round 5); the
+  ECO with it has not run to a final layout.
 - The partial-load power ratio misses by 0.1 point: 40.1% of 20.04 mW
   (idle 14.3%). Partial and idle power are those of
   `runs/011-wakes-and-memory-gate.rst`; full load fell by 0.12 mW with the
@@ -142,7 +147,8 @@ Open:
   row C15), or twice the spacing on the trees below the unit gates. None
   was built.
 - Hold at the slow corner has 10 ps to spare on a path from `clk_half`,
-  whose hold no round repairs at the slow or typical corner.
+  whose hold no round of this run repairs at the slow or typical corner
+  (round 5 does from commit c564d69).
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
   17 of 20 in control logic. The five survivors change nothing at the
   chip's pins (`tb/MUTANTS.rst`): the count of hits ahead of a close is
