@@ -147,8 +147,8 @@ Open:
   row C15), or twice the spacing on the trees below the unit gates. None
   was built.
 - Hold at the slow corner has 10 ps to spare on a path from `clk_half`,
-  whose hold no round of this run repairs at the slow or typical corner
-  (round 5 does from commit c564d69).
+  whose hold no round of this run repairs at the slow or typical corner;
+  from commit c564d69 round 5 repairs it at the slow corner.
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
   17 of 20 in control logic. The five survivors change nothing at the
   chip's pins (`tb/MUTANTS.rst`): the count of hits ahead of a close is
