@@ -35,10 +35,22 @@ source $scripts/macro_clock.tcl
 detailed_placement
 
 # Space the clock wires that switch in every cycle
-# The free registers' tree, the trunk, the macro branch and the receive tree up to its word gates run at
-# idle too, and routed at the minimum spacing their coupling doubled the tree stage's estimate of their
-# power. Twice the spacing on every layer roughly halves the coupling. The receive unit gate is always open.
+# The free registers' tree, the trunk and the receive tree up to its word gates run at idle too, and routed at
+# the minimum spacing their coupling doubled the tree stage's estimate of their power. Twice the spacing on every
+# layer roughly halves the coupling. The receive unit gate is always open. The trees behind the gates that open
+# in every cycle of traffic (the memory gate's macro branch, and the ingest, accumulation, window and merge timer
+# gates) switch at partial load as at full load, 1.07 of 1.13 mW in runs/012, so they take the same rule: it
+# lowers partial and full load by the same amount. The trees behind the bank-level gates switch at partial load
+# less than 40% as often as at full load and keep the minimum spacing.
 create_ndr -name clock_spaced -spacing *2
+set ::traffic_gates {*u_clock_reset.u_gate_memory.* *u_clock_reset.u_gate_ingest.* *u_clock_reset.u_gate_accum.*
+  *u_clock_reset.u_gate_window.* *u_rx_merge.u_gate_timer.* *u_gate_rx*}
+proc traffic_gate {inst} {
+  foreach pattern $::traffic_gates {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
 proc spaced_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -46,7 +58,7 @@ proc spaced_nets {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match "*u_clock_reset.u_mux_*" [$inst getName]] ||
-        ([string match "*u_gate_rx*" [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        ([traffic_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets {*}[spaced_nets [$out getNet]] }
       }
@@ -58,7 +70,7 @@ set spaced [lsort -unique [concat [spaced_nets [core_net clk]] [spaced_nets [cor
 foreach net $spaced {
   assign_ndr -ndr clock_spaced -net [$net getName]
 }
-puts "clock structure: [llength $spaced] clock nets that switch at idle routed at twice the spacing"
+puts "clock structure: [llength $spaced] clock nets that switch at idle or with all traffic routed at twice the spacing"
 
 # Read the flow constraints again on the built tree
 set ::clock_tree_built 1
