@@ -377,6 +377,16 @@ so the tree stage gives the nets of those trees (232 nets in
 ``runs/011-wakes-and-memory-gate.rst``) a rule of twice
 the spacing on every layer, and the macro branch stops behind its gate.
 
+At partial load the trees behind the gates that open with any traffic
+switch as at full load: the macro branch behind the memory gate and the
+trees behind the ingest, accumulation, window and merge timer gates, 1.07
+of 1.13 mW at partial load in ``runs/012-two-corner-hold.rst`` (``make
+clock-power``). A saving in them lowers partial and full load by the same
+amount, which lowers the partial ratio, so they take the same rule (367
+spaced nets in all). The trees behind the bank-level gates switch at
+partial load less than 40% as often as at full load, where spacing would
+raise the ratio, and keep the minimum spacing.
+
 Tree
 ~~~~
 
@@ -470,7 +480,18 @@ clock ``clk_half`` takes the slow corner's latency up to its divider at the
 fast corner as well, 3.4 ns too late on this tree, which made the tree
 stage of ``runs/011`` stop its hold repair on 66 false misses into the
 trigger transmitter. Hold from and to ``clk_half`` is therefore left out of
-the two-corner sessions and repaired in ECO round 2 at the fast corner alone.
+the two-corner sessions and repaired in ECO round 2 at the fast corner alone,
+and again at the slow corner in round 5, a session of one corner where it
+is timed correctly (experiment e10 of ``runs/012-two-corner-hold.rst``
+found a scan path from ``clk_half`` 0.196 ns short at the slow corner).
+
+Round 4's own routing can lengthen a net that its setup repair judged with
+the estimate: on the rebuild of ``runs/013-spaced-traffic-trees.rst`` an
+``sg13g2_xnor2_1`` ended up driving 0.16 pF at 2.0 ns of slew and took a
+path that round 4 had left at +0.159 ns to -0.20 ns. Round 5 therefore
+repairs setup at the slow corner with round 4's extracted wires, and drives
+the slow nets of paths within 0.15 ns from an ``sg13g2_buf_8`` beside their
+driver, before its hold repair.
 
 Recovery
 ~~~~~~~~

@@ -153,3 +153,19 @@ the standard-cell area without fill.
      - 0 at global route
      - not checked
      -
+   * - ``013-spaced-traffic-trees`` e11
+     - ECO of commit c564d69 on the routed database of ``runs/012``, sealed and filled GDS, whole sign-off (SIGNOFF OPEN: mutants, top layer)
+     - +0.089 (recovery +0.606)
+     - 0
+     - +0.049 (fast)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.813
+   * - ``013-spaced-traffic-trees``
+     - tree stage to sealed and filled GDS with the traffic trees spaced, five ECO rounds, whole sign-off; power ratios pass (14.4%, 39.8%)
+     - -0.201 (one endpoint)
+     - -0.20
+     - +0.076 (fast, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.811
