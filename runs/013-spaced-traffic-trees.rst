@@ -333,6 +333,42 @@ Restart at the ECO stage
 
 ``make gds NUM_CORES=8`` on commit afd760e, whose round 5 repairs setup and
 drives slow nets before its hold repair, in a build folder holding the
-rebuild's results through detailed routing, then ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`` on the same commit. Its results follow in the next
-revision of this record.
+rebuild's results through detailed routing; rounds 1 to 4 repeated those of
+the rebuild (the same cells added and the same before-figures in every
+round, and a bit-identical database after round 4), and round 5 added 6 cells. Round 5's ``repair_timing -setup`` found
+2 endpoints short, swapped the pins of 11 instances and estimated
+``products[34]`` at +0.151 ns, just outside the 0.15 ns window of the step
+that drives slow nets from a buffer, so that step changed nothing. The
+chain that was to start ``make signoff`` after ``make gds`` was lost, and
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on the same commit was
+started by hand 18 min after the GDS was written, with the own checks
+beside it. The whole run had not finished when this record was written;
+the groups it had finished by then (1,164 s)::
+
+    PASS  lock, design, size, structure, antenna, equiv, placement, bench, crossings,
+          grid, coverage, parasitics, electrical (28 of 28), corners, macros, power
+    FAIL  slack        55 of 57 items passed, 1150 s
+            fail setup/func/slow_1p08V_125C: -0.080469 ns (at least 0), u_core.gen_accum[6].u_accum_bank.sums[17]$_DFF_PN0_/Q
+              to u_core.gen_accum[6].u_accum_bank.products[34]$_DFF_PN0_/D; 1 of 14046 endpoints miss, by 0.08047 ns in all
+            fail setup/mbist/slow_1p08V_125C: the same path
+
+The pin swaps took the endpoint from -0.201 to -0.080 ns, but the
+``sg13g2_xnor2_1`` still drives its 0.16 pF wire at 2.04 ns of slew (1.60 ns
+of delay): the estimate after the swaps was 0.23 ns too kind, and the slow
+net was left without its buffer. The next change is to drive the slow nets
+of the paths within the window from their extracted wires before the setup
+repair, not after it. The own checks' power ratios on this layout::
+
+    power_ratios: PASS idle 14.4%, partial 39.8% of 19.90 mW at full load,
+      macro enables high in at most 0.00% of 4000 idle cycles
+
+What was not run
+----------------
+
+The rest of this restart's whole ``signoff run`` (DRC, LVS, gate-level
+runs, mutants and the remaining groups) and its remaining own checks had
+not finished when this record was written, and its ``--record`` line is
+not in ``runs/signoff.csv``, which holds the rebuild's. ``signoff run
+--release`` was not run. Idle after traffic was not measured. The tree
+stage's power estimate was not repeated, since placement parasitics do not
+see the spacing rule.

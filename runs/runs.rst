@@ -169,3 +169,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.811
+   * - ``013-spaced-traffic-trees``, restart at the ECO stage
+     - ECO of commit afd760e (round 5 repairs setup) on the rebuild's routed database, sealed and filled GDS, sign-off groups up to power; power ratios pass (14.4%, 39.8%)
+     - -0.080 (one endpoint)
+     - -0.08
+     - passes (slack group)
+     - 0 at global route
+     - not finished
+     -

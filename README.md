@@ -22,7 +22,7 @@ layout ends in SIGNOFF FAIL on one group: setup misses by 0.201 ns at one
 endpoint at the slow corner, on a net that the last ECO round's reroute
 lengthened. Hold, reset recovery, slew, capacitance and fanout, DRC with
 density and LVS pass, and the power ratios now hold on the final netlist
-(idle 14.4%, partial 39.8% of 19.90 mW). ECO round 5 now repairs setup too (commit afd760e); its run on this layout is recorded in `runs/013-spaced-traffic-trees.rst`. The mutant group and
+(idle 14.4%, partial 39.8% of 19.90 mW). ECO round 5 now repairs setup too (commit afd760e); restarted at the ECO stage on this layout, it took the endpoint to -0.080 ns, with the power ratios unchanged. The mutant group and
 `routing:top_layer` stay open in `signoff/pending`. Every check that fails
 stands there or in the list below with its figure and cause. This is not
 release 1.0.
@@ -58,7 +58,7 @@ name another run come from it.
 | Die area | at most 8,066,000 um2 | 8,065,600 um2 (2840 um square) | `runs/013-spaced-traffic-trees.rst` |
 | Utilization | 52% at the floorplan | 52.0% at the first synthesis, 51.9% routed | `runs/001-first-placement.rst`, `runs/013-spaced-traffic-trees.rst` |
 | Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 cells, 0 Metal1 to Metal5 shapes in the final GDS (`make keepout-gds`) | `runs/013-spaced-traffic-trees.rst` |
-| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | **-0.201 ns** at one endpoint (`products[34]` of accumulation bank 6) in `func` and `mbist`; reset recovery +1.017 ns (+0.865 typical, +1.122 fast, +16.43 in `shift`) | `runs/013-spaced-traffic-trees.rst` |
+| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | **-0.201 ns** at one endpoint (`products[34]` of accumulation bank 6) in `func` and `mbist`; reset recovery +1.017 ns (+0.865 typical, +1.122 fast, +16.43 in `shift`); -0.080 ns at the same endpoint after the restart at the ECO stage on commit afd760e | `runs/013-spaced-traffic-trees.rst` |
 | Hold at slow, typical and fast | at least 0 | `func` and `mbist` +0.098, +0.134, +0.083 ns; `shift` +0.224, +0.145, +0.076 ns | `runs/013-spaced-traffic-trees.rst` |
 | Slew, capacitance and fanout limits | none over | none over, every mode and corner | `runs/013-spaced-traffic-trees.rst` |
 | Macro clock lead, from the SRAM's pin timing | about 0.9 ns at slow, SRAM pins met at both corners | 0.908 ns at slow, 0.355 ns at fast (`make clock-report`); SRAM pins met, worst setup +0.173 ns at slow, worst hold +0.088 ns at fast (`make sram-timing`) | `runs/013-spaced-traffic-trees.rst` |
@@ -138,7 +138,7 @@ Open:
   driving `sg13g2_xnor2_1` a 0.16 pF wire at 2.04 ns of slew. Round 5
   repaired no setup, and `repair_design` starts only at 2.0 ns of slew.
   Commit afd760e makes round 5 repair setup and drive slow nets from a
-  buffer before its hold repair. Its run on this layout is in `runs/013-spaced-traffic-trees.rst`.
+  buffer before its hold repair. Restarted at the ECO stage on this layout, round 5 swapped pins and took the endpoint to -0.080 ns, but its estimate (+0.151 ns) kept the path out of the step that gives a slow net its buffer, and the `xnor2_1` still drives the wire at 2.04 ns. The next change is to buffer the slow nets from the extracted wires before the setup repair.
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
   17 of 20 in control logic. The five survivors change nothing at the
   chip's pins (`tb/MUTANTS.rst`): the count of hits ahead of a close is
