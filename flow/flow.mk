@@ -95,10 +95,13 @@ route: global-route
 # repair_design leaves over its limit, since round 4 repairs against the wires of round 3 and its own routing
 # lengthens some of the nets it buffered. It also repairs hold at the slow corner, where the paths from and
 # to clk_half, which rounds 1 and 4 leave out, are timed correctly in a session of one corner. Before that
-# hold repair it repairs setup at the slow corner and drives the slow nets of the paths within 0.15 ns from a
-# buffer beside their driver, since round 4's routing can lengthen a net that round 4 judged with its estimate:
-# a 0.16 pF net behind an sg13g2_xnor2_1, at 2.0 ns of slew, took a path that round 4 left at +0.159 ns to
-# -0.20 ns, and repair_design, whose margin starts at 2.0 ns, left it alone.
+# hold repair it drives the slow nets of the paths within 0.15 ns from a buffer beside their driver, then
+# repairs setup at the slow corner, then drives again the slow nets of what remains, since round 4's routing
+# can lengthen a net that round 4 judged with its estimate: a 0.16 pF net behind an sg13g2_xnor2_1, at 2.0 ns
+# of slew, took a path that round 4 left at +0.159 ns to -0.20 ns, and repair_design, whose margin starts at
+# 2.0 ns, left it alone. The slow nets are found on the extracted wires first, because a setup repair that
+# swaps a path's pins leaves the net to its estimate, which put the same path at +0.151 ns and sign-off at
+# -0.080 ns.
 # Arguments: round, mode, corner (slow, fast or both), input, output, repairs.
 ECO_CORNERS = $(if $(filter both,$(1)),slow fast,$(1))
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_NAME=$(1)_$(2)_$(3) ECO_INPUT=$(4) \
@@ -112,7 +115,7 @@ eco: route
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,half hold) && \
 	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
 	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive weak design heavy resize setup hold) && \
-	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design cap setup heavy hold) && \
+	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design cap heavy_first setup heavy hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco

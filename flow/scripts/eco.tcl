@@ -5,7 +5,8 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the corners of the round: slow, fast, or slow fast
-#   ECO_REPAIR             any of clock, receive, weak, design, cap, setup, heavy, resize, delay, hold, half
+#   ECO_REPAIR             any of clock, receive, weak, design, cap, heavy_first, setup, heavy, resize, delay,
+#                          hold, half
 #   ECO_NAME               the round's name in reports and file names
 # A round with both corners repairs hold with the slow corner's setup slack in view, so that no hold buffer
 # goes onto a path that cannot afford it at the slow corner. With two corners in one session the divided
@@ -231,33 +232,47 @@ if {"cap" in $repairs} {
   }
   puts "eco $eco: [dict size $split] nets over their capacitance limit split by a buffer"
 }
-if {"setup" in $repairs} {
-  log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
-}
 # Drive the slow nets of the failing paths from a buffer beside their driver
 # repair_timing cannot rebuffer some long nets of small gates (RSZ-0075), and their slew then takes most of a
 # path. Each output on a path within the margin whose slew is over 0.6 ns gets an sg13g2_buf_8, or with
-# resize becomes one where the driver is already a small buffer.
-if {"heavy" in $repairs} {
+# resize becomes one where the driver is already a small buffer. 'heavy' runs after the setup repair, on the
+# slacks that repair leaves; 'heavy_first' runs before it, on the round's extracted wires alone. Once
+# repair_timing has changed a net, its slack comes from the net's estimate: on the restart of runs/013 at the
+# ECO stage, round 5's pin swaps left a 0.16 pF net behind an sg13g2_xnor2_1 at 2.0 ns of slew that the
+# estimate put at +0.151 ns, just outside the margin, and sign-off read -0.080 ns.
+proc drive_slow_nets {eco repairs} {
   set heavy {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.15] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= 0.6} continue
       set net [get_nets -of_objects $pin]
       if {[dict exists $heavy [get_full_name $net]]} continue
       set inst [[sta::sta_to_db_pin $pin] getInst]
       dict set heavy [get_full_name $net] 1
       if {"resize" in $repairs && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
         replace_cell [$inst getName] sg13g2_buf_8
+        puts "eco $eco: [$inst getName] made an sg13g2_buf_8"
         continue
       }
       lassign [$inst getLocation] x y
       insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_heavy -net_name eco_heavy_net
+      puts [format "eco %s: %s (%s, %.2f ns) given a buffer" $eco [get_full_name $net] [[$inst getMaster] getName] $slew]
     }
   }
   puts "eco $eco: [dict size $heavy] slow nets given a buffer"
+}
+if {"heavy_first" in $repairs} {
+  drive_slow_nets $eco $repairs
+}
+if {"setup" in $repairs} {
+  log_cmd repair_timing -setup -setup_margin 0.15 -repair_tns 100
+}
+if {"heavy" in $repairs} {
+  drive_slow_nets $eco $repairs
 }
 # Delay the inputs of large hold misses
 # Hold repair adds one buffer at a time and stops short of misses of several nanoseconds, such as the scan
