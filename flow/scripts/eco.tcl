@@ -239,7 +239,9 @@ if {"cap" in $repairs} {
 # slacks that repair leaves; 'heavy_first' runs before it, on the round's extracted wires alone. Once
 # repair_timing has changed a net, its slack comes from the net's estimate: on the restart of runs/013 at the
 # ECO stage, round 5's pin swaps left a 0.16 pF net behind an sg13g2_xnor2_1 at 2.0 ns of slew that the
-# estimate put at +0.151 ns, just outside the margin, and sign-off read -0.080 ns.
+# estimate put at +0.151 ns, just outside the margin, and sign-off read -0.080 ns. After a split the timer
+# still gives the driver its extracted load (that sg13g2_xnor2_1 kept its 2.04 ns of slew), so a later call
+# would buffer the short net between the driver and the first buffer again: it leaves those nets alone.
 proc drive_slow_nets {eco repairs} {
   set heavy {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.15] {
@@ -249,7 +251,8 @@ proc drive_slow_nets {eco repairs} {
       set slew [get_property $pin slew_max]
       if {$slew <= 0.6} continue
       set net [get_nets -of_objects $pin]
-      if {[dict exists $heavy [get_full_name $net]]} continue
+      # A net that an earlier call gave a buffer now runs from the driver to that buffer alone
+      if {[dict exists $heavy [get_full_name $net]] || [string match eco_heavy_net* [get_full_name $net]]} continue
       set inst [[sta::sta_to_db_pin $pin] getInst]
       dict set heavy [get_full_name $net] 1
       if {"resize" in $repairs && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
