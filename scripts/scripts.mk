@@ -42,7 +42,8 @@ EXPECT_FAIL = scripts/expect_fail.sh
   xcheck-sim-netlist xcheck-sim-netlist-fault mbist-sim mbist-sim-fault gate-coverage gate-coverage-fault \
   power-ratios power-ratios-fault power-reports ir-map ir-map-fault ir-map-pictures tm2-spacing tm2-spacing-fault \
   keepout-gds keepout-gds-fault top-layer top-layer-fault scan-shift-sim-sdf scan-shift-sim-sdf-fault \
-  mbist-sim-sdf mbist-sim-sdf-fault supply-pads supply-pads-fault clock-power
+  mbist-sim-sdf mbist-sim-sdf-fault supply-pads supply-pads-fault clock-power idle-after-power \
+  idle-after-power-fault idle-after-clock-power
 
 own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios ir-map \
   tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list
@@ -224,6 +225,30 @@ power-ratios-fault: $(SCRIPTS_BUILD)/power_sim_fault/power_tb
 	$(EXPECT_FAIL) power-ratios-fault $(SCRIPTS_BUILD)/faults/power.log \
 	  "gen_accum\[3\].u_accum_bank.u_sram.u_macro/A_MEN high in 100.00% of idle cycles" \
 	  python3 scripts/power_ratios.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/power_fault
+
+# Idle power after traffic, with the bin timer aligned, against full load of the same netlist
+idle-after-power: $(SCRIPTS_BUILD)/power_sim/power_tb
+	python3 scripts/idle_after_power.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/idle_after
+
+idle-after-power-fault: $(SCRIPTS_BUILD)/power_sim_fault/power_tb
+	$(EXPECT_FAIL) idle-after-power-fault $(SCRIPTS_BUILD)/faults/idle_after.log \
+	  "gen_accum\[3\].u_accum_bank.u_sram.u_macro/A_MEN high in 100.00% of idle-after-traffic cycles" \
+	  python3 scripts/idle_after_power.py --sim $< $(POWER_ARGS) --build $(SCRIPTS_BUILD)/idle_after_fault
+
+# Clock power by branch at idle after traffic, beside idle from reset and full load, from the last idle-after-power run
+IDLE_AFTER_LOADS = full idle idle_after
+
+idle-after-clock-power:
+	@for load in $(IDLE_AFTER_LOADS); do \
+	  test -f $(SCRIPTS_BUILD)/idle_after/$$load.vcd || { echo "idle after clock power: FAIL, no $$load trace; run make idle-after-power first"; exit 1; }; \
+	done
+	@mkdir -p $(SCRIPTS_BUILD)/idle_after_clock_power
+	POWER_ODB=$(POWER_ODB) POWER_SPEF="$(POWER_SPEF)" POWER_SDC=$(FUNC_SDC) POWER_LIBERTY="$(SCRIPTS_LIBERTY)" \
+	  POWER_RC=$(SCRIPTS_PLATFORM)/setRC.tcl POWER_SCOPE=power_trace_top/bench/dut \
+	  POWER_VCDS="$(foreach load,$(IDLE_AFTER_LOADS),$(load) $(SCRIPTS_BUILD)/idle_after/$(load).vcd)" \
+	  POWER_OUT=$(SCRIPTS_BUILD)/idle_after_clock_power openroad -no_splash -exit -threads $(SCRIPTS_THREADS) \
+	  scripts/clock_power.tcl
+	cat $(SCRIPTS_BUILD)/idle_after_clock_power/clock_power.txt
 
 # Static IR map at 1.25 times full load
 IR_ODB ?= $(POWER_ODB)

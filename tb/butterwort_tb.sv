@@ -620,6 +620,57 @@ module butterwort_tb;
     expect_register(REG_RECORDS, 16'h0000, "idle");
   endtask
 
+  // go quiet after full traffic
+  task automatic run_idle_after();
+    localparam int PER_PORT = 460;
+    localparam int QUIET_CYCLES = 4000;
+    real start;
+    int open_bins;
+    int waited;
+    int words_before;
+    int quiet_before;
+    note("idle_after: both ports at full rate over all layers, then no frames and SPI quiet");
+    wait_ready("power-on reset", reset_release_time, READY_CYCLES + 6);
+    send_lead(0, frontend_tag(), random_range(0, LAYERS - 1));
+    stream(0, PER_PORT, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    stream(1, PER_PORT, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    settle();
+    check_counters("idle_after");
+    expect_register(REG_STATUS, STATUS_READY | STATUS_ALIGNED, "idle_after");
+
+    // Wait until every bin with hits has left the window, so that the window
+    // reads and read-and-clears of the traffic are over, and one bin more.
+    waited = 0;
+    do begin
+      wait_bins(1);
+      waited++;
+      open_bins = 0;
+      foreach (model.touched[b]) if (model.touched[b] != 0) open_bins++;
+      if (open_bins != 0 && waited > model.window_length + 2)
+        fail($sformatf("idle_after: %0d bins with hits still in the window %0d bins later", open_bins, waited));
+    end while (open_bins != 0);
+    wait_bins(1);
+    note($sformatf("idle_after: every bin with hits has left the window, %0d words so far", model.words_seen));
+
+    // stay quiet
+    start = $realtime;
+    words_before = model.words_seen;
+    quiet_before = model.quiet_words;
+    model.busy_high_samples = 0;
+    wait_cycles(QUIET_CYCLES);
+    if (model.busy_high_samples != 0) fail("idle_after: tx_busy high while quiet");
+    if (model.words_seen - words_before < QUIET_CYCLES / BIN_CYCLES - 2)
+      fail($sformatf("idle_after: %0d trigger words while quiet, expected one per bin",
+                     model.words_seen - words_before));
+    if (model.quiet_words - quiet_before != model.words_seen - words_before)
+      fail($sformatf("idle_after: %0d of %0d words while quiet timed as bins without hits",
+                     model.quiet_words - quiet_before, model.words_seen - words_before));
+    note($sformatf("idle: quiet from %0.0f ns to %0.0f ns after traffic, %0d words without hits", start,
+                   $realtime, model.words_seen - words_before));
+    expect_register(REG_STATUS, STATUS_READY | STATUS_ALIGNED, "idle_after");
+    expect_register(REG_RECORDS, records_read, "idle_after");
+  endtask
+
   // load one port at a quarter
   task automatic run_partial();
     note("partial: port A at a quarter of its rate, hits in layers 2 and 5");
@@ -1654,7 +1705,7 @@ module butterwort_tb;
     // Give each run about twice its normal length before the watchdog ends it.
     case (test_name)
       "idle": watchdog_ns = 100.0e3;
-      "partial", "overflow": watchdog_ns = 200.0e3;
+      "partial", "overflow", "idle_after": watchdog_ns = 200.0e3;
       "workload", "one_layer", "same_word", "records": watchdog_ns = 250.0e3;
       "noise": watchdog_ns = 300.0e3;
       "mbist": watchdog_ns = 500.0e3;
@@ -1696,6 +1747,7 @@ module butterwort_tb;
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
+      "idle_after": run_idle_after();
       "partial": run_partial();
       "one_layer": run_one_layer();
       "same_word": run_same_word();
