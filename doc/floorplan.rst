@@ -489,9 +489,13 @@ Round 4's own routing can lengthen a net that its setup repair judged with
 the estimate: on the rebuild of ``runs/013-spaced-traffic-trees.rst`` an
 ``sg13g2_xnor2_1`` ended up driving 0.16 pF at 2.0 ns of slew and took a
 path that round 4 had left at +0.159 ns to -0.20 ns. Round 5 therefore
-repairs setup at the slow corner with round 4's extracted wires, and drives
-the slow nets of paths within 0.15 ns from an ``sg13g2_buf_8`` beside their
-driver, before its hold repair.
+drives the slow nets of paths within 0.15 ns from an ``sg13g2_buf_8`` beside
+their driver, found on round 4's extracted wires, then repairs setup at the
+slow corner, before its hold repair. The order matters: once
+``repair_timing`` has swapped a path's pins, the timer reads the changed
+nets from their estimate, which put that path at +0.151 ns while sign-off
+read -0.080 ns, and left the net without its buffer
+(``runs/014-clean-rebuild.rst``).
 
 Recovery
 ~~~~~~~~

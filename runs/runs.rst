@@ -177,3 +177,27 @@ the standard-cell area without fill.
      - 0 at global route
      - not finished
      -
+   * - ``014-clean-rebuild``, trial of round 5
+     - round 5 of commit 0b52b28 on the round-4 database of the restart at the ECO stage, extracted
+     - +0.15 (round 5's own extraction)
+     - 0
+     - not measured
+     - 0 at global route
+     - not checked
+     -
+   * - ``014-clean-rebuild``
+     - ``make signoff`` from a clean checkout (commit 162f5fa from the ECO stage on), sealed and filled GDS, whole sign-off (SIGNOFF OPEN: mutants, top layer); power ratios pass from reset (14.4%, 39.8%), idle after traffic fails (23.7%)
+     - +0.147 (recovery +1.014)
+     - 0
+     - +0.076 (fast, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.811
+   * - ``014-clean-rebuild``, release run
+     - ``signoff run --release`` on the clean rebuild's layout (SIGNOFF FAIL: mutants, top layer, record)
+     - +0.147
+     - 0
+     - +0.076 (fast, ``shift``)
+     - 0 at global route
+     - DRC clean
+     - 0.811

@@ -45,12 +45,12 @@ EXPECT_FAIL = scripts/expect_fail.sh
   mbist-sim-sdf mbist-sim-sdf-fault supply-pads supply-pads-fault clock-power idle-after-power \
   idle-after-power-fault idle-after-clock-power
 
-own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios ir-map \
-  tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list
+own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios idle-after-power \
+  ir-map tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list
 
 own-scripts-faults: scan-shift-sim-fault xcheck-sim-fault xcheck-sim-netlist-fault mbist-sim-fault \
-  gate-coverage-fault power-ratios-fault ir-map-fault tm2-spacing-fault keepout-gds-fault top-layer-fault \
-  scan-shift-sim-sdf-fault mbist-sim-sdf-fault supply-pads-fault pad-list-fault
+  gate-coverage-fault power-ratios-fault idle-after-power-fault ir-map-fault tm2-spacing-fault \
+  keepout-gds-fault top-layer-fault scan-shift-sim-sdf-fault mbist-sim-sdf-fault supply-pads-fault pad-list-fault
 
 # Netlist and cell models for simulation
 $(SCRIPTS_NETLIST): $(NETLIST_ODB) scripts/write_netlist.tcl
