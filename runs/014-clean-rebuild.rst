@@ -39,7 +39,10 @@ commit 0b52b28 with an empty build folder. Commit 162f5fa, which changes
 only ``flow/scripts/eco.tcl``, was pulled into the clone while detailed
 routing ran, 20 min before the ECO stage first read that file, so the ECO
 stage and every later one ran the scripts of 162f5fa. No step was done by
-hand, and every stage and ECO round ran at 8 threads.
+hand, and every stage and ECO round ran at 8 threads. A fresh clone of
+commit 1451b7f, given this run's stage stamps, finds every stage from
+synthesis to seal ring and fill up to date, so the layout is that of the
+commit that carries this record.
 
 .. list-table:: Wall time at 8 threads
    :header-rows: 1
@@ -203,8 +206,10 @@ fed at its six pads. Idle from reset and partial load equal those of
 ``idle-after-power`` and its fault case, which joined the own checks
 after this run, ran on the same layout from commit 54ab7e1 (below); the
 fault case, a macro enable tied high, was caught.
-The repeat of the own checks that ``make signoff`` starts after ``signoff
-run`` had not finished when this record was written.
+``make signoff`` then ran its own checks again in sequence, in its own
+build folder, with the same results and all 14 fault cases caught, and
+ended with exit 0 after 5 h 25 min in all (the sign-off verdict SIGNOFF
+OPEN exits 0).
 
 Release run
 ~~~~~~~~~~~
