@@ -31,6 +31,7 @@ module accum_bank
   output logic        busy,
   output logic        reporting,
   output logic        sweeping,
+  output logic        flags_clear,
 
   input  logic        bist_enable,
   input  logic        bist_read,
@@ -248,6 +249,19 @@ module accum_bank
       flags <= '0;
     end else begin
       flags <= flags_next;
+    end
+  end
+
+  // Report a bank without occupied bins
+  // The merge reads this across the die at a bin boundary, so it comes from a flop that loads with the flags.
+  // With every flag clear no bin of the window or ahead of it holds a hit, and the window sums are zero.
+  always_ff @(posedge flags_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_clear <= 1'b1;
+    end else if (flush_reg) begin
+      flags_clear <= 1'b1;
+    end else begin
+      flags_clear <= flags_next == '0;
     end
   end
 

@@ -303,6 +303,8 @@ module butterwort_core
   logic              merge_hit_valid;
   hit_t              merge_hit;
   logic              merge_marker;
+  logic              close_quiet;
+  logic [LAYERS-1:0] bank_flags_clear;
   logic              scan_tick;
   logic [7:0]        close_bin;
   logic              merge_busy;
@@ -327,9 +329,11 @@ module butterwort_core
     .rate_period     (cfg_rate_period),
     .bank_release    (bank_release),
     .masked_release  (masked_release[LAYERS-1:0]),
+    .banks_clear     (bank_flags_clear == '1),
     .hit_valid       (merge_hit_valid),
     .hit             (merge_hit),
     .marker          (merge_marker),
+    .close_quiet     (close_quiet),
     .scan_tick       (scan_tick),
     .event_malformed (event_malformed),
     .event_late      (event_late),
@@ -472,6 +476,7 @@ module butterwort_core
       .busy           (bank_busy[layer]),
       .reporting      (bank_reporting[layer]),
       .sweeping       (bank_sweeping[layer]),
+      .flags_clear    (bank_flags_clear[layer]),
       .bist_enable    (bist_enable),
       .bist_read      (bist_read),
       .bist_write     (bist_write),
@@ -525,6 +530,7 @@ module butterwort_core
     .bank_done         (bank_done),
     .bank_layer_sum    (bank_layer_sum),
     .close_bin         (close_bin[2:0]),
+    .close_quiet       (close_quiet),
     .shower_threshold  (cfg_shower_threshold),
     .word_valid        (word_valid),
     .word              (word),

@@ -59,7 +59,32 @@ module rx_fifo #(
   assign write = wr_valid && !full;
   assign wr_ptr_next = wr_ptr + POINTER_BITS'(write);
 
+  // Open the pointer gates during reset
+  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
+  // Each side takes this from a local flop, which falls on the first edge after its reset. The loads repeat
+  // the gate conditions, so that this edge changes nothing.
+  logic wr_resetting;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_resetting <= 1'b1;
+    end else begin
+      wr_resetting <= 1'b0;
+    end
+  end
+
+  // Load the write pointer on a record
+  // The pointer and the overflow toggle change only in a cycle with a record, so their gate opens for it.
+  logic wr_ptr_clock;
+
+  clock_gate u_gate_wr_ptr (
+    .clk_in      (wr_clk),
+    .enable      (wr_valid || wr_resetting),
+    .test_enable (scan_en),
+    .clk_out     (wr_ptr_clock)
+  );
+
+  always_ff @(posedge wr_ptr_clock or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr <= '0;
       wr_ptr_gray <= '0;
@@ -114,20 +139,42 @@ module rx_fifo #(
     .q     (wr_ptr_gray_sync)
   );
 
+  logic read;
+  logic rd_resetting;
+  logic rd_ptr_clock;
+
   assign rd_valid = rd_ptr_gray != wr_ptr_gray_sync;
-  assign rd_ptr_next = rd_ptr + POINTER_BITS'(rd_pop && rd_valid);
+  assign read = rd_pop && rd_valid;
+  assign rd_ptr_next = rd_ptr + POINTER_BITS'(read);
   assign wr_ptr_seen = gray_to_binary(wr_ptr_gray_sync);
   assign rd_count_next = wr_ptr_seen - rd_ptr_next;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_resetting <= 1'b1;
+      rd_high <= 1'b0;
+    end else begin
+      rd_resetting <= 1'b0;
+      rd_high <= rd_count_next >= POINTER_BITS'(HIGH_MARK);
+    end
+  end
+
+  // Load the read pointer on a pop
+  // The high-water mark also follows the write pointer, so it stays on the read clock itself.
+  clock_gate u_gate_rd_ptr (
+    .clk_in      (rd_clk),
+    .enable      (read || rd_resetting),
+    .test_enable (scan_en),
+    .clk_out     (rd_ptr_clock)
+  );
+
+  always_ff @(posedge rd_ptr_clock or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       rd_ptr <= '0;
       rd_ptr_gray <= '0;
-      rd_high <= 1'b0;
     end else begin
       rd_ptr <= rd_ptr_next;
       rd_ptr_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
-      rd_high <= rd_count_next >= POINTER_BITS'(HIGH_MARK);
     end
   end
 

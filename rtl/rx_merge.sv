@@ -27,10 +27,12 @@ module rx_merge
 
   input  logic [LAYERS-1:0] bank_release,
   input  logic [LAYERS-1:0] masked_release,
+  input  logic              banks_clear,
 
   output logic              hit_valid,
   output hit_t              hit,
   output logic              marker,
+  output logic              close_quiet,
   output logic              scan_tick,
 
   output logic              event_malformed,
@@ -308,10 +310,19 @@ module rx_merge
   logic [4:0] phase;
   logic       align_request;
   logic       boundary;
+  logic       quiet_now;
   logic       timer_clock;
+  logic       bins_clock;
 
   assign align_request = !aligned && ready && head_valid && !head_malformed;
   assign boundary = aligned && phase == 5'(BIN_CYCLES - 1);
+
+  // Recognize a quiet close
+  // With every bank's flags clear, no credit taken and no hit leaving, no bin of the window or ahead of it
+  // holds a hit, and every hit that the merge takes later is of a bin after the closing one. The close then
+  // sends no marker: the window engine forms the word of an empty window at the edges that the marker's
+  // word would have taken, and the ingest, accumulation and memory gates stay shut.
+  assign quiet_now = banks_clear && credits == '0 && !send;
 
   clock_gate u_gate_timer (
     .clk_in      (clk_free),
@@ -324,24 +335,44 @@ module rx_merge
     if (!rst_n) begin
       aligned <= 1'b0;
       phase <= '0;
-      current_bin <= '0;
-      close_bin <= '0;
       close_pulse <= 1'b0;
+      close_quiet <= 1'b0;
     end else begin
-      close_pulse <= boundary && ready;
+      close_pulse <= boundary && ready && !quiet_now;
+      close_quiet <= boundary && ready && quiet_now;
       if (!ready) begin
         aligned <= 1'b0;
       end else if (align_request) begin
         aligned <= 1'b1;
         phase <= '0;
-        current_bin <= head_hit.tag;
       end else if (boundary) begin
         phase <= '0;
-        current_bin <= current_bin + 8'd1;
-        close_bin <= current_bin + 8'd1 - 8'(latency);
       end else if (aligned) begin
         phase <= phase + 5'd1;
       end
+    end
+  end
+
+  // Hold the bins between boundaries
+  // The bins change only at the alignment and at a boundary while the core is ready, so their gate opens for
+  // those edges alone. Neither load condition holds in reset, so the edge that the reset flop lets through
+  // changes nothing.
+  clock_gate u_gate_bins (
+    .clk_in      (clk_free),
+    .enable      (align_request || (boundary && ready) || resetting),
+    .test_enable (scan_en),
+    .clk_out     (bins_clock)
+  );
+
+  always_ff @(posedge bins_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      current_bin <= '0;
+      close_bin <= '0;
+    end else if (align_request) begin
+      current_bin <= head_hit.tag;
+    end else if (boundary) begin
+      current_bin <= current_bin + 8'd1;
+      close_bin <= current_bin + 8'd1 - 8'(latency);
     end
   end
 
@@ -385,11 +416,13 @@ module rx_merge
   end
 
   // Request clock edges
-  // The close marker and the scan tick are known a few cycles ahead, which covers the gate enable flop.
+  // The close marker and the scan tick are known a few cycles ahead, which covers the gate enable flop. A
+  // close needs no edge while every bank's flags are clear: the close is then quiet unless a hit takes a
+  // credit before the boundary, and that hit keeps the merge awake from its pop on.
   logic close_soon;
   logic scan_soon;
 
-  assign close_soon = aligned && phase >= 5'(BIN_CYCLES - 3);
+  assign close_soon = aligned && phase >= 5'(BIN_CYCLES - 3) && !banks_clear;
   assign scan_soon = prescaler >= 10'd1020 && period_last && scan_enable;
 
   assign busy = hold_valid != 2'd0

@@ -33,6 +33,7 @@ module window_engine
   input  logic [LAYERS-1:0]      bank_done,
   input  logic [LAYERS-1:0][19:0] bank_layer_sum,
   input  logic [2:0]             close_bin,
+  input  logic                   close_quiet,
   input  logic [15:0]            shower_threshold,
 
   output logic                   word_valid,
@@ -69,13 +70,14 @@ module window_engine
   // registered here first, which the guard also covers.
   state_t     state;
   logic [1:0] guard;
+  logic       quiet_busy;
   logic       restart_pending;
   logic       drained;
   logic       flush_entry;
   logic       sweeping_reg;
   logic       units_busy_reg;
 
-  assign drained = !units_busy_reg && !busy;
+  assign drained = !units_busy_reg && !busy && !quiet_busy;
   assign flush_entry = state == STATE_DRAIN && !mbist_active && guard == 2'd0 && drained;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
@@ -227,6 +229,42 @@ module window_engine
     end
   end
 
+  // Time the word of a quiet close
+  // A quiet close sends no marker, and its word is that of an empty window: no shower start and a tower sum
+  // of zero. The count starts on the edge after the merge's quiet pulse, which is where the marker of any
+  // other close leaves the merge, and its 9th step takes the place of the cycle in which the last bank's done
+  // pulse is captured, so the word leaves on the same edge. A flush clears it, as it clears a marker at any
+  // stage. The counter runs on the free clock behind a gate of its own, so the window gate stays shut until
+  // the word is formed.
+  localparam logic [3:0] QUIET_WORD_STEP = 4'd9;
+  localparam logic [3:0] QUIET_LAST_STEP = 4'd10;
+
+  logic       quiet_clock;
+  logic [3:0] quiet_step;
+  logic       quiet_word;
+
+  clock_gate u_gate_quiet (
+    .clk_in      (clk_free),
+    .enable      (close_quiet || quiet_step != 4'd0 || resetting),
+    .test_enable (scan_en),
+    .clk_out     (quiet_clock)
+  );
+
+  always_ff @(posedge quiet_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_step <= '0;
+    end else if (flush || quiet_step == QUIET_LAST_STEP) begin
+      quiet_step <= '0;
+    end else if (close_quiet) begin
+      quiet_step <= 4'd1;
+    end else if (quiet_step != 4'd0) begin
+      quiet_step <= quiet_step + 4'd1;
+    end
+  end
+
+  assign quiet_word = quiet_step == QUIET_WORD_STEP;
+  assign quiet_busy = close_quiet || quiet_step != 4'd0;
+
   // Sum the tower and compare each layer
   logic [22:0]       tower_total;
   logic [LAYERS-1:0] layer_over;
@@ -246,7 +284,7 @@ module window_engine
 
   clock_gate u_gate_total (
     .clk_in      (clk),
-    .enable      (all_captured || resetting),
+    .enable      (all_captured || quiet_word || resetting),
     .test_enable (scan_en),
     .clk_out     (total_clock)
   );
@@ -257,8 +295,8 @@ module window_engine
       over_reg <= '0;
       bin_reg <= '0;
     end else begin
-      tower_reg <= tower_total;
-      over_reg <= layer_over;
+      tower_reg <= quiet_word ? 23'd0 : tower_total;
+      over_reg <= quiet_word ? '0 : layer_over;
       bin_reg <= close_bin;
     end
   end
@@ -305,12 +343,13 @@ module window_engine
       total_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      total_valid <= all_captured && !flush;
+      total_valid <= (all_captured || quiet_word) && !flush;
       word_valid <= total_valid && !flush;
     end
   end
 
   // Request clock edges
-  assign busy = captured != '0 || total_valid || word_valid;
+  // The window gate opens from the step before the word is formed, like the done pulses of a close.
+  assign busy = captured != '0 || total_valid || word_valid || quiet_step >= QUIET_WORD_STEP - 4'd1;
 
 endmodule
