@@ -620,13 +620,26 @@ module butterwort_tb;
     expect_register(REG_RECORDS, 16'h0000, "idle");
   endtask
 
+  // wait until no bin with hits is left in the window
+  task automatic wait_window_empty(string what, int limit_bins);
+    int open_bins;
+    int waited;
+    waited = 0;
+    do begin
+      wait_bins(1);
+      waited++;
+      open_bins = 0;
+      foreach (model.touched[b]) if (model.touched[b] != 0) open_bins++;
+      if (open_bins != 0 && waited > limit_bins)
+        fail($sformatf("%s: %0d bins with hits still in the window %0d bins later", what, open_bins, waited));
+    end while (open_bins != 0);
+  endtask
+
   // go quiet after full traffic
   task automatic run_idle_after();
     localparam int PER_PORT = 460;
     localparam int QUIET_CYCLES = 4000;
     real start;
-    int open_bins;
-    int waited;
     int words_before;
     int quiet_before;
     note("idle_after: both ports at full rate over all layers, then no frames and SPI quiet");
@@ -640,15 +653,7 @@ module butterwort_tb;
 
     // Wait until every bin with hits has left the window, so that the window
     // reads and read-and-clears of the traffic are over, and one bin more.
-    waited = 0;
-    do begin
-      wait_bins(1);
-      waited++;
-      open_bins = 0;
-      foreach (model.touched[b]) if (model.touched[b] != 0) open_bins++;
-      if (open_bins != 0 && waited > model.window_length + 2)
-        fail($sformatf("idle_after: %0d bins with hits still in the window %0d bins later", open_bins, waited));
-    end while (open_bins != 0);
+    wait_window_empty("idle_after", model.window_length + 2);
     wait_bins(1);
     note($sformatf("idle_after: every bin with hits has left the window, %0d words so far", model.words_seen));
 
@@ -669,6 +674,204 @@ module butterwort_tb;
                    $realtime, model.words_seen - words_before));
     expect_register(REG_STATUS, STATUS_READY | STATUS_ALIGNED, "idle_after");
     expect_register(REG_RECORDS, records_read, "idle_after");
+  endtask
+
+  // find a close at the pins
+  function automatic real pin_close(int index);
+    return model.pin_align_time + index * BIN_CYCLES * period;
+  endfunction
+
+  function automatic int pin_close_after(real t);
+    return model.cycles_since(model.pin_align_time, t) / BIN_CYCLES + 1;
+  endfunction
+
+  // wait for an empty window after an alignment
+  task automatic wait_quiet_close(string what);
+    wait_window_empty(what, model.window_length + model.latency + model.ahead + 3);
+    wait_bins(1);
+  endtask
+
+  // Send single records into quiet bins. Each record starts a number of
+  // half cycles later in its bin than the one before it on the same port,
+  // across one whole bin, and waits until every bin with hits has left the
+  // window. The tags take turns at the oldest accepted bin, the newest and
+  // the current one.
+  task automatic quiet_records(string what, int half_cycles);
+    int offsets[3];
+    int steps;
+    offsets = '{1 - model.latency, model.ahead, 0};
+    steps = 4 * BIN_CYCLES / half_cycles;
+    note($sformatf("quiet: %s, single records in quiet bins every %0d half cycles, both ports", what, half_cycles));
+    wait_quiet_close(what);
+    for (int step = 0; step < steps; step++) begin
+      real start;
+      start = model.next_boundary($realtime + 4 * period) + (step / 2) * half_cycles * period / 2.0;
+      model.queue[step % 2].push_back(make_record(random_range(0, LAYERS - 1), random_range(0, 3),
+                                                  random_range(0, 63), random_range(1, 3), offsets[step % 3],
+                                                  start, 0));
+      wait_until(start + 2 * period);
+      wait_senders();
+      wait_window_empty(what, model.window_length + model.latency + model.ahead + 3);
+    end
+    check_counters({"quiet ", what});
+  endtask
+
+  // Cut a close with the memory test
+  // Raise mbist_en a fixed number of cycles after a chosen close, then end
+  // the test early. Returns whether the word of that close left.
+  task automatic quiet_mbist_round(int delay, bit quiet, output bit word_left);
+    int index;
+    real start;
+    send_lead(random_range(0, 1), frontend_tag(), random_range(0, LAYERS - 1));
+    index = quiet ? model.latency + model.window_length + 2 : model.latency + 1;
+    start = pin_close(index) + delay * period + 0.25;
+    if (start < $realtime + period) fail("bench: close for the memory test already passed");
+    wait_until(start);
+    mbist_en = 1;
+    model.stop_timer(start, start + 4 * period, FLIGHT_CYCLES * period);
+    wait_until(start + MBIST_BUSY_CYCLES * period);
+    @(posedge tx_clk);
+    if (!tx_busy) fail($sformatf("quiet: tx_busy low %0d cycles after mbist_en rose", MBIST_BUSY_CYCLES));
+    wait_cycles(LATENCY_LIMIT + 8);
+    word_left = model.next_close > index;
+
+    // end the test early
+    mbist_en = 0;
+    model.restart_taken();
+    wait_ready("memory test ended early", $realtime, READY_CYCLES + 100);
+    expect_register(REG_STATUS, STATUS_READY, "after a memory test ended early");
+  endtask
+
+  // Cut a close with a restart
+  // Place the 32nd edge of the CTRL write at a chosen offset from a close.
+  // A record three bins before the close keeps the banks' flags set for a
+  // close with a marker. Returns whether the word of that close left.
+  task automatic quiet_restart_round(int offset, bit quiet, output bit word_left);
+    int index;
+    real target;
+    send_lead(random_range(0, 1), frontend_tag(), random_range(0, LAYERS - 1));
+    wait_quiet_close("restart");
+    index = pin_close_after($realtime + (3 * BIN_CYCLES + 400) * period);
+    target = pin_close(index) + offset * period;
+    if (!quiet)
+      model.queue[random_range(0, 1)].push_back(make_record(random_range(0, LAYERS - 1), random_range(0, 3),
+                                                            random_range(0, 63), random_range(1, 3), model.ahead,
+                                                            pin_close(index - 3), 0));
+    do @(posedge clk); while (u_spi.edge32_after($realtime) < target);
+    restart_window($sformatf("restart %0d cycles from a %s close", offset, quiet ? "quiet" : "marker"));
+    word_left = model.next_close > index;
+  endtask
+
+  // Compare a quiet close with a close that sends a marker
+  // The quiet close must leave its word at the same edges, so a memory test
+  // or a restart at the same offset from either close cuts both words or
+  // neither.
+  task automatic quiet_cuts(string kind, int offsets[$]);
+    foreach (offsets[i]) begin
+      int offset;
+      bit quiet_left;
+      bit marker_left;
+      string quiet_word;
+      string marker_word;
+      offset = offsets[i];
+      if (kind == "mbist") begin
+        quiet_mbist_round(offset, 1, quiet_left);
+        quiet_mbist_round(offset, 0, marker_left);
+      end else begin
+        quiet_restart_round(offset, 1, quiet_left);
+        quiet_restart_round(offset, 0, marker_left);
+      end
+      quiet_word = quiet_left ? "sent" : "cut";
+      marker_word = marker_left ? "sent" : "cut";
+      note($sformatf("quiet: %s %0d cycles from the close, word %s after a quiet close, %s after a marker",
+                     kind, offset, quiet_word, marker_word));
+      if (quiet_left != marker_left)
+        fail($sformatf("quiet: %s %0d cycles from a close: word %s after a quiet close but %s after a marker",
+                       kind, offset, quiet_word, marker_word));
+    end
+  endtask
+
+  // Write settings while quiet, then hit
+  // The banks take the weights with the next marker, so a hit after quiet
+  // closes must see the weights written meanwhile. Hits on two neighbouring
+  // layers show the shower threshold.
+  task automatic quiet_settings();
+    int layer;
+    int target;
+    note("quiet: WEIGHTS and SHOWER_THRESHOLD written while quiet, then hits");
+    send_lead(random_range(0, 1), frontend_tag(), random_range(0, LAYERS - 1));
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet_close("settings");
+      write_register(REG_WEIGHTS, {4'h0, 4'(random_range(1, 15)), 4'(random_range(1, 15)), 4'(random_range(1, 15))});
+      write_register(REG_SHOWER_THRESHOLD, (round == 1) ? 16'd40 : 16'd0);
+      wait_bins(2);
+      layer = random_range(0, LAYERS - 2);
+      target = model.bin_estimate($realtime) + 1;
+      model.queue[0].push_back(make_fixed(layer, random_range(0, 3), random_range(0, 63), 3, target, 0.0, 0));
+      model.queue[1].push_back(make_fixed(layer + 1, random_range(0, 3), random_range(0, 63), 3, target, 0.0, 0));
+      wait_senders();
+    end
+    wait_quiet_close("settings");
+    if (model.words_found == 0) fail("bench: no shower start found after the settings were written");
+
+    // WINDOW waits for the next restart
+    note("quiet: WINDOW written while quiet, hits before and after the restart");
+    write_register(REG_WINDOW, 16'h0120);
+    wait_bins(2);
+    model.queue[0].push_back(make_record(random_range(0, LAYERS - 1), random_range(0, 3), random_range(0, 63),
+                                         random_range(1, 3), 0, $realtime, 0));
+    wait_senders();
+    wait_quiet_close("window before the restart");
+    restart_window("window 1, latency 2, ahead 1");
+    send_lead(1, frontend_tag(), random_range(0, LAYERS - 1));
+    wait_quiet_close("window after the restart");
+    model.queue[1].push_back(make_record(random_range(0, LAYERS - 1), random_range(0, 3), random_range(0, 63),
+                                         random_range(1, 3), model.ahead, $realtime, 0));
+    wait_senders();
+    wait_quiet_close("window after the restart");
+    check_counters("quiet settings");
+  endtask
+
+  // Reset the core while quiet
+  // Each reset falls a few cycles after a quiet close, with its word still
+  // being formed or sent, and records then find the timer unaligned.
+  task automatic quiet_resets();
+    int delays[3] = '{4, 11, 17};
+    foreach (delays[i]) begin
+      int index;
+      note($sformatf("quiet: rst_n falls %0d cycles after a quiet close", delays[i]));
+      send_lead(random_range(0, 1), frontend_tag(), random_range(0, LAYERS - 1));
+      wait_quiet_close("reset");
+      index = pin_close_after($realtime);
+      wait_until(pin_close(index) + delays[i] * period + 0.25);
+      chip_reset(RESET_MIN_NS);
+      wait_ready("reset while quiet", reset_release_time, READY_CYCLES + 6);
+    end
+    send_lead(0, frontend_tag(), random_range(0, LAYERS - 1));
+    quiet_records("after the resets", 23);
+  endtask
+
+  // close quiet bins around records, restarts, tests and resets
+  task automatic run_quiet();
+    note("quiet: closes with every bank's flags clear, around single records, restarts, memory tests and resets");
+    wait_ready("power-on reset", reset_release_time, READY_CYCLES + 6);
+    send_lead(0, frontend_tag(), random_range(0, LAYERS - 1));
+    stream(0, 60, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    stream(1, 60, 2.0 * model.rx_period, 8'hFF, 3'b111, 0, 1, 2, $realtime);
+    settle();
+    check_counters("quiet traffic");
+    quiet_records("window 4, latency 2, ahead 2", 4);
+
+    // Cut quiet closes. The offsets lie around the first at which the
+    // word of either kind of close leaves.
+    note("quiet: restarts at offsets from a quiet close and from a close with a marker");
+    quiet_cuts("restart", '{-9, -7, -5, -3});
+    note("quiet: memory tests 0 to 13 cycles after a quiet close and after a close with a marker");
+    quiet_cuts("mbist", '{0, 4, 5, 6, 13});
+    quiet_settings();
+    quiet_records("window 1, latency 2, ahead 1", 1);
+    quiet_resets();
+    check_counters("quiet");
   endtask
 
   // load one port at a quarter
@@ -1706,6 +1909,7 @@ module butterwort_tb;
     case (test_name)
       "idle": watchdog_ns = 100.0e3;
       "partial", "overflow", "idle_after": watchdog_ns = 200.0e3;
+      "quiet": watchdog_ns = 1500.0e3;
       "workload", "one_layer", "same_word", "records": watchdog_ns = 250.0e3;
       "noise": watchdog_ns = 300.0e3;
       "mbist": watchdog_ns = 500.0e3;
@@ -1758,6 +1962,7 @@ module butterwort_tb;
       "mbist": run_mbist();
       "resets": run_resets();
       "overflow": run_overflow();
+      "quiet": run_quiet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -120,13 +120,16 @@ module gate_rules;
   logic core_reset_before;
   logic half_reset_before;
   logic half_before;
+  logic hold_before;
   bit sampled;
 
   always @(negedge butterwort_tb.clk) begin
     logic core_reset;
     logic half_reset;
     logic half;
+    logic hold;
     core_reset = !butterwort_tb.dut.u_core.rst_clk_n;
+    hold = butterwort_tb.dut.u_core.u_trigger_tx.busy;
     half_reset = !butterwort_tb.dut.u_core.rst_half_n;
     half = butterwort_tb.dut.u_core.u_clock_reset.clk_half;
     if (!judged) begin
@@ -144,12 +147,14 @@ module gate_rules;
       // Load on each rising edge of clk_half. That clock is derived from clk,
       // so in simulation its flops see the clk registers of the same edge
       // already updated, and the enable may follow the request of either
-      // side of the edge.
+      // side of the edge. A hold input that changes on that edge reaches the
+      // enable flop beside the old tx_busy, which raises the enable there
+      // although neither side's request is high.
       if (sampled) begin
         if (half_reset_before || half_reset) begin
           if (gate[TX] !== 1'b1) fail("gate rules: transmit gate is closed in reset");
         end else if (half && !half_before) begin
-          if (gate[TX] !== wake_before[TX] && gate[TX] !== wake[TX])
+          if (gate[TX] !== wake_before[TX] && gate[TX] !== wake[TX] && !(gate[TX] === 1'b1 && hold !== hold_before))
             fail($sformatf("gate rules: transmit gate enable is %b around a clk_half edge with wake requests of %b and %b",
                            gate[TX], wake_before[TX], wake[TX]));
         end else if (gate[TX] !== gate_before[TX]) begin
@@ -163,6 +168,7 @@ module gate_rules;
     core_reset_before = core_reset;
     half_reset_before = half_reset;
     half_before = half;
+    hold_before = hold;
   end
 
   // Check the bank gates
@@ -245,6 +251,123 @@ module gate_rules;
     if (judged && macro_enabled != '0
         && butterwort_tb.dut.u_core.u_clock_reset.u_gate_memory.u_cell.GATE !== 1'b1)
       fail($sformatf("gate rules: memory gate is closed before an edge with macro enables %b", macro_enabled));
+
+  // Check each close
+  // A close may be quiet only when every bank's occupancy flags are clear,
+  // the merge holds no credit and sends no hit in the boundary cycle, and a
+  // boundary taken while ready gives a marker on the edge after unless it
+  // was quiet or a flush came. A close that sends a marker with every bank
+  // clear is counted and fails the run at its end, so the run's other
+  // checks still run.
+  logic [LAYERS-1:0] flags_empty;
+  logic close_taken;
+  logic quiet_expected;
+  logic [1:0] close_before;
+  logic [1:0] quiet_before;
+  logic quiet_seen;
+  logic flush_before;
+  int marked_clear;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : gen_flags_empty
+    assign flags_empty[layer] = butterwort_tb.dut.u_core.gen_accum[layer].u_accum_bank.flags == '0;
+  end
+
+  assign close_taken = butterwort_tb.dut.u_core.u_rx_merge.boundary && butterwort_tb.dut.u_core.u_rx_merge.ready;
+  assign quiet_expected = flags_empty == '1
+                       && butterwort_tb.dut.u_core.u_rx_merge.credits == '0
+                       && !butterwort_tb.dut.u_core.u_rx_merge.send;
+
+  initial marked_clear = 0;
+
+  always @(negedge butterwort_tb.clk) begin
+    logic quiet;
+    logic marker;
+    logic flush;
+    quiet = butterwort_tb.dut.u_core.u_rx_merge.close_quiet;
+    marker = butterwort_tb.dut.u_core.u_rx_merge.marker;
+    flush = butterwort_tb.dut.u_core.u_rx_merge.flush;
+    if (!judged) begin
+      close_before = '0;
+      quiet_before = '0;
+      quiet_seen = 0;
+    end else begin
+      if (quiet === 1'b1 && !(close_before[0] && quiet_before[0]))
+        fail($sformatf("gate rules: close_quiet is 1 after a cycle with boundary %b and a quiet bank state %b",
+                       close_before[0], quiet_before[0]));
+      if (quiet !== 1'b1 && close_before[0] && quiet_before[0])
+        marked_clear++;
+      if (marker !== (close_before[1] && !quiet_seen && !flush_before))
+        fail($sformatf("gate rules: marker is %b two edges after a cycle with boundary %b and close_quiet %b",
+                       marker, close_before[1], quiet_seen));
+      close_before = {close_before[0], close_taken};
+      quiet_before = {quiet_before[0], quiet_expected};
+      quiet_seen = quiet;
+    end
+    flush_before = flush;
+  end
+
+  final
+    if (marked_clear != 0)
+      $display("BENCH FAIL gate rules: %0d closes sent a marker with every bank's occupancy flags clear", marked_clear);
+
+  // Check the gates through a quiet close
+  // From the close_quiet cycle until its word_valid, the ingest,
+  // accumulation and memory enables stay low. Their wakes then have no term
+  // of their own, so only a record, a noise scan, the core control or the
+  // memory test may open them, in the same cycle or in the two before, as
+  // the memory enable holds one cycle longer. Once such work has been seen
+  // the rest of the close is not judged, and a flush ends it.
+  logic other_work;
+  logic [2:0] work_seen;
+  bit quiet_span;
+  bit span_excused;
+
+  assign other_work = butterwort_tb.dut.u_core.fifo_a_valid
+                   || butterwort_tb.dut.u_core.fifo_b_valid
+                   || butterwort_tb.dut.u_core.u_rx_merge.hold_valid != '0
+                   || butterwort_tb.dut.u_core.u_rx_merge.check_valid
+                   || butterwort_tb.dut.u_core.u_rx_merge.hit_valid
+                   || butterwort_tb.dut.u_core.u_rx_merge.event_malformed
+                   || butterwort_tb.dut.u_core.u_rx_merge.event_late
+                   || butterwort_tb.dut.u_core.u_rx_merge.event_early
+                   || butterwort_tb.dut.u_core.u_rx_merge.bank_release_reg != '0
+                   || butterwort_tb.dut.u_core.u_rx_merge.credits != '0
+                   || butterwort_tb.dut.u_core.u_rx_merge.scan_soon
+                   || butterwort_tb.dut.u_core.u_rx_merge.scan_tick
+                   || butterwort_tb.dut.u_core.u_noise_bank_0.scan_active
+                   || butterwort_tb.dut.u_core.u_noise_bank_1.scan_active
+                   || butterwort_tb.dut.u_core.control_busy
+                   || butterwort_tb.dut.u_core.mbist_wake;
+
+  initial begin
+    work_seen = '1;
+    quiet_span = 0;
+    span_excused = 0;
+  end
+
+  always @(negedge butterwort_tb.clk) begin
+    logic [2:0] enables;
+    work_seen = {work_seen[1:0], other_work};
+    if (!judged) begin
+      quiet_span = 0;
+    end else begin
+      if (butterwort_tb.dut.u_core.u_rx_merge.close_quiet === 1'b1) begin
+        quiet_span = 1;
+        span_excused = 0;
+      end
+      if (butterwort_tb.dut.u_core.flush_ingest || butterwort_tb.dut.u_core.flush_window) quiet_span = 0;
+      if (work_seen != '0) span_excused = 1;
+      if (quiet_span && !span_excused) begin
+        enables = {butterwort_tb.dut.u_core.u_clock_reset.memory_enable_reg,
+                   butterwort_tb.dut.u_core.u_clock_reset.accum_enable_reg,
+                   butterwort_tb.dut.u_core.u_clock_reset.ingest_enable_reg};
+        if (enables !== 3'b000)
+          fail($sformatf("gate rules: enables of the memory, accumulation and ingest gates are %b in a quiet close without work",
+                         enables));
+      end
+      if (butterwort_tb.dut.u_core.u_window_engine.word_valid === 1'b1) quiet_span = 0;
+    end
+  end
 endmodule
 
 bind butterwort_tb gate_rules u_gate_rules ();

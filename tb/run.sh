@@ -9,7 +9,7 @@ threads=${TB_THREADS:-4}
 period_ns=8.696
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 design=${TB_DESIGN:-$(cd "$root" && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$')}
-tests="workload idle partial one_layer same_word noise window records spi mbist resets overflow"
+tests="workload idle partial one_layer same_word noise window records spi mbist resets overflow quiet"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi

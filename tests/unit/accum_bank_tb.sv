@@ -27,6 +27,7 @@ module accum_bank_tb;
   logic        busy;
   logic        reporting;
   logic        sweeping;
+  logic        flags_clear;
   logic        bist_fail;
 
   always #(PERIOD_NS / 2.0) clk = !clk;
@@ -57,6 +58,7 @@ module accum_bank_tb;
     .busy          (busy),
     .reporting     (reporting),
     .sweeping      (sweeping),
+    .flags_clear   (flags_clear),
     .bist_enable   (1'b0),
     .bist_read     (1'b0),
     .bist_write    (1'b0),
@@ -131,6 +133,28 @@ module accum_bank_tb;
       queued_ahead = int'(dut.queue_count) - int'(dut.queue_pop);
     end
   end
+
+  // Check the report of empty flags
+  // flags_clear loads with the occupancy flags, so it must show an empty flag set on every edge once reset
+  // has acted, including the edges of a flush and of the close that clears the last flag.
+  int flags_errors = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && flags_clear !== (dut.flags == '0)) begin
+      if (flags_errors < 4) begin
+        $display("ERROR: flags_clear is %b with flags %h", flags_clear, dut.flags);
+      end
+      flags_errors++;
+      errors++;
+    end
+  end
+
+  task automatic expect_flags_clear(input logic expected, input string step);
+    if (flags_clear !== expected) begin
+      $display("ERROR: %s: flags_clear is %b, expected %b", step, flags_clear, expected);
+      errors++;
+    end
+  endtask
 
   // Drive one cycle
   // Inputs change on the falling edge, clear of the rising edge that the gated clocks see.
@@ -277,6 +301,28 @@ module accum_bank_tb;
     check_memory(label);
   endtask
 
+  // Follow the occupancy of a few bins
+  // A hit sets its bin's flag at once, and the bin stays occupied until the close whose leaving bin it is.
+  // With window 2 the hits of bins 100 and 101 leave at the closes of bins 102 and 103.
+  task automatic flags_run();
+    $display("flags_clear: hits in two bins, then the closes that clear them");
+    window_len = 3'd1;
+    idle(2);
+    expect_flags_clear(1'b1, "before the hits");
+    drive(1'b1, 100, 1, 1'b0, 0);
+    idle(1);
+    expect_flags_clear(1'b0, "after a hit of bin 100");
+    drive(1'b1, 256 + 101, 2, 1'b0, 0);
+    wait_quiet();
+    expect_flags_clear(1'b0, "with bins 100 and 101 occupied");
+    for (int bin = 100; bin <= 103; bin++) begin
+      drive(1'b0, 0, 1, 1'b1, bin);
+      wait_quiet();
+      expect_flags_clear(bin == 103 ? 1'b1 : 1'b0, $sformatf("after the close of bin %0d", bin));
+    end
+    check_memory("flags cleared by closes");
+  endtask
+
   initial begin
     $display("accum_bank_tb: start");
     model_clear();
@@ -285,11 +331,13 @@ module accum_bank_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
+    expect_flags_clear(1'b1, "after reset");
     while (sweeping) begin
       @(negedge clk);
     end
     idle(2);
     check_memory("sweep after reset");
+    flags_run();
 
     // Hits back to back on one word
     $display("back-to-back hits on one word");
@@ -352,7 +400,10 @@ module accum_bank_tb;
     check_memory("random closes, window 8");
 
     // Restart sweep
-    $display("restart: flush and sweep");
+    $display("restart: flush and sweep with bins occupied");
+    drive(1'b1, 256 + 110, 3, 1'b0, 0);
+    wait_quiet();
+    expect_flags_clear(1'b0, "after a hit of bin 110");
     @(negedge clk);
     flush = 1'b1;
     sweep_start = 1'b1;
@@ -361,6 +412,7 @@ module accum_bank_tb;
     sweep_start = 1'b0;
     model_clear();
     @(negedge clk);
+    expect_flags_clear(1'b1, "after the flush");
     while (sweeping) begin
       @(negedge clk);
     end
@@ -371,6 +423,7 @@ module accum_bank_tb;
     wait_quiet();
     check_memory("hit after restart");
 
+    $display("flags_clear: %0d mismatches against the flags", flags_errors);
     $display("FIGURE closes %0d", dones);
     if (errors == 0 && dones == markers) begin
       $display("accum_bank_tb: %0d closes, %0d errors", dones, errors);

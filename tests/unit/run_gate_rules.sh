@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}/gate_rules
-tests=${GATE_TESTS:-idle partial}
+tests=${GATE_TESTS:-idle partial quiet}
 mkdir -p "$build"
 
 passed=0
@@ -14,12 +14,16 @@ failed=0
 # The first two faults hold a gate enable at 1, which changes only power, so
 # that only the gate rules can catch them. The bank fault holds every
 # accumulation bank's gate open. The memory fault wakes the macro branch for
-# the memory test alone, so that its gate stops the macros in traffic.
-names=(ingest_enable bank_gate memory_wake)
-files=(clock_reset.sv accum_bank.sv butterwort_core.sv)
+# the memory test alone, so that its gate stops the macros in traffic. The
+# close fault wakes the merge ahead of every boundary, quiet or not, and the
+# quiet fault sends a marker at every close, as before the quiet close.
+names=(ingest_enable bank_gate memory_wake close_soon quiet_off)
+files=(clock_reset.sv accum_bank.sv butterwort_core.sv rx_merge.sv rx_merge.sv)
 originals=("ingest_enable_reg <= ingest_wake;" ".enable      (bank_active || resetting)," \
-  ".memory_wake      (ingest_wake || accum_wake || mbist_wake),")
-faults=("ingest_enable_reg <= 1'b1;" ".enable      (1'b1)," ".memory_wake      (mbist_wake),")
+  ".memory_wake      (ingest_wake || accum_wake || mbist_wake)," \
+  "phase >= 5'(BIN_CYCLES - 3) && !banks_clear;" "assign quiet_now = banks_clear && credits == '0 && !send;")
+faults=("ingest_enable_reg <= 1'b1;" ".enable      (1'b1)," ".memory_wake      (mbist_wake)," \
+  "phase >= 5'(BIN_CYCLES - 3);" "assign quiet_now = 1'b0;")
 
 # list a design's files, package first
 design_of() {
