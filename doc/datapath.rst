@@ -99,6 +99,27 @@ its control gate and without opening its bank gate. The leaving flag is
 cleared a few cycles after the close, well before the next boundary admits
 a new bin.
 
+Quiet close
+-----------
+
+Each bank also keeps a flag that is set while all 32 occupancy flags are
+clear, in a flop that loads with them. At a boundary at which the flag of
+every bank is set, no credit is taken and the check stage sends no hit, the
+timer raises a quiet pulse instead of the close pulse, and no marker
+leaves the merge. The window engine starts a count on the free-running
+clock behind a gate of its own at the edge at which the marker would have
+entered the merge's output register. Its 9th step is the cycle in which the
+window engine would hold the last bank's captured done pulse, and there it
+loads the tower stage with a tower sum of zero, no layer over the threshold
+and the closing bin, so the word
+and its valid flag move through the last two stages at the same edges as
+for an empty close. A flush clears the count, and the restart drain treats
+it as a unit that is still busy.
+
+The banks keep the close parameters, products and layer sum of their last
+marked close. The window engine takes the layer sums only when the done pulses of all
+banks have come, so these stale values never reach a word.
+
 Credit loop
 -----------
 
@@ -217,7 +238,9 @@ specification. Each busy flag is an OR of valid registers, and a unit also
 wakes for the flags of the stage that feeds it, which rise a cycle before
 its input does and so cover the cycle of the gate's enable flop. The close
 marker and the scan start are known a few cycles ahead and are part of the
-merge's busy flag. The merge keeps a copy of the ingest enable flop on the
+merge's busy flag. The coming close counts only while some bank holds an
+occupied bin, since otherwise it is quiet unless a hit takes a credit
+first, and that hit keeps the merge busy on its own. The merge keeps a copy of the ingest enable flop on the
 free-running clock and pops a FIFO only when the next edge reaches its
 registers.
 
@@ -226,7 +249,12 @@ FIFO valid flags and the merge and noise flags decide when the ingest gate
 opens for the aligning record, which gives the aligning edge of the
 interface specification. At partial load the ingest gate opens for each
 record, the accumulation gate for the hits and markers on their way to the
-banks, and the window gate only for the done pulses of each close.
+banks, and the window gate only for the done pulses of each close. Once
+every bin with hits has left the window, every close is quiet. The timer's
+phase count and the quiet count then run on the free-running clock, the
+window gate opens for four edges around the word, and the ingest,
+accumulation and memory gates stay shut until a noise scan or a record
+needs them.
 
 Each bank has its own gate below the unit gate, and register groups (queue
 entries, flags, latched bins, read data, write history, sums) have gates
@@ -248,7 +276,9 @@ bank's registered flush, sweep start and marker, carry a keep attribute,
 because flat synthesis would otherwise merge the identical copies of all
 banks into one flop. About 25 flops run on the free-running clock: the core
 control, the period prescaler, the copy of the ingest enable and the
-merge's reset flop. The window length, the closing latency and the lead
+merge's reset flop. The timer's phase count runs behind a gate that is open
+while the timer is aligned, and its current and closing bins behind one
+that opens only at alignment and at a boundary. The window length, the closing latency and the lead
 change only at the flush of a restart and sit behind a gate of their own on
 that clock. In the idle bench run no macro enable rises and the
 unit gates stay closed after ready.

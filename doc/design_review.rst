@@ -9,7 +9,9 @@ from the review of the revised clock plan (section Clock plan of the
 floorplan), which a reviewer with no part in it worked through with the
 requirements and the plan only. Rows C8 to C15 come from a second such
 review, of the revised clock gating (wakes of their own for the datapath
-units, the bank's control gate and the memory gate). Each row gives the failing
+units, the bank's control gate and the memory gate), and rows C16 to C22
+from a third, of the quiet close (a close without a marker while every
+bank is empty, with the bin and FIFO pointer gates). Each row gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -355,3 +357,71 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Open. The memory gate serves idle. Gating each macro row at its tap
        from the stages ahead of each macro enable would serve partial load.
      - ``make power-ratios``
+   * - C16
+     - Idle after traffic must be measured on its own, since the idle run
+       starts from reset with the timer never aligned. After traffic the
+       window gate still opens for every quiet word, and the first rate
+       period end scans both noise memories for 512 cycles with their
+       enables high.
+     - minor
+     - The ``idle_after`` run measures it over 4,000 quiet cycles after
+       every bin with hits has left the window, which end before the first
+       period end. Once a period has passed without hits the scans are
+       skipped, so the scan is a single event after traffic. The window
+       gate opens for four edges around each quiet word, which the
+       datapath chapter now says, and the floorplan's power budget names
+       the trees that run after traffic.
+     - ``idle_after``, ``make idle-after-power``
+   * - C17
+     - The timer's phase gate is said to be open while the timer is
+       aligned, so it would be shut on the aligning edge and could not load
+       the count of 0 there. Either count could also move on the edge that
+       the reset flop lets through.
+     - minor
+     - No fault in the RTL. The gate also opens for the aligning request,
+       and no load condition of either count holds in reset. The
+       specification now says both.
+     - ``records``, ``mbist``, ``resets``, ``quiet``
+   * - C18
+     - The specification put the quiet word one edge earlier than the
+       datapath chapter, which would give 15 or 16 cycles of latency.
+     - minor
+     - Text only. Both now give the edge after the capture of the last done
+       pulse of a marked empty close, where the tower stage loads.
+     - ``quiet``, ``idle_after`` (every quiet word timed 17 or 18 cycles
+       after its close)
+   * - C19
+     - If the timer learned of a restart or a memory test through a
+       register, a boundary one cycle after ``ready`` falls could still
+       close a bin, and a quiet pulse in flight would not be covered by the
+       registered busy flags before the drain's guard ran out.
+     - minor
+     - No fault in the RTL. The merge takes ``ready`` straight from the
+       core control's register, and the drain reads the quiet pulse and
+       the count combinationally, in the cycle in which the pulse is high.
+     - ``quiet`` (restarts 9, 7, 5 and 3 cycles before a quiet close and a
+       marked close, ``mbist_en`` 0 to 13 cycles after)
+   * - C20
+     - The open points of the specification said that the reset net feeds
+       the gate enables of the merge and the window engine, which the
+       datapath chapter contradicts.
+     - minor
+     - Text only. Only the two handshake gates of the register file take
+       the reset net, and the open point now says so.
+     - ``make bench`` (every run starts with the reset net low)
+   * - C21
+     - The interface's bin timer section gives the windows in which a
+       record can be judged in either bin as a few cycles, and its sleep
+       condition missed the coming close's leaving bin.
+     - minor
+     - The sleep condition now runs from the leaving bin of the coming
+       close to the newest bin that a tag can reach. The windows stay
+       stated in words; the bench takes them from its own crossing bounds.
+     - ``quiet``, ``records``
+   * - C22
+     - The quiet close and the tower stage were written for eight banks,
+       while the layer count is a parameter.
+     - minor
+     - Text only. The RTL reduces over ``LAYERS`` banks, and the text now
+       says every bank.
+     - ``make bench`` at ``LAYERS`` 8

@@ -377,6 +377,14 @@ so the tree stage gives the nets of those trees (232 nets in
 ``runs/011-wakes-and-memory-gate.rst``) a rule of twice
 the spacing on every layer, and the macro branch stops behind its gate.
 
+Idle after traffic differs from idle after reset, because the bin timer
+stays aligned and a word leaves every bin. The timer's phase gate then runs
+in every cycle, the quiet close count's gate for ten cycles of each bin, the
+window gate for four edges and the transmitter for its three beats. The
+ingest, accumulation and memory gates stay shut, because a close sends no
+marker while every bin of every layer is empty (specification, section Bank
+pipeline).
+
 At partial load the trees behind the gates that open with any traffic
 switch as at full load: the macro branch behind the memory gate and the
 trees behind the ingest, accumulation, window and merge timer gates, 1.07

@@ -243,6 +243,15 @@ from its closing edge to the falling ``tx_clk`` edge that launches the last
 beat of its word. If your testbench takes the 6th edge as the aligning
 edge, it overstates the latency by at most one cycle.
 
+A later record is judged against the bin that is current in the cycle
+after the edge that would have aligned the timer on it, as given above, so
+it is judged one edge sooner while the merge is awake. The merge is asleep
+for most of a bin without traffic, and also in the last cycles before a
+boundary while every bin of every layer is empty, from the leaving bin of
+the coming close to the newest bin that a tag can reach. A
+record that arrives within a few core cycles of a boundary can therefore be
+judged against either bin.
+
 Window and shower start
 -----------------------
 

@@ -180,6 +180,14 @@ written at least two read clocks before it can be selected.
 write side sees the FIFO full. The depth and the mark are parameters
 (``DEPTH``, a power of two, and ``HIGH_MARK``), set to 16 and 8.
 
+The write pointer, its Gray copy and the overflow toggle sit behind a clock
+gate that opens in a cycle with a record, and the read pointer and its Gray
+copy behind one that opens on a pop, since both clocks run at idle. The
+synchronizers and ``rd_high``, which also follows the write pointer, stay on
+the clocks themselves. Each side has a local flop that opens its gate on
+the first edge after reset, so that a simulation whose reset net starts low
+still resets the pointers.
+
 The high-water flag ``rd_high`` is registered on the read side from the
 count after the current pop. The read side sees its own pops at once and the
 writes late, so its count is never above the true one. A write-side count

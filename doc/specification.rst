@@ -171,6 +171,22 @@ reads of the closing bin run only when that bin's occupancy flag is set, and
 the two read-and-clears of the leaving bin only when the leaving bin's own
 flag is set, so an idle chip leaves its macros alone.
 
+A close is quiet when, at the boundary, all occupancy flags of every
+accumulation bank are clear, no credit is taken and no hit leaves the check stage. No
+bin of the window or ahead of it then holds a hit, every window sum is zero,
+and every hit that the merge takes later belongs to a bin after the closing
+one. The merge sends no marker for a quiet close. It pulses a quiet flag to
+the window engine instead, which counts the close on a gate of its own and
+loads its tower stage with the sums of an empty window (no shower start,
+tower sum 0) at the edge after the one that would have captured the last
+bank's done pulse of a marked empty close, where that close loads its tower
+stage too. The word therefore leaves on the same edge, while the ingest,
+accumulation, memory and window gates stay shut for most of the bin. Each
+bank reports its flags to the merge from a flop that loads with them,
+because the signal crosses the die. A flush clears the count as it clears a
+marker at any stage, and the restart drain waits for it as it waits for the
+banks.
+
 The occupancy flags form a ring of 32 entries indexed by bin bits 4 to 0.
 The live bins run from the leaving bin to the newest acceptable tag, which
 spans ``W + L + AHEAD + 1`` entries, at most 31 with the register limits,
@@ -248,7 +264,8 @@ A hit still ahead of the marker in the bank queue delays the window commands
 by one cycle. With eight credits and one issue per cycle while the marker
 travels, at most three are left when the marker arrives, so the longest
 case is 27 cycles, 5 below the limit. A bin without hits in the window skips
-the four reads and leaves after 17 or 18 cycles. Shortly after a change of
+the four reads and leaves after 17 or 18 cycles, and the word of a quiet
+close leaves on the same edge. Shortly after a change of
 ``tx_busy`` (a restart, the start of a memory test, the receive FIFO's high
 mark) the transmit gate is still awake, and such a word can leave one or two
 cycles sooner. The bench skips the 17-or-18 check for 24 cycles after each
@@ -315,7 +332,13 @@ are placed with the slow corner's setup slack in view.
 
 The FIFO read sides and the hand-over registers of ``trigger_tx`` are also
 on ``clk_free``, so that a FIFO head or a word pulse is seen without waiting
-for a gate.
+for a gate. Registers on the free clocks that change only at an event sit
+behind a gate for it: the FIFO write pointers open for a record and the read
+pointers for a pop, the bin timer's current and closing bins at alignment
+and at a boundary, and the quiet close count while it runs. The timer's
+phase count runs on a gate that is open while the timer is aligned or
+aligning. Neither count moves on the edge that the reset flop lets through,
+because no load condition holds in reset.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -352,10 +375,15 @@ cycle before the unit's registers must load:
        flags of every close, an empty one included.
    * - ``u_gate_window`` (window engine)
      - The weighing and done flags of every accumulation bank, the window
-       engine's busy flag, and the core control's busy flag.
+       engine's busy flag, and the core control's busy flag. The busy flag
+       includes the last three steps of a quiet close's count.
 
 The core control is busy outside its ready state, which covers the flushes
-and sweep starts that reach all three units. The merge counts a credit for
+and sweep starts that reach all three units. The merge's busy flag includes
+the last three cycles before a boundary only while some bank holds an
+occupied bin. With every bank clear the close is quiet unless a hit takes a
+credit first, and that hit keeps the merge busy from the cycle in which it
+leaves its holding register. The merge counts a credit for
 every hit that a bank has not yet issued, and its busy flag includes these
 credits, so the ingest gate is open when a bank returns one.
 
@@ -445,11 +473,11 @@ power.
 Open points
 -----------
 
-* The reset net also feeds the group gate enables in ``rx_merge``,
-  ``window_engine`` and ``reg_file``, so that a simulation whose reset net
-  starts low still resets every flop. The reset tree must therefore be timed
-  to those gate enables as well as to the reset pins. The noise and
-  accumulation banks drive theirs from a local flop instead.
+* The reset net also feeds two group gate enables in ``reg_file`` (the
+  write and read handshakes), so that a simulation whose reset net starts
+  low still resets every flop. The reset tree must therefore be timed to
+  those gate enables as well as to the reset pins. Every other unit drives
+  its gate enables in reset from a local flop instead.
 * The two assertions in ``accum_bank`` reach Yosys as ``$check`` cells. A
   netlist written for timing must drop them first (``chformal -remove``),
   since OpenSTA cannot read the ``assert`` statements that they become.
