@@ -307,25 +307,23 @@ covers it. Bench runs are named by their ``+test=`` argument.
        of all eight banks and the transmitter. About 250 flop edges per
        cycle would add at least 0.43 mW.
      - serious
-     - Open, and confirmed. The ``idle_after`` run measures idle with the
-       timer aligned after full-rate traffic. On the final layout it draws
-       4.72 mW, 23.7% of full load, against 14.4% for idle from reset. Each
-       close opens the ingest gate for 8 edges, the accumulation control
-       gates for 7, the memory gate for 13 and the window gate for 5, which
-       add 1.52 mW with the registers behind them; the bin timer's 23
-       flops and the marker logic add 0.29 mW. Only 0.12 mW is left for
-       idle after traffic under the 15% limit. Planned, not built: the
-       merge skips the marker of a close while every bank's occupancy
-       flags are clear and no hit holds a credit, and the window engine
-       sends the word of an empty window from a counter of its own, so
-       that no unit gate opens; the timer's bin registers move behind a
-       gate that opens at a boundary; the receive FIFO pointers move
-       behind gates on their valid strobes. Estimated 2.84 mW, 14.3%. The
-       ingest gate then wakes one edge later in a quiet bin, which moves
-       the acceptance of a record checked in the last cycle before a quiet
-       close, so the interface's bin timer section must say so first.
-     - ``idle_after``, ``make idle-after-power``
-       (``runs/014-clean-rebuild.rst``)
+     - Open, and partly fixed. The ``idle_after`` run measures idle with
+       the timer aligned after full-rate traffic, 4.72 mW (23.7% of full
+       load) on the final layout of ``runs/014``. Commit 144283b adds the
+       quiet close: a close while every bank's occupancy flags are clear,
+       no credit is taken and no hit leaves sends no marker, and the window
+       engine forms its empty word from a count of its own, so the ingest,
+       accumulation and memory gates stay shut. The bin registers and the
+       receive FIFO pointers sit behind gates for their events. On the
+       rebuild of ``runs/015`` idle after traffic takes 0.29 mW more than
+       idle from reset, against 1.85 mW before, but it draws 16.2% of full
+       load, because the clock balance put 32 delay cells ahead of the four
+       new event gates on nets that switch in every cycle, which raised
+       every load and took partial load to 40.1%. The interface's bin timer
+       section states when a record near a boundary can be judged in either
+       bin.
+     - ``idle_after``, ``quiet``, ``make idle-after-power``
+       (``runs/015-quiet-close.rst``)
    * - C12
      - The window settings could be applied by the memory test, which also
        flushes the window engine.

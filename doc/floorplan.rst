@@ -383,7 +383,14 @@ in every cycle, the quiet close count's gate for ten cycles of each bin, the
 window gate for four edges and the transmitter for its three beats. The
 ingest, accumulation and memory gates stay shut, because a close sends no
 marker while every bin of every layer is empty (specification, section Bank
-pipeline).
+pipeline). The gates of the quiet count, the timer's bins and the two FIFO
+read pointers sit at the root of the free clock with small groups behind
+them. Their enables come from registers of the late, gated trees, so the
+clock balance cannot put their delay below them, and on the layout of
+``runs/015-quiet-close.rst`` it put 32 delay cells ahead of them, on nets
+that switch in every cycle. Those chains draw more than the gates save
+(0.20 mW more in the root trunk at idle), so these groups must stay out of
+the balance, or the gates must go.
 
 At partial load the trees behind the gates that open with any traffic
 switch as at full load: the macro branch behind the memory gate and the
@@ -391,7 +398,7 @@ trees behind the ingest, accumulation, window and merge timer gates, 1.07
 of 1.13 mW at partial load in ``runs/012-two-corner-hold.rst`` (``make
 clock-power``). A saving in them lowers partial and full load by the same
 amount, which lowers the partial ratio, so they take the same rule (367
-spaced nets in all). The trees behind the bank-level gates switch at
+spaced nets in all in ``runs/013``, 448 in ``runs/015``). The trees behind the bank-level gates switch at
 partial load less than 40% as often as at full load, where spacing would
 raise the ratio, and keep the minimum spacing.
 

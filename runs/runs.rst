@@ -201,3 +201,19 @@ the standard-cell area without fill.
      - 0 at global route
      - DRC clean
      - 0.811
+   * - ``015-quiet-close``, mutant draw
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the quiet close (commit 144283b); the same 25 of 30 and 17 of 20 as before
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``015-quiet-close``
+     - ``make signoff`` from a clean checkout of the quiet close RTL, sealed and filled GDS, whole sign-off (SIGNOFF FAIL: electrical, 3 capacitance pins; open: mutants, top layer); idle after traffic 16.2% (was 23.7%), partial 40.1% and idle 14.8% of 20.68 mW, so two own checks fail
+     - +0.046 (recovery +0.555)
+     - 0
+     - +0.035 (fast, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.819
