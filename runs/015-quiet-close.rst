@@ -64,7 +64,9 @@ commit 144283b with an empty build folder. Commits 3be40c5 and 9c90a04,
 which change only the bench, the unit tests and the documents, were pulled
 into the clone during detailed routing, so the sign-off ran the bench of
 9c90a04. No step was done by hand, and every stage and ECO round ran at 8
-threads.
+threads. A fresh clone of commit dc8b72c, given this run's stage stamps,
+finds every stage from synthesis to seal ring and fill up to date, so the
+layout is that of the commit that carries this record.
 
 .. list-table:: Wall time at 8 threads
    :header-rows: 1
@@ -306,11 +308,15 @@ Misses and next steps
   event gates. Either leave those small groups out of the balance and
   repair their hold, or move the quiet count onto the timer's phase gate,
   which runs whenever the timer is aligned, and take the FIFO read pointer
-  and bin gates out again. The estimate for both ratios then has little
-  margin, so the idle-after excess of 0.285 mW needs work too.
+  and bin gates out again. Taking the trunk's extra 0.20 mW off every load
+  alone would give partial 39.5% and idle after traffic 15.4% of 20.48 mW,
+  and the free tree's extra 0.10 mW as well 15.0%, at the limit, so the
+  idle-after excess of 0.285 mW needs work too (an estimate from the
+  figures above, not a run).
 - The ``flags_clear`` reset value in a simulation that starts with the reset
   net low (section Change).
 - ``signoff run --release`` was not run: the recorded run fails
   electrical, and the release bars would fail the two open rows as well.
-- ``make signoff`` ran its own checks again in sequence after the sign-off
-  run; their result is given in ``runs.rst`` if it was known at landing.
+- ``make signoff`` then ran its own checks again in sequence, in its own
+  build folder, with the same results and every fault case caught, and
+  ended with exit 2 after 4 h 15 min in all, on the two power checks.
