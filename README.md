@@ -19,9 +19,9 @@ northeast corner. It is drawn by `flow/scripts/layout_picture.py`
 
 **The design is not signed off.** `make signoff` from a clean checkout
 rebuilds the chip and its whole `signoff run` ends in SIGNOFF FAIL on one
-group: three output pins of two fanout buffers that the last ECO round
-added are over their capacitance limit at the slow corner (worst 351 fF
-against 300 fF). Setup, hold, reset recovery, slew and fanout, DRC with
+group: three output pins are over their capacitance limit at the slow
+corner, two of them on fanout buffers that the last ECO round added (worst
+351 fF against 300 fF). Setup, hold, reset recovery, slew and fanout, DRC with
 density, LVS, equivalence and the gate-level runs pass. The two open rows
 are those of `signoff/pending`: the mutant score (25 of 30, under the bar
 of 85%, with five survivors that change nothing at the chip's pins) and
@@ -35,9 +35,10 @@ each time with a power table as its reason. Commit 5d87d0b
 (`runs/010-clock-rebuild.rst`) gave the ingest, accumulation and window
 gates wakes of their own, handled a close of empty bins on a bank's control
 gate, and added a gate for the window settings and a memory gate at the root
-of the macro clock branch. Commit 144283b (`runs/014-clean-rebuild.rst`, built in
-`runs/015-quiet-close.rst`) adds the quiet close: a close while every bank is empty sends no marker,
-and the window engine forms the empty word itself, so that after traffic
+of the macro clock branch. Commit 144283b (`runs/014-clean-rebuild.rst`,
+built in `runs/015-quiet-close.rst`) adds the quiet close: a close while
+every bank is empty sends no marker, and the window engine forms the
+empty word itself, so that after traffic
 the ingest, accumulation and memory gates stay shut. It also gates the bin
 timer's bins and the receive FIFO pointers on their events. The pins behave
 as before, except that a record arriving in the last cycles before a quiet
