@@ -31,7 +31,7 @@ module accum_bank
   output logic        busy,
   output logic        reporting,
   output logic        sweeping,
-  output logic        flags_clear,
+  output logic        occupied,
 
   input  logic        bist_enable,
   input  logic        bist_read,
@@ -252,16 +252,17 @@ module accum_bank
     end
   end
 
-  // Report a bank without occupied bins
+  // Report a bank with occupied bins
   // The merge reads this across the die at a bin boundary, so it comes from a flop that loads with the flags.
-  // With every flag clear no bin of the window or ahead of it holds a hit, and the window sums are zero.
+  // With the flop low every flag is clear: no bin of the window or ahead of it holds a hit, and the window sums
+  // are zero. Its reset value is 0, the value that a flop holds before any edge.
   always_ff @(posedge flags_clock or negedge rst_n) begin
     if (!rst_n) begin
-      flags_clear <= 1'b1;
+      occupied <= 1'b0;
     end else if (flush_reg) begin
-      flags_clear <= 1'b1;
+      occupied <= 1'b0;
     end else begin
-      flags_clear <= flags_next == '0;
+      occupied <= flags_next != '0;
     end
   end
 

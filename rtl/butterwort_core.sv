@@ -304,7 +304,7 @@ module butterwort_core
   hit_t              merge_hit;
   logic              merge_marker;
   logic              close_quiet;
-  logic [LAYERS-1:0] bank_flags_clear;
+  logic [LAYERS-1:0] bank_occupied;
   logic              scan_tick;
   logic [7:0]        close_bin;
   logic              merge_busy;
@@ -329,7 +329,7 @@ module butterwort_core
     .rate_period     (cfg_rate_period),
     .bank_release    (bank_release),
     .masked_release  (masked_release[LAYERS-1:0]),
-    .banks_clear     (bank_flags_clear == '1),
+    .banks_clear     (bank_occupied == '0),
     .hit_valid       (merge_hit_valid),
     .hit             (merge_hit),
     .marker          (merge_marker),
@@ -476,7 +476,7 @@ module butterwort_core
       .busy           (bank_busy[layer]),
       .reporting      (bank_reporting[layer]),
       .sweeping       (bank_sweeping[layer]),
-      .flags_clear    (bank_flags_clear[layer]),
+      .occupied       (bank_occupied[layer]),
       .bist_enable    (bist_enable),
       .bist_read      (bist_read),
       .bist_write     (bist_write),

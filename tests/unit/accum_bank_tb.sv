@@ -27,7 +27,7 @@ module accum_bank_tb;
   logic        busy;
   logic        reporting;
   logic        sweeping;
-  logic        flags_clear;
+  logic        occupied;
   logic        bist_fail;
 
   always #(PERIOD_NS / 2.0) clk = !clk;
@@ -58,7 +58,7 @@ module accum_bank_tb;
     .busy          (busy),
     .reporting     (reporting),
     .sweeping      (sweeping),
-    .flags_clear   (flags_clear),
+    .occupied      (occupied),
     .bist_enable   (1'b0),
     .bist_read     (1'b0),
     .bist_write    (1'b0),
@@ -135,23 +135,23 @@ module accum_bank_tb;
   end
 
   // Check the report of empty flags
-  // flags_clear loads with the occupancy flags, so it must show an empty flag set on every edge once reset
-  // has acted, including the edges of a flush and of the close that clears the last flag.
+  // occupied loads with the occupancy flags, so it must show a set flag on every edge once reset has acted,
+  // including the edges of a flush and of the close that clears the last flag.
   int flags_errors = 0;
 
   always @(negedge clk) begin
-    if (rst_n && flags_clear !== (dut.flags == '0)) begin
+    if (rst_n && occupied !== (dut.flags != '0)) begin
       if (flags_errors < 4) begin
-        $display("ERROR: flags_clear is %b with flags %h", flags_clear, dut.flags);
+        $display("ERROR: occupied is %b with flags %h", occupied, dut.flags);
       end
       flags_errors++;
       errors++;
     end
   end
 
-  task automatic expect_flags_clear(input logic expected, input string step);
-    if (flags_clear !== expected) begin
-      $display("ERROR: %s: flags_clear is %b, expected %b", step, flags_clear, expected);
+  task automatic expect_occupied(input logic expected, input string step);
+    if (occupied !== expected) begin
+      $display("ERROR: %s: occupied is %b, expected %b", step, occupied, expected);
       errors++;
     end
   endtask
@@ -305,20 +305,20 @@ module accum_bank_tb;
   // A hit sets its bin's flag at once, and the bin stays occupied until the close whose leaving bin it is.
   // With window 2 the hits of bins 100 and 101 leave at the closes of bins 102 and 103.
   task automatic flags_run();
-    $display("flags_clear: hits in two bins, then the closes that clear them");
+    $display("occupied: hits in two bins, then the closes that clear them");
     window_len = 3'd1;
     idle(2);
-    expect_flags_clear(1'b1, "before the hits");
+    expect_occupied(1'b0, "before the hits");
     drive(1'b1, 100, 1, 1'b0, 0);
     idle(1);
-    expect_flags_clear(1'b0, "after a hit of bin 100");
+    expect_occupied(1'b1, "after a hit of bin 100");
     drive(1'b1, 256 + 101, 2, 1'b0, 0);
     wait_quiet();
-    expect_flags_clear(1'b0, "with bins 100 and 101 occupied");
+    expect_occupied(1'b1, "with bins 100 and 101 occupied");
     for (int bin = 100; bin <= 103; bin++) begin
       drive(1'b0, 0, 1, 1'b1, bin);
       wait_quiet();
-      expect_flags_clear(bin == 103 ? 1'b1 : 1'b0, $sformatf("after the close of bin %0d", bin));
+      expect_occupied(bin == 103 ? 1'b0 : 1'b1, $sformatf("after the close of bin %0d", bin));
     end
     check_memory("flags cleared by closes");
   endtask
@@ -331,7 +331,7 @@ module accum_bank_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    expect_flags_clear(1'b1, "after reset");
+    expect_occupied(1'b0, "after reset");
     while (sweeping) begin
       @(negedge clk);
     end
@@ -403,7 +403,7 @@ module accum_bank_tb;
     $display("restart: flush and sweep with bins occupied");
     drive(1'b1, 256 + 110, 3, 1'b0, 0);
     wait_quiet();
-    expect_flags_clear(1'b0, "after a hit of bin 110");
+    expect_occupied(1'b1, "after a hit of bin 110");
     @(negedge clk);
     flush = 1'b1;
     sweep_start = 1'b1;
@@ -412,7 +412,7 @@ module accum_bank_tb;
     sweep_start = 1'b0;
     model_clear();
     @(negedge clk);
-    expect_flags_clear(1'b1, "after the flush");
+    expect_occupied(1'b0, "after the flush");
     while (sweeping) begin
       @(negedge clk);
     end
@@ -423,7 +423,7 @@ module accum_bank_tb;
     wait_quiet();
     check_memory("hit after restart");
 
-    $display("flags_clear: %0d mismatches against the flags", flags_errors);
+    $display("occupied: %0d mismatches against the flags", flags_errors);
     $display("FIGURE closes %0d", dones);
     if (errors == 0 && dones == markers) begin
       $display("accum_bank_tb: %0d closes, %0d errors", dones, errors);

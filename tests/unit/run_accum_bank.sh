@@ -39,7 +39,7 @@ if [ "$status" -eq 2 ]; then
 fi
 grep -q "^1 passed, 0 failed" "$build/accum_bank_run.log"
 
-# Load flags_clear from the present flags instead of the next ones, which
+# Load occupied from the present flags instead of the next ones, which
 # makes it one edge late, and expect the flags check to fail.
 echo "accum_bank unit test: fault flags_late in accum_bank.sv"
 copy="$build/flags_late.rtl"
@@ -51,14 +51,14 @@ import sys
 from pathlib import Path
 path = Path(sys.argv[1])
 text = path.read_text()
-original = "flags_clear <= flags_next == '0;"
+original = "occupied <= flags_next != '0;"
 if text.count(original) != 1:
     sys.exit(f"accum_bank unit test: '{original}' is not found once in {path.name}")
-path.write_text(text.replace(original, "flags_clear <= flags == '0;"))
+path.write_text(text.replace(original, "occupied <= flags != '0;"))
 PYTHON
 unit_run flags_late "$copy" || true
-if grep -q "^ERROR: flags_clear" "$build/flags_late_run.log" && grep -q "^0 passed, 1 failed" "$build/flags_late_run.log"; then
-  echo "accum_bank unit test: fault flags_late caught: $(grep -m 1 '^ERROR: flags_clear' "$build/flags_late_run.log")"
+if grep -q "^ERROR: occupied" "$build/flags_late_run.log" && grep -q "^0 passed, 1 failed" "$build/flags_late_run.log"; then
+  echo "accum_bank unit test: fault flags_late caught: $(grep -m 1 '^ERROR: occupied' "$build/flags_late_run.log")"
 else
   echo "accum_bank unit test: fault flags_late was not caught, see $build/flags_late_run.log"
   echo "0 passed, 1 failed"
