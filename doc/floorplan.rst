@@ -388,9 +388,10 @@ read pointers sit at the root of the free clock with small groups behind
 them. Their enables come from registers of the late, gated trees, so the
 clock balance cannot put their delay below them, and on the layout of
 ``runs/015-quiet-close.rst`` it put 32 delay cells ahead of them, on nets
-that switch in every cycle. Those chains draw more than the gates save
-(0.20 mW more in the root trunk at idle), so these groups must stay out of
-the balance, or the gates must go.
+that switch in every cycle. Those chains drew more than the gates save
+(0.20 mW more in the root trunk at idle), so such a gate now takes its
+clock from a late net of the free registers' tree instead (section Tree),
+which switches in every cycle anyway.
 
 At partial load the trees behind the gates that open with any traffic
 switch as at full load: the macro branch behind the memory gate and the
@@ -418,10 +419,31 @@ chain of delay cells at the entry of their group, placed below the gate that
 opens for them, so that the chain switches only when that gate is open. Groups
 within 0.25 ns of the latest group of their gate are left as they are, and
 hold repair covers the rest. The free registers are balanced the same way at
-the root. The receive tree is not balanced. Its capture registers clock ahead
-of the FIFO words by about half a nanosecond, and a few hold buffers on the
-capture outputs cost less than delay cells that switch at 100 MHz in every
-load.
+the root. A gate on the root whose enable cannot spare its group's delay
+gets no chain in front of it, since that chain would switch in every cycle.
+Once the root is balanced, the gate's clock pin moves to the net of the free
+registers' tree that arrives when the gate needs its edge, the latest
+group's arrival less the gate's own delay to its registers: a net within
+500 um, up to 1 ns early or 0.25 ns late, with room under the fanout of
+eight, 100 um of wire counting as 0.25 ns of earliness. Repeaters left
+without loads go, and a group still more than 0.25 ns early takes a short
+chain, below its gate where the enable can spare it. The clk inputs of the
+three clock muxes, which carry the test clock in shift mode and switch in
+every cycle of functional mode too, take a net of that tree the same way
+before any chain makes up the rest.
+
+The receive tree is not balanced against the others. The receive unit gate
+opens with the link clock, so its tree switches at 100 MHz in every load.
+The tree builder's H-tree for it spanned both port edges, whose capture
+registers sit beside their pads 800 um apart, and on the routed layout of
+``runs/015`` it drew 0.62 mW at idle in 69 buffers. The tree stage therefore
+rebuilds it from its sinks alone: the registers and word gates are bisected
+along the longer side into leaves of at most eight, each driven by an
+``sg13g2_buf_4`` at its middle, the leaves are grouped in fours under an
+``sg13g2_buf_8``, and those hang on one ``sg13g2_buf_8`` beside the gate.
+The capture registers clock ahead of the FIFO words, and a few hold buffers
+on the capture outputs cost less than delay cells that switch at 100 MHz in
+every load.
 
 The divider takes its own branch from the root buffer. The half-rate
 registers clock a clock-to-output, the mux and their own tree after the

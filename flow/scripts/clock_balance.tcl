@@ -115,7 +115,11 @@ proc insert_delay {iterm delay {pins ""}} {
 
 # Delay a group at its entry, or below its gate where the enable can spare it
 # A chain after a gate switches only while the gate is open. It moves the gate's clock edge earlier against its
-# enable by the chain's delay, so the chain goes there only if the enable keeps 0.3 ns of setup slack.
+# enable by the chain's delay, so the chain goes there only if the enable keeps 0.3 ns of setup slack. A gate on
+# a root net whose enable cannot spare the delay is left for later: a chain in front of it would switch in every
+# cycle, so it takes its clock from a late point of the free registers' tree instead (tap_late below).
+set ::balancing_roots 0
+set ::deferred {}
 proc delay_entry {iterm delay} {
   set inst [$iterm getInst]
   if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -128,8 +132,108 @@ proc delay_entry {iterm delay} {
       incr ::delay_below
       return
     }
+    if {$::balancing_roots} {
+      if {[lsearch -exact $::deferred $inst] < 0} { lappend ::deferred $inst }
+      return
+    }
   }
   insert_delay $iterm $delay
+}
+
+# Clock loads of a net, without its driver
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+# Mean arrival at a net's loads
+proc net_arrival {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend leaves $iterm }
+  }
+  return [mean_arrival $leaves]
+}
+
+# Nets of the free registers' tree that can clock a late group
+# Each root entry that is a repeater holds only registers below it, and every net of its subtree, the delay
+# chain at its head included, switches in every cycle anyway. A net that drives a macro pin or anything but
+# repeaters and register clock pins is left out.
+proc tap_nets {root} {
+  set candidates {}
+  foreach entry [clock_entries $root] {
+    set inst [[lindex $entry 0] getInst]
+    if {![is_repeater $inst]} continue
+    foreach net [tree_nets [output_net $inst]] {
+      set usable 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock] || [is_gate $load] ||
+            (![is_repeater $load] && [[$iterm getMTerm] getName] ne "CLK")} { set usable 0 }
+      }
+      set arrival [net_arrival $net]
+      if {$usable && $arrival ne ""} { lappend candidates [list $net $arrival] }
+    }
+  }
+  return $candidates
+}
+
+# Remove repeaters left without loads, from a net up the tree
+proc prune_net {net} {
+  while {$net ne "NULL" && [load_count $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::pruned
+    set net $input
+  }
+}
+
+# Clock a pin from a net of the free registers' tree that arrives when the pin needs its edge
+# The net may arrive up to 1 ns early or 0.25 ns late, the balance's own tolerance, has a pin within reach and
+# keeps the fanout of eight. Of those the one with the least cost wins, counting 100 um of wire to the net's
+# nearest pin as 0.25 ns of earliness, which a short chain makes up afterwards, and lateness at full weight.
+# Returns 0 if no net qualifies.
+set ::tapped 0
+set ::pruned 0
+proc tap_late {iterm needed candidates reach} {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_cost ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    if {$arrival > $needed + 0.25 || $arrival < $needed - 1.0 || [load_count $net] >= 8} continue
+    set distance ""
+    foreach pin [$net getITerms] {
+      set pin_distance [distance $pin $x $y]
+      if {$distance eq "" || $pin_distance < $distance} { set distance $pin_distance }
+    }
+    if {$distance eq "" || $distance > $reach} continue
+    set cost [expr {[ord::dbu_to_microns $distance] / 100.0 * 0.25 + abs($needed - $arrival)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { return 0 }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $best
+  prune_net $old
+  incr ::tapped
+  puts [format "clock balance: %s/%s clocked from %s, %.0f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  return 1
 }
 
 # Bring every entry of a net up to its latest one
@@ -271,6 +375,96 @@ foreach mux {u_mux_rx u_mux_spi u_mux_half} {
   }
 }
 
+# Rebuild the receive unit gate's tree from its sinks
+# The receive gate opens with the link clock, so its tree switches at 100 MHz in every load, idle included. The
+# tree builder's H-tree for it spans the two port edges, whose capture registers sit beside their pads 800 um
+# apart, and the far-load split then hung them on 59 leaf buffers: 0.62 mW at idle on the routed layout of
+# runs/015. The tree is not balanced against any other, so it is rebuilt from its sinks alone: the sinks are
+# bisected along the longer side into leaves of at most eight, each driven by an sg13g2_buf_4 at its middle,
+# the leaves in fours into branches under an sg13g2_buf_8, and the branches hang on one sg13g2_buf_8 beside
+# the gate.
+proc bisect {items size} {
+  set count [llength $items]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set first [expr {min($count, ($parts / 2) * $size)}]
+  return [concat [bisect [lrange $items 0 [expr {$first - 1}]] $size] [bisect [lrange $items $first end] $size]]
+}
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+proc group_middle {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+proc rebuild_tree {gate} {
+  set top_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set repeaters {}
+  set nets [list $top_net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend repeaters $inst
+        lappend nets [output_net $inst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks { $iterm disconnect }
+  foreach inst $repeaters { odb::dbInst_destroy $inst }
+  foreach net [lrange $nets 1 end] { odb::dbNet_destroy $net }
+  set items [lmap iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    list $x $y $iterm
+  }]
+  set name [string map {. _} [$gate getName]]
+  set leaves {}
+  foreach group [bisect $items 8] {
+    lassign [group_middle $group] x y
+    set buffer [new_clock_buffer sg13g2_buf_4 clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
+    foreach item $group { [lindex $item 2] connect [output_net $buffer] }
+    lappend leaves [list $x $y [$buffer findITerm A]]
+  }
+  set branches {}
+  foreach group [bisect $leaves 4] {
+    lassign [group_middle $group] x y
+    set buffer [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_branch_[llength $branches] $x $y]
+    foreach item $group { [lindex $item 2] connect [output_net $buffer] }
+    lappend branches [$buffer findITerm A]
+  }
+  lassign [$gate getLocation] x y
+  set root [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_root [expr {$x + 10000}] $y]
+  foreach iterm $branches { $iterm connect [output_net $root] }
+  [$root findITerm A] connect $top_net
+  global_connect
+  puts "clock balance: tree of [$gate getName] rebuilt, [llength $sinks] sinks on [llength $leaves] leaves,\
+    [llength $branches] branches, [llength $repeaters] repeaters removed"
+}
+foreach inst [$block getInsts] {
+  if {[string match "*u_clock_reset.u_gate_rx.*" [$inst getName]] && [is_gate $inst]} { rebuild_tree $inst }
+}
+
 # Shorten the long leaf wires and split the wide nets
 set split 0
 set branched 0
@@ -305,9 +499,40 @@ foreach pass {1 2} {
   }
   estimate_parasitics -placement
   set moved 0
-  foreach root $balanced_roots { incr moved [balance_net $root 0.25] }
-  puts "clock balance: pass $pass, roots, $moved groups delayed"
+  foreach root $balanced_roots {
+    # Only gates of clk itself may take a net of its free registers' tree
+    set ::balancing_roots [expr {$root eq $root_net}]
+    incr moved [balance_net $root 0.25]
+  }
+  set ::balancing_roots 0
+  puts "clock balance: pass $pass, roots, $moved groups delayed or left for a late clock"
 }
+
+# Clock the gates left for later from the free registers' tree
+# Each such gate needs its clock edge the gate and its own tree's delay ahead of the latest group of the root,
+# which the free registers' tree passes on its way to its registers.
+estimate_parasitics -placement
+set target ""
+foreach entry [clock_entries $root_net] {
+  lassign $entry iterm leaves
+  if {[lsearch -exact $::deferred [$iterm getInst]] >= 0} continue
+  set mean [mean_arrival $leaves]
+  if {$mean ne "" && ($target eq "" || $mean > $target)} { set target $mean }
+}
+set candidates [tap_nets $root_net]
+puts "clock balance: [llength $::deferred] gates left for a late clock, [llength $candidates] nets of the free registers' tree, latest group at $target ns"
+foreach gate $::deferred {
+  set clock_pin [$gate findITerm CLK]
+  set own [expr {[mean_arrival [gate_leaves $gate]] - [get_property [sta_pin $clock_pin] arrival_max_rise]}]
+  tap_late $clock_pin [expr {$target - $own}] $candidates [ord::microns_to_dbu 500]
+}
+estimate_parasitics -placement
+foreach gate $::deferred {
+  set short [expr {$target - [mean_arrival [gate_leaves $gate]]}]
+  puts [format "clock balance: %s registers %.3f ns ahead of the latest group" [$gate getName] $short]
+  if {$short > 0.25} { delay_entry [$gate findITerm CLK] $short }
+}
+puts "clock balance: $::tapped pins clocked from the free registers' tree, $::pruned repeaters left without loads removed"
 
 # Clock the divider early
 # The half-rate registers clock a divider clock-to-output, the mux and their own tree after the divider, so
@@ -352,7 +577,8 @@ unset_case_analysis [get_ports test_mode]
 
 # Bring the test clock inputs of the muxes to the core latency
 # In shift mode clk reaches the receive, SPI and half-rate registers through the muxes, so each mux's clk
-# input gets the delay that puts those registers beside the core registers.
+# input gets the delay that puts those registers beside the core registers. A chain there would switch in
+# every cycle of functional mode too, so the input first takes a late net of the free registers' tree.
 set_case_analysis 1 [get_ports test_mode]
 foreach pass {1 2} {
   estimate_parasitics -placement
@@ -364,7 +590,12 @@ foreach pass {1 2} {
       foreach gate $gates { lappend leaves {*}[gate_leaves $gate] }
       set short [expr {$core_mean - [mean_arrival $leaves]}]
       puts [format "clock balance: pass %d, %s test input %.3f ns short" $pass $mux $short]
-      if {$short > 0.05} { insert_delay [$inst findITerm A1] $short }
+      set test_pin [$inst findITerm A1]
+      set arrival [get_property [sta_pin $test_pin] arrival_max_rise]
+      if {$pass == 1 && $short > 0.3 && [tap_late $test_pin [expr {$arrival + $short}] [tap_nets $root_net] [ord::microns_to_dbu 500]]} {
+        continue
+      }
+      if {$short > 0.05} { insert_delay $test_pin $short }
     }
   }
 }

@@ -177,21 +177,40 @@ if {"weak" in $repairs} {
   }
   puts "eco $eco: [llength $resized] weak buffers on paths within 0.3 ns of their limit made larger"
 }
+# Size repair_design's own buffers for their routed wire
+# Inside a round the new nets have no parasitics, so repair_design takes the smallest buffer for a fanout
+# split. On the rebuild of runs/015 two such sg13g2_buf_1 cells of round 5, each driving eight loads, reached
+# 351 and 323 fF against 300 fF once routed, so in the last round ('sized'), which no later round extracts
+# again, every buffer that the step adds takes sg13g2_buf_4.
 if {"design" in $repairs} {
+  set existing [dict create]
+  foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
   log_cmd repair_design -slew_margin 20 -cap_margin 20
+  set strengthened 0
+  foreach inst [expr {"sized" in $repairs ? [$block getInsts] : {}}] {
+    if {[dict exists $existing [$inst getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr strengthened
+    }
+  }
+  puts "eco $eco: $strengthened buffers of repair_design made sg13g2_buf_4"
 }
-# Split the nets that stay over their capacitance limit
+# Split the nets at or near their capacitance limit
 # Inside a round, repair_design sizes a net from its global route estimate, which a long routed net exceeds,
-# and on the rebuild of runs/011 it left two pins over their limit. Each driver still over its limit at this
+# and on the rebuild of runs/011 it left two pins over their limit. Each driver within 5% of its limit at this
 # round's extraction gets a buffer halfway between it and the middle of its loads, which halves the wire that
-# it drives. The output pads' own pad pins carry the board load and are left alone.
+# it drives. The margin covers the round's own rerouting: on the rebuild of runs/015 a register output at
+# 0.60 pF against 0.60 pF went to 602 fF. The output pads' own pad pins carry the board load and macro
+# outputs drive their short pin wires; both are left alone.
 if {"cap" in $repairs} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits
+  report_check_types -max_capacitance -max_count 2000 -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
   set split {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    if {![regexp {^(\S+)/([^/\s]+)\s+(\S+)\s+(\S+)\s+\S+\s+\((VIOLATED|MET)\)} $line -> inst_name pin_name limit cap]} continue
+    if {![string is double -strict $limit] || ![string is double -strict $cap] || $cap < 0.95 * $limit} continue
     # Look the pin up in the database by its instance and pin name; the database escapes bus brackets
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]] }
@@ -200,7 +219,7 @@ if {"cap" in $repairs} {
       puts "eco $eco: capacitance miss at $inst_name/$pin_name not found in the database, left as it is"
       continue
     }
-    if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
+    if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
     set box [$iterm getBBox]
@@ -230,7 +249,7 @@ if {"cap" in $repairs} {
     puts [format "eco %s: %s/%s split by a buffer at (%.1f, %.1f)" $eco $inst_name $pin_name $x $y]
     dict set split [$net getName] 1
   }
-  puts "eco $eco: [dict size $split] nets over their capacitance limit split by a buffer"
+  puts "eco $eco: [dict size $split] nets within 5% of their capacitance limit split by a buffer"
 }
 # Drive the slow nets of the failing paths from a buffer beside their driver
 # repair_timing cannot rebuffer some long nets of small gates (RSZ-0075), and their slew then takes most of a
