@@ -9,9 +9,11 @@ from the review of the revised clock plan (section Clock plan of the
 floorplan), which a reviewer with no part in it worked through with the
 requirements and the plan only. Rows C8 to C15 come from a second such
 review, of the revised clock gating (wakes of their own for the datapath
-units, the bank's control gate and the memory gate), and rows C16 to C22
+units, the bank's control gate and the memory gate), rows C16 to C22
 from a third, of the quiet close (a close without a marker while every
-bank is empty, with the bin and FIFO pointer gates). Each row gives the failing
+bank is empty, with the bin and FIFO pointer gates), and rows C23 to C28
+from a fourth, of the clock tree stage's late taps and rebuilt receive
+tree (section Tree of the floorplan). Each row gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -423,3 +425,54 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Text only. The RTL reduces over ``LAYERS`` banks, and the text now
        says every bank.
      - ``make bench`` at ``LAYERS`` 8
+   * - C23
+     - A tap up to 1 ns early takes that time off the setup of the gate's
+       enable, and a chain below the gate moves only its registers.
+     - serious
+     - No change to the rule. Every timing repair after the tree stage and
+       the sign-off time each enable at its moved pin. On the tree of
+       ``runs/016-free-tree-taps.rst`` the six tapped groups ended between
+       0.06 ns early and 0.31 ns late against the latest group, so no
+       enable lost more than 0.06 ns against a balanced gate.
+     - ``runs/016-free-tree-taps.rst`` (setup in every mode at slow)
+   * - C24
+     - A candidate is timed before the move, and the new wire makes the
+       net and its other loads later than judged.
+     - minor
+     - No change. The stage prints each group's offset after the moves and
+       hold repair covers the paths into a late group. The FIFO B read
+       pointer's group ended 0.31 ns late, 0.06 ns beyond the window.
+     - ``runs/016-free-tree-taps.rst`` (hold at fast in every mode)
+   * - C25
+     - The plan did not say what a pin gets when no net qualifies.
+     - minor
+     - Text only. Such a gate keeps the chain in front of it, as before
+       the change (the transmitter's pending gate, 3.3 ns, and the receive
+       mux's clk input, 1.7 ns, on the tree of ``runs/016``).
+     - ``runs/016-free-tree-taps.rst``
+   * - C26
+     - The rebuilt receive tree is built by count, with no bound on a
+       leaf's wire or slew, over port edges that the plan put 800 um apart
+       and that could be longer.
+     - minor
+     - No change. The far-load split (150 um) runs after the rebuild, and
+       the doubled spacing is assigned after it. The capture registers of
+       one port span at most 1.2 mm on this floorplan. Clock pin slew is
+       judged by the sign-off at typical (150 ps).
+     - ``runs/016-free-tree-taps.rst`` (clocks and electrical groups)
+   * - C27
+     - The receive mux's clk input keeps a chain that switches in every
+       functional cycle, and the taps change shift-mode hold across the
+       receive, SPI and half-rate domains.
+     - minor
+     - Shift-mode hold is repaired in ECO round 3 and judged at every
+       corner. A gate on the three test inputs, enabled by ``test_mode``,
+       would stop the chain in functional mode and is not built.
+     - ``runs/016-free-tree-taps.rst`` (hold in ``shift``)
+   * - C28
+     - The timer's phase gate, open in every cycle after traffic, might
+       keep its chain because the change picks gates by enable slack.
+     - minor
+     - No fault. Its enable cannot spare the delay, so it is among the
+       tapped gates.
+     - ``runs/016-free-tree-taps.rst`` (clock balance log)

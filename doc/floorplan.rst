@@ -427,15 +427,22 @@ group's arrival less the gate's own delay to its registers: a net within
 500 um, up to 1 ns early or 0.25 ns late, with room under the fanout of
 eight, 100 um of wire counting as 0.25 ns of earliness. Repeaters left
 without loads go, and a group still more than 0.25 ns early takes a short
-chain, below its gate where the enable can spare it. The clk inputs of the
-three clock muxes, which carry the test clock in shift mode and switch in
-every cycle of functional mode too, take a net of that tree the same way
-before any chain makes up the rest.
+chain, below its gate where the enable can spare it. A gate for which no
+net qualifies keeps the chain in front of it, as before. The clk inputs of
+the three clock muxes, which carry the test clock in shift mode and switch
+in every cycle of functional mode too, take a net of that tree the same way
+before any chain makes up the rest. On the tree of
+``runs/016-free-tree-taps.rst`` six of the seven such gates took a net,
+their groups ending between 0.06 ns early and 0.31 ns late against the
+latest group, and the transmitter's pending gate kept a chain of 3.3 ns.
+The SPI and half-rate muxes took a net, and the receive mux kept a chain of
+1.7 ns. Every timing repair after the tree stage times the enables at the
+moved pins.
 
 The receive tree is not balanced against the others. The receive unit gate
 opens with the link clock, so its tree switches at 100 MHz in every load.
 The tree builder's H-tree for it spanned both port edges, whose capture
-registers sit beside their pads 800 um apart, and on the routed layout of
+registers sit beside their pads over up to 1.2 mm, and on the routed layout of
 ``runs/015`` it drew 0.62 mW at idle in 69 buffers. The tree stage therefore
 rebuilds it from its sinks alone: the registers and word gates are bisected
 along the longer side into leaves of at most eight, each driven by an

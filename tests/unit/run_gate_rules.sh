@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}/gate_rules
-tests=${GATE_TESTS:-idle quiet}
+tests=${GATE_TESTS:-idle quiet partial}
 mkdir -p "$build"
 
 passed=0
