@@ -217,3 +217,27 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.819
+   * - ``016-free-tree-taps``, tree stage trials
+     - clock tree of the RTL with ``occupied``: taps only, then taps and the rebuilt receive tree; power at the tree stage partial 35.6% and 34.9%, idle after traffic 12.5% and 11.5%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``016-free-tree-taps``, extra bench trial
+     - ``signoff run --only lock,design,bench,coverage,mutants`` with the gate rules as a second bench; the mutant check cannot build it on the flat mutated design (ERROR)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``016-free-tree-taps``
+     - ``make signoff`` from a clean checkout (commit 1734168 from the tree stage on), sealed and filled GDS, whole sign-off (SIGNOFF FAIL: electrical, slack, clocks, one item each; open: mutants, top layer); power ratios pass: idle 12.0%, partial 37.9%, idle after traffic 13.5% of 19.05 mW
+     - +0.163 (recovery +0.584)
+     - 0
+     - -0.027 (slow, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.803
