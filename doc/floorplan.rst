@@ -448,9 +448,16 @@ rebuilds it from its sinks alone: the registers and word gates are bisected
 along the longer side into leaves of at most eight, each driven by an
 ``sg13g2_buf_4`` at its middle, the leaves are grouped in fours under an
 ``sg13g2_buf_8``, and those hang on one ``sg13g2_buf_8`` beside the gate.
-The capture registers clock ahead of the FIFO words, and a few hold buffers
-on the capture outputs cost less than delay cells that switch at 100 MHz in
-every load.
+Registers and word gates take leaves and branches of their own. The
+sign-off wants each port register within 0.5 ns of the mean arrival of all
+registers of its clock, which for ``rx_clk`` is set by the 1,076 FIFO words
+behind their word gates. On the layout of ``runs/016`` the rebuilt tree put
+the capture registers 0.76 ns ahead of that mean, so the register branches
+now take a chain of the difference (0.77 ns at the tree stage, leaving
+0.08 ns), and the capture chains' hold sizing follows it. The capture
+registers still clock a little ahead of the FIFO words, and a few hold
+buffers on the capture outputs cost less than delay cells that switch at
+100 MHz in every load.
 
 The divider takes its own branch from the root buffer. The half-rate
 registers clock a clock-to-output, the mux and their own tree after the

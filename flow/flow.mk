@@ -89,7 +89,8 @@ route: global-route
 # capacitance and setup at the slow corner, and hold at both corners with the slow corner's setup slack in
 # view. Round 2 repairs, at the fast corner alone, the hold of
 # the paths from and to clk_half, which a session with both corners times wrongly. Round 3 repairs hold in
-# shift mode at the fast corner. Round 4 repeats round 1 with buffers on the slow nets of the paths that
+# shift mode at both corners, since a scan link missed at the slow corner alone in runs/016 (shift mode has no
+# clk_half). Round 4 repeats round 1 with buffers on the slow nets of the paths that
 # remain, since repair_timing cannot rebuffer nets that were routed again (RSZ-0074). Round 5 extracts
 # round 4's wires, strengthens weak buffers again and repairs slew and capacitance, splitting any net that
 # repair_design leaves over its limit, since round 4 repairs against the wires of round 3 and its own routing
@@ -113,7 +114,7 @@ eco: route
 	$(call run_step,eco,$(ECO_INPUTS),route,6_1_fill.odb,\
 	  $(call ECO_ROUND,1,func,both,5_route.odb,5_4_eco_1.odb,clock receive weak design setup hold) && \
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,half hold) && \
-	  $(call ECO_ROUND,3,shift,fast,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
+	  $(call ECO_ROUND,3,shift,both,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
 	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive weak design heavy resize setup hold) && \
 	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design sized cap heavy_first setup heavy hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)

@@ -372,14 +372,22 @@ by 1.07 mW and idle by 0.79 mW, so all three ratios now hold with 2.1 to
 Misses and next steps
 ---------------------
 
-- Port skew of ``rx_clk``: a chain at the top of the branches that hold
-  the capture registers in the rebuilt receive tree, sized at the tree
-  stage so that they sit within 0.25 ns of the clock's mean arrival. The
-  chain would switch at 100 MHz in every load (about 5 uW a cell).
-- Capacitance: round 5's split should skip a macro output only while it
-  is under its limit.
-- Hold in ``shift`` at slow: a hold repair of ``shift`` at the slow corner
-  in round 5, or a round of its own.
-- None of the three is built, so the whole back end must run again.
+The fixes of the three misses are in the flow of the commit that follows
+this record, and none of them is built on a final layout yet:
+
+- Port skew of ``rx_clk``: the rebuilt receive tree gives registers and
+  word gates branches of their own, and the register branches take a chain
+  that brings the capture registers to the clock's mean arrival. On the
+  placement of this run the tree stage measured them 0.773 ns ahead, put
+  a chain on each of the two register branches and measured 0.075 ns
+  (a tree stage run in a scratch folder, not kept). The chains switch at
+  100 MHz in every load (about 5 uW a cell).
+- Capacitance: the 5% split of round 5 takes macro outputs too. On round
+  5's own extraction of this run, ``A_DOUT[3]`` of bank 5 read 67.8 fF and
+  ``A_DOUT[7]`` of bank 3 64.6 fF, both over 64 fF, and the split had left
+  them alone as macro pins.
+- Hold in ``shift`` at slow: round 3 repairs ``shift`` hold at both
+  corners instead of the fast one alone (``shift`` has no ``clk_half``, so
+  the two-corner hazard of that clock does not arise).
 - ``signoff run --release`` was not run: the recorded run fails three
   groups, and the release bars would fail the two open rows as well.

@@ -440,18 +440,27 @@ proc rebuild_tree {gate} {
   }]
   set name [string map {. _} [$gate getName]]
   set leaves {}
-  foreach group [bisect $items 8] {
-    lassign [group_middle $group] x y
-    set buffer [new_clock_buffer sg13g2_buf_4 clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
-    foreach item $group { [lindex $item 2] connect [output_net $buffer] }
-    lappend leaves [list $x $y [$buffer findITerm A]]
-  }
   set branches {}
-  foreach group [bisect $leaves 4] {
-    lassign [group_middle $group] x y
-    set buffer [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_branch_[llength $branches] $x $y]
-    foreach item $group { [lindex $item 2] connect [output_net $buffer] }
-    lappend branches [$buffer findITerm A]
+  foreach kind {register gate} {
+    set kind_items [lmap item $items {
+      expr {[is_gate [[lindex $item 2] getInst]] == ($kind eq "gate") ? $item : [continue]}
+    }]
+    if {![llength $kind_items]} continue
+    set kind_leaves {}
+    foreach group [bisect $kind_items 8] {
+      lassign [group_middle $group] x y
+      set buffer [new_clock_buffer sg13g2_buf_4 clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
+      foreach item $group { [lindex $item 2] connect [output_net $buffer] }
+      lappend leaves [list $x $y [$buffer findITerm A]]
+      lappend kind_leaves [list $x $y [$buffer findITerm A]]
+    }
+    foreach group [bisect $kind_leaves 4] {
+      lassign [group_middle $group] x y
+      set buffer [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_branch_[llength $branches] $x $y]
+      foreach item $group { [lindex $item 2] connect [output_net $buffer] }
+      lappend branches [$buffer findITerm A]
+      if {$kind eq "register"} { lappend ::register_branches [$buffer findITerm A] }
+    }
   }
   lassign [$gate getLocation] x y
   set root [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_root [expr {$x + 10000}] $y]
@@ -461,6 +470,7 @@ proc rebuild_tree {gate} {
   puts "clock balance: tree of [$gate getName] rebuilt, [llength $sinks] sinks on [llength $leaves] leaves,\
     [llength $branches] branches, [llength $repeaters] repeaters removed"
 }
+set ::register_branches {}
 foreach inst [$block getInsts] {
   if {[string match "*u_clock_reset.u_gate_rx.*" [$inst getName]] && [is_gate $inst]} { rebuild_tree $inst }
 }
@@ -475,6 +485,34 @@ foreach root $roots {
   }
 }
 puts "clock balance: $split buffers added for far clock loads, $branched for nets over fanout 8"
+
+# Bring the receive capture registers to the receive clock's mean
+# The clock check wants each port register within 0.5 ns of the mean arrival of all registers of its clock, which
+# for the receive clock is that of the FIFO words behind their word gates. The rebuilt tree's register branches
+# get the difference as a chain, which the capture chains' hold sizing then follows.
+proc all_leaves {net} {
+  lassign [clock_loads $net] gates leaves
+  foreach gate $gates { lappend leaves {*}[gate_leaves $gate] }
+  return $leaves
+}
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[string match "*u_clock_reset.u_mux_rx.*" [$inst getName]]} { set rx_leaves [all_leaves [output_net $inst]] }
+}
+set port_leaves [lmap iterm $rx_leaves {
+  expr {[regexp {u_rx_port_[ab]\.capture_} [[$iterm getInst] getName]] ? $iterm : [continue]}
+}]
+set late [expr {[mean_arrival $rx_leaves] - [mean_arrival $port_leaves]}]
+puts [format "clock balance: receive capture registers %.3f ns ahead of the receive clock's mean, %d register branches" \
+  $late [llength $::register_branches]]
+if {$late > 0.1} {
+  foreach iterm $::register_branches { insert_delay $iterm $late }
+  estimate_parasitics -placement
+  puts [format "clock balance: receive capture registers %.3f ns ahead of the receive clock's mean with the chains" \
+    [expr {[mean_arrival $rx_leaves] - [mean_arrival $port_leaves]}]]
+}
+unset_case_analysis [get_ports test_mode]
 
 # Measure the functional trees alone
 # The receive tree is left unbalanced. Its capture registers clock ahead of the FIFO words, which costs a few

@@ -201,8 +201,8 @@ if {"design" in $repairs} {
 # and on the rebuild of runs/011 it left two pins over their limit. Each driver within 5% of its limit at this
 # round's extraction gets a buffer halfway between it and the middle of its loads, which halves the wire that
 # it drives. The margin covers the round's own rerouting: on the rebuild of runs/015 a register output at
-# 0.60 pF against 0.60 pF went to 602 fF. The output pads' own pad pins carry the board load and macro
-# outputs drive their short pin wires; both are left alone.
+# 0.60 pF against 0.60 pF went to 602 fF, and on that of runs/016 two SRAM outputs over their 64 fF, left
+# alone as macro pins, stayed over. The output pads' own pad pins carry the board load and are left alone.
 if {"cap" in $repairs} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_count 2000 -digits 4 -no_line_splits
@@ -219,7 +219,7 @@ if {"cap" in $repairs} {
       puts "eco $eco: capacitance miss at $inst_name/$pin_name not found in the database, left as it is"
       continue
     }
-    if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    if {[string match "sg13g2_IOPad*" [[$inst getMaster] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
     set box [$iterm getBBox]
