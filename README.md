@@ -53,10 +53,12 @@ same.
 Figures come from the clean rebuild of `runs/016-free-tree-taps.rst`:
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone with an
 empty build folder, synthesized and placed at commit 7aeaebe and built from
-the clock tree stage on at commit 1734168 (the flow of this commit), with
-the whole `signoff run` recorded in `runs/signoff.csv` and the own checks
-run with `make own-scripts own-scripts-faults` on the same layout. Rows
-that name another run come from it.
+the clock tree stage on at commit 1734168, with the whole `signoff run`
+recorded in `runs/signoff.csv` and the own checks run with `make
+own-scripts own-scripts-faults` on the same layout. Rows that name another
+run come from it. Commit 1312ac8 then changed the tree stage and two ECO
+rounds to fix the three misses below; that flow has not yet reached a final
+layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -151,14 +153,16 @@ Open:
   rebuilt receive tree clocks the 34 capture registers at 2.47 to 2.89 ns,
   while the FIFO words behind their word gates keep about 3.3 ns, so the
   capture registers sit up to 0.76 ns from the clock's mean of 3.23 ns
-  (limit 0.5 ns). The tree stage needs a chain at the top of the capture
-  registers' branches. Not built.
+  (limit 0.5 ns). Commit 1312ac8 gives the capture registers' branches a
+  chain of the difference (0.075 ns left at the tree stage); not yet built
+  to a final layout.
 - Capacitance: `A_DOUT[3]` of bank 5's SRAM drives 67.8 fF against 64 fF
-  at slow. Round 5's split now leaves macro outputs alone, which it should
-  do only while they are under their limit. Not built.
+  at slow. Round 5's split left macro outputs alone, and two were over their
+  limit on its own extraction. Commit 1312ac8 splits them too; not yet
+  built.
 - Hold in `shift` at slow: one scan link from a FIFO A word to a bank 2
-  register misses by 27 ps. No ECO round repairs `shift` hold at slow.
-  Not built.
+  register misses by 27 ps. No ECO round repaired `shift` hold at slow;
+  commit 1312ac8 makes round 3 repair it at both corners. Not yet built.
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
   17 of 20 in control logic, the same draw and survivors on the RTL with
   `occupied`. The five survivors change nothing at the chip's pins
