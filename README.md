@@ -32,7 +32,8 @@ netlist: idle 12.0%, idle after traffic 13.5% and partial load 37.9% of
 19.05 mW. This is not release 1.0.
 
 The RTL was frozen at commit 9e39ab8 and changed under the freeze three
-times, the first two with a power table as their reason. Commit 5d87d0b
+times: twice with a power table as the reason, and once to correct the
+flag that the second change added. Commit 5d87d0b
 (`runs/010-clock-rebuild.rst`) gave the ingest, accumulation and window
 gates wakes of their own, handled a close of empty bins on a bank's control
 gate, and added a gate for the window settings and a memory gate at the
