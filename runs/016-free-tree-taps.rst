@@ -391,3 +391,8 @@ this record, and none of them is built on a final layout yet:
   the two-corner hazard of that clock does not arise).
 - ``signoff run --release`` was not run: the recorded run fails three
   groups, and the release bars would fail the two open rows as well.
+- ``make signoff`` then ran its own checks again in sequence, in its own
+  build folder, with the same results and every fault case caught, and
+  ended with exit 2 at 23:48 UTC, 4 h 40 min after synthesis started, on
+  the failing ``signoff run`` (the tree stage trials of the same folder
+  included).
