@@ -459,7 +459,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
        the doubled spacing is assigned after it. The capture registers of
        one port span at most 1.2 mm on this floorplan. Clock pin slew is
        judged by the sign-off at typical (150 ps).
-     - ``runs/016-free-tree-taps.rst`` (clocks and electrical groups)
+     - ``runs/016-free-tree-taps.rst`` (clocks and electrical groups);
+       ``runs/017-capture-chains.rst`` (both groups pass with the capture
+       chains)
    * - C27
      - The receive mux's clk input keeps a chain that switches in every
        functional cycle, and the taps change shift-mode hold across the
@@ -468,7 +470,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - Shift-mode hold is repaired in ECO round 3 and judged at every
        corner. A gate on the three test inputs, enabled by ``test_mode``,
        would stop the chain in functional mode and is not built.
-     - ``runs/016-free-tree-taps.rst`` (hold in ``shift``)
+     - ``runs/016-free-tree-taps.rst`` (hold in ``shift``);
+       ``runs/017-capture-chains.rst`` (round 3 at both corners, ``shift``
+       hold met at every corner)
    * - C28
      - The timer's phase gate, open in every cycle after traffic, might
        keep its chain because the change picks gates by enable slack.

@@ -454,7 +454,9 @@ registers of its clock, which for ``rx_clk`` is set by the 1,076 FIFO words
 behind their word gates. On the layout of ``runs/016`` the rebuilt tree put
 the capture registers 0.76 ns ahead of that mean, so the register branches
 now take a chain of the difference (0.77 ns at the tree stage, leaving
-0.08 ns), and the capture chains' hold sizing follows it. The capture
+0.08 ns), and the capture chains' hold sizing follows it. On the final
+layout of ``runs/017-capture-chains.rst`` the farthest capture register
+sits 0.28 ns from the mean at the slow corner. The capture
 registers still clock a little ahead of the FIFO words, and a few hold
 buffers on the capture outputs cost less than delay cells that switch at
 100 MHz in every load.

@@ -19,7 +19,9 @@ is timed from 1.08 to 1.32 V and from 3.0 to 3.6 V. Connect every pad of a
 supply, because each side carries at least one of each. The outputs
 (``tx_data``, ``tx_clk``, ``tx_busy`` and ``spi_miso``) are 30 mA pads sized
 for 8 pF of board load. On the bench's full-load workload the chip takes
-55.6 mW, pads included, in the routed ECO run (``runs/008-routed-eco.rst``).
+57.7 mW at the typical corner, pads included (19.3 mW of standard cells,
+25.4 mW of macros and 13.0 mW of pads), on the final layout of
+``runs/017-capture-chains.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +70,7 @@ requires slits in wider TopMetal lines. ``make supply-pads`` follows each pad's
 special wires and vias to its rail in the final database and fails if a pad
 is not joined.
 
-.. list-table:: Straps from each core supply pad to its rail (layout of ``runs/011-wakes-and-memory-gate.rst``)
+.. list-table:: Straps from each core supply pad to its rail (layout of ``runs/011-wakes-and-memory-gate.rst``, the same on ``runs/017-capture-chains.rst``)
    :header-rows: 1
 
    * - Pad
@@ -154,8 +156,8 @@ Timing at the pins
 
 Every output drives 8 pF, the inputs are driven with sharp edges, and the
 slacks carry the 5% derates and the clock uncertainty of the constraints.
-The figures were measured by ``make views`` on the final database of the
-routed ECO run (``runs/008-routed-eco.rst``), with the views' own extraction.
+The figures were measured by ``make views`` on the final database of
+``runs/017-capture-chains.rst``, with the views' own extraction.
 
 .. list-table:: Slack against the port budgets, slow / typical / fast (ns)
    :header-rows: 1
@@ -166,20 +168,20 @@ routed ECO run (``runs/008-routed-eco.rst``), with the views' own extraction.
      - Hold slack
    * - ``rx_*_data``, ``rx_*_frame``
      - change 1.0 to 4.0 ns after rising ``rx_clk``
-     - 0.259 / 2.455 / 3.626
-     - 2.677 / 2.052 / 1.774
+     - 3.331 / 4.282 / 4.786
+     - 1.323 / 1.201 / 1.159
    * - ``tx_data``, ``tx_busy``
      - valid 7.0 ns before rising ``tx_clk``
-     - 1.091 / 1.225 / 1.309
-     - 6.641 / 7.221 / 7.569
+     - 0.260 / 0.796 / 1.115
+     - 6.769 / 7.249 / 7.551
    * - ``spi_cs_n``, ``spi_mosi``
      - change 0 to 45 ns after rising ``spi_sck``
-     - 48.805 / 51.203 / 52.489
-     - 2.252 / 1.254 / 0.724
+     - 46.909 / 49.853 / 51.499
+     - 1.143 / 0.620 / 0.344
    * - ``spi_miso``
      - valid 45 ns before rising ``spi_sck``
-     - 3.794 / 6.075 / 7.195
-     - 4.526 / 2.570 / 1.686
+     - 3.585 / 5.933 / 7.097
+     - 4.691 / 2.681 / 1.763
 
 The trigger beats and ``tx_busy`` change on the rising ``clk`` edge on
 which ``tx_clk`` falls, and both paths run through the same pad type, so
@@ -192,14 +194,14 @@ they leave the chip together. Sample them on the rising edge of ``tx_clk``.
      - ``tx_clk`` falls
      - Beats and ``tx_busy`` change
    * - slow
-     - 10.845 to 12.013
-     - 9.723 to 11.865
+     - 10.654 to 11.803
+     - 9.663 to 12.444
    * - typical
-     - 6.539 to 7.248
-     - 5.873 to 7.390
+     - 6.436 to 7.134
+     - 5.800 to 7.678
    * - fast
-     - 4.370 to 4.846
-     - 3.938 to 5.058
+     - 4.316 to 4.787
+     - 3.871 to 5.177
 
 Front-end senders
 -----------------
