@@ -241,3 +241,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.803
+   * - ``017-capture-chains``
+     - ``make signoff`` from a clean checkout of commit 1312ac8 (resumed at the ECO stage after a session stop; a second clean run without a stop gave the same databases), sealed and filled GDS, whole sign-off SIGNOFF OPEN (27 groups pass; open: mutants, top layer); ``signoff run --release`` FAIL on those two rows only; power ratios pass: idle 12.4%, partial 38.2%, idle after traffic 13.9% of 19.29 mW
+     - +0.169 (recovery +0.520)
+     - 0
+     - +0.008 (fast, ``func``, ``mbist`` and ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.807

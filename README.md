@@ -11,25 +11,30 @@ SRAM macros and about 33,000 standard cells.
 ![Routed chip](doc/layout.png)
 
 The picture shows the routed, sealed and filled chip of the clean rebuild
-in `runs/016-free-tree-taps.rst`: the pad ring with each core supply pad
+in `runs/017-capture-chains.rst`: the pad ring with each core supply pad
 strapped to the core ring, the five macro rows with their Metal5 straps, the
 channels between them, the east column, and the analog keep-out in the
 northeast corner. It is drawn by `flow/scripts/layout_picture.py`
 (`make layout-picture`).
 
 **The design is not signed off.** `make signoff` from a clean checkout
-rebuilds the chip and its whole `signoff run` ends in SIGNOFF FAIL on three
-groups, each on one item: one SRAM output drives 67.8 fF against its 64 fF
-at the slow corner, one scan link misses hold in `shift` at slow by 27 ps,
-and the receive capture registers clock 0.76 ns ahead of the mean arrival
-of `rx_clk` against the 0.5 ns that the clock check allows. Setup, reset
-recovery, hold in `func` and `mbist`, slew, DRC with density, LVS,
-equivalence and the gate-level runs pass. The two open rows are those of
-`signoff/pending`: the mutant score (25 of 30, under the bar of 85%, with
-five survivors that change nothing at the chip's pins) and
-`routing:top_layer`, a tool row. The power ratios hold on the final
-netlist: idle 12.0%, idle after traffic 13.5% and partial load 37.9% of
-19.05 mW. This is not release 1.0.
+rebuilds the chip, and its whole `signoff run` ends in **SIGNOFF OPEN**:
+27 groups pass, setup, hold, slew, capacitance, clock arrival, DRC with
+density, LVS, equivalence and the gate-level runs among them, and the only
+two that do not are the rows of `signoff/pending`. One is the mutant
+score, 25 of 30 against a bar of 26, with five survivors that change
+nothing at the chip's pins. The other is `routing:top_layer`, a tool row:
+the check counts the bond pads' own TopMetal2 pins as signal wires. The
+power ratios hold on the final netlist with the final parasitics: idle
+12.4%, idle after traffic 13.9% and partial load 38.2% of 19.29 mW.
+
+**Release 1.0** is the hand-off of the layout of
+`runs/017-capture-chains.rst`, built from commit 1312ac8 (the later commits
+change no flow input), with this README matching that run's record. It is
+not signed off: `signoff run --release` on the same layout ends in SIGNOFF
+FAIL on the same two rows, which the release bars do not let stay open,
+and passes the other 28 groups, its comparison with `runs/signoff.csv`
+included.
 
 The RTL was frozen at commit 9e39ab8 and changed under the freeze three
 times: twice with a power table as the reason, and once to correct the
@@ -51,54 +56,53 @@ same.
 
 ## Targets
 
-Figures come from the clean rebuild of `runs/016-free-tree-taps.rst`:
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone with an
-empty build folder, synthesized and placed at commit 7aeaebe and built from
-the clock tree stage on at commit 1734168, with the whole `signoff run`
-recorded in `runs/signoff.csv` and the own checks run with `make
-own-scripts own-scripts-faults` on the same layout. Rows that name another
-run come from it. Commit 1312ac8 then changed the tree stage and two ECO
-rounds to fix the three misses below; that flow has not yet reached a final
-layout.
+Figures come from the clean rebuild of `runs/017-capture-chains.rst`:
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of commit
+1312ac8 with an empty build folder, resumed by the same command after the
+session that started it ended in the ECO stage, with the whole `signoff
+run` recorded in `runs/signoff.csv` and the own checks of `make signoff` on
+the same layout. A second fresh clone, run without a stop beside it to the
+sealed and filled GDS, gave the same databases bit for bit. Rows that name
+another run come from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Records per bin at full load | at least 19.9 | 20.00 | `runs/016-free-tree-taps.rst` |
-| Records dropped at full load | 0 | 0 | `runs/016-free-tree-taps.rst` |
-| Hits per bin on one layer | at least 18.9 | 19.01 | `runs/016-free-tree-taps.rst` |
-| Trigger latency, worst bin over all runs, from the bin's close | at most 32 cycles | 24 | `runs/016-free-tree-taps.rst` |
-| Coverage, lines and branches | at least 90% | 97.8%, 97.3% | `runs/016-free-tree-taps.rst` |
-| Mutants caught, all modules and control | 85% and 70% | **25 of 30 (83.3%)**, 17 of 20 (85%); in `signoff/pending` | `runs/016-free-tree-taps.rst` |
-| Standard cells (logic, without synthesis buffers) | about 32,000 | 32,010 at synthesis, 33,598 logic cells in sign-off's count | `runs/002-layers-cell-count.rst`, `runs/016-free-tree-taps.rst` |
-| Die area | at most 8,066,000 um2 | 8,065,600 um2 (2840 um square) | `runs/016-free-tree-taps.rst` |
-| Utilization | 52% at the floorplan | 52.0% at the first synthesis, 51.7% routed | `runs/001-first-placement.rst`, `runs/016-free-tree-taps.rst` |
-| Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 cells, 0 Metal1 to Metal5 shapes in the final GDS (`make keepout-gds`) | `runs/016-free-tree-taps.rst` |
-| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | +0.163 ns in `func` and `mbist`; reset recovery +0.584 ns; +0.797 ns at typical, +1.116 ns at fast; +17.33 ns in `shift` | `runs/016-free-tree-taps.rst` |
-| Hold at slow, typical and fast | at least 0 | `func` and `mbist` +0.195, +0.120, +0.060 ns; `shift` **-0.027** (one endpoint), +0.028, +0.074 ns | `runs/016-free-tree-taps.rst` |
-| Slew, capacitance and fanout limits | none over | **1 pin over its capacitance limit** at slow, in every mode (`A_DOUT[3]` of bank 5's SRAM, 67.8 fF against 64 fF); no slew or fanout miss | `runs/016-free-tree-taps.rst` |
-| Clock arrival at port registers | within 0.5 ns of the clock's mean | **0.76 ns** for the `rx_clk` capture registers at slow in `func` and `mbist` | `runs/016-free-tree-taps.rst` |
-| Insertion delay of the `clk` registers at slow | much shorter than 5.0 ns | **5.98 ns** mean (6.92 ns in `runs/015-quiet-close.rst`), 2.61 ns at fast | `runs/016-free-tree-taps.rst` |
-| Macro clock lead, from the SRAM's pin timing | about 0.9 ns at slow, SRAM pins met at both corners | 0.946 ns at slow, 0.408 ns at fast (`make clock-report`); SRAM pins met, worst setup +0.163 ns at slow, worst hold +0.080 ns at fast (`make sram-timing`) | `runs/016-free-tree-taps.rst` |
-| Clock pin slew at typical | at most 150 ps | 123 ps | `runs/016-free-tree-taps.rst` |
-| Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at global route | `runs/016-free-tree-taps.rst` |
-| Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/016-free-tree-taps.rst` |
-| DRC with density | clean | clean, density included (3 of 3 items) | `runs/016-free-tree-taps.rst` |
-| LVS, equivalence, gate-level simulation | clean | LVS, equivalence and the twelve runs on the final netlist pass | `runs/016-free-tree-taps.rst` |
-| Static IR drop at the workload's power | at most 1.6% | 0.18% at 39.4 mW | `runs/016-free-tree-taps.rst` |
-| IR map at 1.25 times full load, each rail fed at its six pads | at most 2% per rail | VDD 0.566%, VSS 0.434% (`runs/power/ir_map.rst`) | `runs/016-free-tree-taps.rst` |
-| Core supply pads joined to the core grid | 12 of 12 | 12 of 12 (`make supply-pads`) | `runs/016-free-tree-taps.rst` |
-| Idle cell power, from reset (the bench's `idle` run) | at most 15% of full load | 12.0% of 19.05 mW | `runs/016-free-tree-taps.rst` |
-| Idle cell power after traffic, timer aligned (`idle_after`) | at most 15% of full load | 13.5% (2.563 mW; 16.2% in `runs/015-quiet-close.rst`) | `runs/016-free-tree-taps.rst` |
-| Partial-load cell power | at most 40% of full load | 37.9% (7.222 mW; 40.1% in `runs/015-quiet-close.rst`) | `runs/016-free-tree-taps.rst` |
-| Macro enables low at idle | at least 99% of cycles | 100% from reset and after traffic (high in 0.00% of 4,000 cycles each) | `runs/016-free-tree-taps.rst` |
-| Flops behind clock gates | at least 90% | 97.4% of 6,426 | `runs/016-free-tree-taps.rst` |
-| Scan shift, eight chains | every chain shifts | 8 of 8 chains, 6,415 flops, at 40 ns, without delays and with the layout's delays at slow and fast | `runs/016-free-tree-taps.rst` |
-| Memory test on the netlist | passes, and fails on a faulty SRAM | passes without delays and with the layout's delays at slow and fast; a faulty SRAM in bank 5 reads 0x0080 | `runs/016-free-tree-taps.rst` |
-| No unknown control output after reset | 0 samples | 0 of 6,748 samples | `runs/016-free-tree-taps.rst` |
-| TopMetal2 spacing (TM2.bR) | no violation | 0 gaps, 185 wide parts | `runs/016-free-tree-taps.rst` |
-| Pad ring against the pad list | 74 pads match | 74 of 74 (`make pad-list`) | `runs/016-free-tree-taps.rst` |
-| Chip-level sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (electrical, slack, clocks, one item each; open: mutants, `routing:top_layer`) | `runs/016-free-tree-taps.rst` |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | not run on this layout, whose recorded run fails; **SIGNOFF FAIL** on the layout of `runs/014-clean-rebuild.rst` | `runs/014-clean-rebuild.rst` |
+| Records per bin at full load | at least 19.9 | 20.00 | `runs/017-capture-chains.rst` |
+| Records dropped at full load | 0 | 0 | `runs/017-capture-chains.rst` |
+| Hits per bin on one layer | at least 18.9 | 19.01 | `runs/017-capture-chains.rst` |
+| Trigger latency, worst bin over all runs, from the bin's close | at most 32 cycles | 24 | `runs/017-capture-chains.rst` |
+| Coverage, lines and branches | at least 90% | 97.8%, 97.3% | `runs/017-capture-chains.rst` |
+| Mutants caught, all modules and control | 85% and 70% | **25 of 30 (83.3%)**, 17 of 20 (85%); in `signoff/pending` | `runs/017-capture-chains.rst` |
+| Standard cells (logic, without synthesis buffers) | about 32,000 | 32,010 at synthesis, 33,598 logic cells in sign-off's count | `runs/002-layers-cell-count.rst`, `runs/017-capture-chains.rst` |
+| Die area | at most 8,066,000 um2 | 8,065,600 um2 (2840 um square) | `runs/017-capture-chains.rst` |
+| Utilization | 52% at the floorplan | 52.0% at the first synthesis, 51.8% routed | `runs/001-first-placement.rst`, `runs/017-capture-chains.rst` |
+| Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 cells, 0 Metal1 to Metal5 shapes in the final GDS (`make keepout-gds`) | `runs/017-capture-chains.rst` |
+| Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | +0.169 ns in `func` and `mbist`; reset recovery +0.520 ns; +0.796 ns at typical and +1.116 ns at fast (both at `tx_data[5]`); +17.34 ns in `shift` | `runs/017-capture-chains.rst` |
+| Hold at slow, typical and fast | at least 0 | `func` and `mbist` +0.200, +0.130, +0.008 ns; `shift` +0.182, +0.107, +0.008 ns | `runs/017-capture-chains.rst` |
+| Slew, capacitance and fanout limits | none over | none over in any mode or corner; worst SRAM output 46.4 fF at fast against 64 fF | `runs/017-capture-chains.rst` |
+| Clock arrival at port registers | within 0.5 ns of the clock's mean | `rx_clk` 0.276 ns at slow (0.761 ns in `runs/016-free-tree-taps.rst`), 0.186 ns at typical, 0.142 ns at fast | `runs/017-capture-chains.rst` |
+| Insertion delay of the `clk` registers at slow | much shorter than 5.0 ns | **5.94 ns** mean (5.98 ns in `runs/016-free-tree-taps.rst`), 2.58 ns at fast | `runs/017-capture-chains.rst` |
+| Macro clock lead, from the SRAM's pin timing | about 0.9 ns at slow, SRAM pins met at both corners | 0.919 ns at slow, 0.394 ns at fast (`make clock-report`); SRAM pins met, worst setup +0.169 ns at slow, worst hold +0.034 ns at fast (`make sram-timing`) | `runs/017-capture-chains.rst` |
+| Clock pin slew at typical | at most 150 ps | 140 ps | `runs/017-capture-chains.rst` |
+| Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at global route | `runs/017-capture-chains.rst` |
+| Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/017-capture-chains.rst` |
+| DRC with density | clean | clean, density included (3 of 3 items) | `runs/017-capture-chains.rst` |
+| LVS, equivalence, gate-level simulation | clean | LVS, equivalence and the twelve runs on the final netlist pass | `runs/017-capture-chains.rst` |
+| Static IR drop at the workload's power | at most 1.6% | VDD 0.19%, VSS 0.14% at 39.6 mW | `runs/017-capture-chains.rst` |
+| IR map at 1.25 times full load, each rail fed at its six pads | at most 2% per rail | VDD 0.702%, VSS 0.368% (`runs/power/ir_map.rst`) | `runs/017-capture-chains.rst` |
+| Core supply pads joined to the core grid | 12 of 12 | 12 of 12 (`make supply-pads`) | `runs/017-capture-chains.rst` |
+| Idle cell power, from reset (the bench's `idle` run) | at most 15% of full load | 12.4% of 19.29 mW | `runs/017-capture-chains.rst` |
+| Idle cell power after traffic, timer aligned (`idle_after`) | at most 15% of full load | 13.9% (2.687 mW) | `runs/017-capture-chains.rst` |
+| Partial-load cell power | at most 40% of full load | 38.2% (7.365 mW) | `runs/017-capture-chains.rst` |
+| Macro enables low at idle | at least 99% of cycles | 100% from reset and after traffic (high in 0.00% of 4,000 cycles each) | `runs/017-capture-chains.rst` |
+| Flops behind clock gates | at least 90% | 97.4% of 6,426 | `runs/017-capture-chains.rst` |
+| Scan shift, eight chains | every chain shifts | 8 of 8 chains, 6,415 flops, at 40 ns, without delays and with the layout's delays at slow and fast | `runs/017-capture-chains.rst` |
+| Memory test on the netlist | passes, and fails on a faulty SRAM | passes without delays and with the layout's delays at slow and fast; a faulty SRAM in bank 5 reads 0x0080 | `runs/017-capture-chains.rst` |
+| No unknown control output after reset | 0 samples | 0 of 6,748 samples | `runs/017-capture-chains.rst` |
+| TopMetal2 spacing (TM2.bR) | no violation | 0 gaps, 185 wide parts | `runs/017-capture-chains.rst` |
+| Pad ring against the pad list | 74 pads match | 74 of 74 (`make pad-list`, run by `make views`) | `runs/017-capture-chains.rst` |
+| Chip-level sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (27 groups pass; open: mutants, `routing:top_layer`) | `runs/017-capture-chains.rst` |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF FAIL** on the two open rows only (mutants, `routing:top_layer`); 28 groups pass, the record comparison with `runs/signoff.csv` included | `runs/017-capture-chains.rst` |
 
 ## Closed and open
 
@@ -132,16 +136,23 @@ Closed:
   chain that switches in every cycle; the receive gate's tree is rebuilt
   from its sinks. Twice the spacing on the clock nets that switch at idle
   and on the trees behind the gates that open with any traffic.
+- The receive tree gives the capture registers branches of their own with
+  a chain that brings them to the clock's mean arrival: port skew 0.276 ns
+  at slow against 0.5 ns (`runs/017-capture-chains.rst`).
 - The power ratios hold on the final netlist with the final parasitics:
-  idle 12.0%, idle after traffic 13.5% and partial load 37.9% of full load
-  (`runs/016-free-tree-taps.rst`), against 14.8%, 16.2% and 40.1% before.
+  idle 12.4%, idle after traffic 13.9% and partial load 38.2% of full load
+  (`runs/017-capture-chains.rst`; 14.8%, 16.2% and 40.1% in
+  `runs/015-quiet-close.rst`).
 - The back end from RTL through five ECO rounds to a sealed and filled
   GDS, rebuilt by `make signoff` from a clean checkout at 8 threads, with
-  no step done by hand. ECO round 5 sizes its new fanout buffers and
-  splits nets within 5% of their capacitance limit, which cleared the three
-  pins of `runs/015-quiet-close.rst`.
-- Setup closes in every mode and corner (+0.163 ns at slow), reset
-  recovery +0.584 ns, hold in `func` and `mbist` at least +0.060 ns.
+  no step done by hand; a run without a stop gives the same databases bit
+  for bit. ECO round 3 repairs `shift` hold at both corners, and round 5
+  sizes its new fanout buffers and splits every driver within 5% of its
+  capacitance limit, SRAM outputs included.
+- Every group of the sign-off passes but the two rows of
+  `signoff/pending`: setup +0.169 ns at slow, reset recovery +0.520 ns,
+  hold at least +0.008 ns in every mode and corner, no slew, capacitance
+  or fanout miss, DRC with density and LVS clean.
 - The macro lead is set from the routed SRAM pin timing (`make
   sram-timing`), every SRAM pin met at both corners.
 - Hand-off: views (`make views`), power reports for idle, partial and full
@@ -150,43 +161,38 @@ Closed:
 
 Open:
 
-- Port skew of `rx_clk` (clocks group, `func` and `mbist` at slow): the
-  rebuilt receive tree clocks the 34 capture registers at 2.47 to 2.89 ns,
-  while the FIFO words behind their word gates keep about 3.3 ns, so the
-  capture registers sit up to 0.76 ns from the clock's mean of 3.23 ns
-  (limit 0.5 ns). Commit 1312ac8 gives the capture registers' branches a
-  chain of the difference (0.075 ns left at the tree stage); not yet built
-  to a final layout.
-- Capacitance: `A_DOUT[3]` of bank 5's SRAM drives 67.8 fF against 64 fF
-  at slow. Round 5's split left macro outputs alone, and two were over their
-  limit on its own extraction. Commit 1312ac8 splits them too; not yet
-  built.
-- Hold in `shift` at slow: one scan link from a FIFO A word to a bank 2
-  register misses by 27 ps. No ECO round repaired `shift` hold at slow;
-  commit 1312ac8 makes round 3 repair it at both corners. Not yet built.
 - The mutant group catches 25 of 30 over all modules (83.3%, bar 85%) and
-  17 of 20 in control logic, the same draw and survivors on the RTL with
-  `occupied`. The five survivors change nothing at the chip's pins
-  (`tb/MUTANTS.rst`): the count of hits ahead of a close is never loaded
-  with anything but 0 from the pins (the bank's unit test catches it), two
-  flops are loaded with 0 by every edge of a reset, and two mutants change
-  only power (the gate rules of `make bench` catch the ingest enable). The
-  gate rules were tried as a second bench of the sign-off, which the
-  mutant check cannot build, because it writes each mutated design flat.
-  `signoff/pending` lists the row.
+  17 of 20 in control logic, the same draw and survivors since
+  `runs/015-quiet-close.rst`. The five survivors change nothing at the
+  chip's pins (`tb/MUTANTS.rst`): the count of hits ahead of a close is
+  never loaded with anything but 0 from the pins (the bank's unit test
+  catches it), a memory test collar register that is not reset is loaded
+  on every edge before its value can count, a window engine state bit held
+  at 1 only delays the entry into the memory test by two cycles that its
+  exit covers, and two mutants change only power (the gate rules of `make
+  bench` catch the ingest enable). The gate rules were tried as a second bench of the
+  sign-off, which the mutant check cannot build, because it writes each
+  mutated design flat; the check's proof leaves three of the survivors
+  undecided at its limit of 8 timeframes. `signoff/pending` lists the row,
+  and `make ci` runs the group with it open.
 - `routing:top_layer` is a tool row: the check counts the chip's ports,
-  which are the bond pads' own TopMetal2 pins. It was tried again on this
-  layout and still fails on them. `make top-layer` stands in and finds every
-  signal wire on Metal1 to Metal5.
-- The insertion delay is 6.0 ns at the slow corner, longer than the 5.0 ns
+  which are the bond pads' own TopMetal2 pins (54 nets, every one a pad's
+  pin). It was tried again on this layout and still fails on them. `make
+  top-layer` stands in and finds every signal wire on Metal1 to Metal5.
+- The release bars cannot pass while these two rows are open: `signoff
+  run --release` on the layout of release 1.0 fails on them alone.
+- Hold at the fast corner has 8 ps to spare in `func`, `mbist` and
+  `shift`, on the path from the window engine's `word_valid` to the
+  transmitter's `pending_toggle`.
+- The insertion delay is 5.9 ns at the slow corner, longer than the 5.0 ns
   that the clock plan set out to cut. A gate per macro row (review row C15)
   and a gate on the test inputs of the clock muxes (row C27) were not built.
+  36 clock pins read over 150 ps of slew at the slow corner (worst 207 ps);
+  the sign-off judges clock slew at typical, where the worst is 140 ps.
 - The delay-annotated simulations run in Icarus, which reads the timing
   checks of the cell models but does not evaluate them, and state-dependent
   delays are left out (`runs/010-clock-rebuild.rst` lists what was not
   annotated).
-- Release 1.0 is not named. The recorded run fails, so `signoff run
-  --release` was not run on this layout.
 
 ## Using the repository
 
@@ -212,12 +218,13 @@ Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the CI checks: model tests, lock, design, bench, coverage and mutants, flow to global placement with its checks, and the early sign-off run |
 
 The test command is `make ci`, which `.ci/run` calls. The stages of `make
-signoff` from a clean checkout at 8 threads took 2 h 31 min to the sealed
-and filled GDS in `runs/016-free-tree-taps.rst`: 3.5 min to placement, 4.7
-min for the clock tree, 4.8 min for global route, 37.7 min for detailed
-route, 86.5 min for the five ECO rounds and 14 min for finishing, seal ring
-and fill (2 h 43 min in `runs/015-quiet-close.rst`). `signoff run` adds 49
-to 73 min and the own checks about an hour, or less beside it. `make clock-power` splits the clock power
+signoff` from a clean checkout at 8 threads took 2 h 51 min to the sealed
+and filled GDS in `runs/017-capture-chains.rst`, with a second such run
+beside it: 2.8 min to placement, 5.4 min for the clock tree, 7.0 min for
+global route, 39.4 min for detailed route, 102 min for the five ECO rounds
+and 14 min for finishing, seal ring and fill (2 h 31 min alone in
+`runs/016-free-tree-taps.rst`). `signoff run` adds 49 to 73 min and the own
+checks about an hour, or less beside it. `make clock-power` splits the clock power
 by branch after `make power-ratios`, `make idle-after-power` measures idle
 after traffic and `make idle-after-clock-power` splits it by branch, and
 `make timing-cts` reports the clock tree database in every mode and corner.
