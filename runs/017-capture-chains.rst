@@ -58,7 +58,9 @@ stopped once its GDS was sealed and filled. Its databases equal the first
 run's bit for bit at the clock tree, detailed routing and final stages
 (``4_cts.odb``, ``5_route.odb``, ``6_final.odb``). Its ``6_final.gds``
 has the same 19,590,047 records, of which 296 differ, all of them the date
-stamps of the library and structure headers.
+stamps of the library and structure headers. A fresh clone of commit 75decbc,
+given the first run's stage stamps, finds every stage from synthesis to
+seal ring and fill up to date.
 
 .. list-table:: Wall time at 8 threads, each run with the other beside it
    :header-rows: 1

@@ -30,7 +30,8 @@ power ratios hold on the final netlist with the final parasitics: idle
 
 **Release 1.0** is the hand-off of the layout of
 `runs/017-capture-chains.rst`, built from commit 1312ac8 (the later commits
-change no flow input), with this README matching that run's record. It is
+change no flow input), its record landed at commit 75decbc, and this
+README matches that run's record. It is
 not signed off: `signoff run --release` on the same layout ends in SIGNOFF
 FAIL on the same two rows, which the release bars do not let stay open,
 and passes the other 28 groups, its comparison with `runs/signoff.csv`
