@@ -149,7 +149,7 @@ Closed:
   no step done by hand; a run without a stop gives the same databases bit
   for bit. ECO round 3 repairs `shift` hold at both corners, and round 5
   sizes its new fanout buffers and splits every driver within 5% of its
-  capacitance limit, SRAM outputs included.
+  capacitance limit, SRAM outputs included and pads aside.
 - Every group of the sign-off passes but the two rows of
   `signoff/pending`: setup +0.169 ns at slow, reset recovery +0.520 ns,
   hold at least +0.008 ns in every mode and corner, no slew, capacitance
