@@ -13,7 +13,9 @@ units, the bank's control gate and the memory gate), rows C16 to C22
 from a third, of the quiet close (a close without a marker while every
 bank is empty, with the bin and FIFO pointer gates), and rows C23 to C28
 from a fourth, of the clock tree stage's late taps and rebuilt receive
-tree (section Tree of the floorplan). Each row gives the failing
+tree (section Tree of the floorplan), and rows C29 to C35 from a fifth, of
+the clock tree that the tree stage builds itself for release 1.1. Each row
+gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -354,9 +356,13 @@ covers it. Bench runs are named by their ``+test=`` argument.
        closes, so the macro branch and all twenty macro clock pins toggle
        while at most four macros are in use.
      - minor
-     - Open. The memory gate serves idle. Gating each macro row at its tap
-       from the stages ahead of each macro enable would serve partial load.
-     - ``make power-ratios``
+     - Open, not built. The memory gate serves idle. Gating each macro row
+       at its tap from the stages ahead of each macro enable would serve
+       partial load, an RTL change under the locked bench. The fifth
+       review estimates 0.10 to 0.15 mW at partial load for the two or
+       three rows without traffic.
+     - ``make power-ratios``; ``runs/018-short-clock-tree.rst`` (partial
+       ratio of release 1.1)
    * - C16
      - Idle after traffic must be measured on its own, since the idle run
        starts from reset with the timer never aligned. After traffic the
@@ -467,12 +473,15 @@ covers it. Bench runs are named by their ``+test=`` argument.
        functional cycle, and the taps change shift-mode hold across the
        receive, SPI and half-rate domains.
      - minor
-     - Shift-mode hold is repaired in ECO round 3 and judged at every
-       corner. A gate on the three test inputs, enabled by ``test_mode``,
-       would stop the chain in functional mode and is not built.
+     - Closed by the tree of release 1.1. The receive mux's clk input
+       hangs on the clk pad's buffer and takes no chain, since the receive
+       registers already clock later than the core registers in shift mode.
+       Shift-mode hold is repaired at the tree stage and in ECO round 3 and
+       judged at every corner. The gate on the test inputs is not built.
      - ``runs/016-free-tree-taps.rst`` (hold in ``shift``);
        ``runs/017-capture-chains.rst`` (round 3 at both corners, ``shift``
-       hold met at every corner)
+       hold met at every corner); ``runs/018-short-clock-tree.rst`` (clock
+       balance log, test input branch of ``make clock-power``)
    * - C28
      - The timer's phase gate, open in every cycle after traffic, might
        keep its chain because the change picks gates by enable slack.
@@ -480,3 +489,75 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - No fault. Its enable cannot spare the delay, so it is among the
        tapped gates.
      - ``runs/016-free-tree-taps.rst`` (clock balance log)
+   * - C29
+     - The macro taps climb the street over 1.4 mm, so the lower rows' pins
+       could clock up to 1 ns apart from the noise row's, and the lead
+       would differ by that much between macros.
+     - serious
+     - No fault on the built tree. Each band has its own repeated run
+       from the branch root and each macro its own buffer beside its pins,
+       and the clock report reads the spread of the 40 macro clock pins.
+       ``make sram-timing`` times every macro's paths at slow and fast.
+     - ``runs/018-short-clock-tree.rst`` (clock report, SRAM timing)
+   * - C30
+     - The lead of 0.9 ns does not balance read against issue on the SRAM
+       table of runs/011, and the plan says both that the macro branch is
+       spaced and that it is not.
+     - serious
+     - The branch behind the memory gate is spaced (the tree stage's rule
+       for the trees that switch with any traffic), and the sentence in
+       the macro branch section is corrected. The lead stays aimed at
+       1.15 ns at the tree stage. The table is of runs/011 before its ECO,
+       and the sign-off of release 1.0 met every macro path with 0.919 ns.
+       The routed lead and every macro path are read again on release 1.1.
+     - ``runs/018-short-clock-tree.rst`` (SRAM timing, slack group)
+   * - C31
+     - The partial ratio budget does not close when the gated trees get
+       shorter, because the trees behind the unit gates switch at partial
+       load as at full load while the bank-level trees are cut.
+     - serious
+     - Partly. The gates below a unit gate stand beside it, so the long
+       runs sit behind the deepest gate of each path and switch only with
+       that group, and the tree stage is judged with ``make clock-power``
+       and the ratios. The partial ratio of release 1.1 is given against
+       its target.
+     - ``runs/018-short-clock-tree.rst`` (power ratios, clock power by
+       branch)
+   * - C32
+     - The rebuilt receive tree drives a whole die edge of capture
+       registers from leaves of ``sg13g2_buf_4`` and one ``sg13g2_buf_8``
+       over millimetres, beyond the 0.20 ns clock-path limit.
+     - serious
+     - Fixed. Leaves and branches take the larger cell where a pin is over
+       100 um away, every run over 300 um gets repeaters, and the slew
+       repair pass covers the receive nets. ``make clock-slew`` reads every
+       receive tree pin.
+     - ``runs/018-short-clock-tree.rst`` (clock slew check)
+   * - C33
+     - The spread target is undefined for registers offset on purpose
+       (divider, memory test sequencer, synchronizers), and a tolerance
+       of 0.25 ns per level could stack to 1.25 ns.
+     - minor
+     - The spread is read over the functional ``clk`` registers, and the
+       registers outside 0.6 ns are listed by group with their reason in
+       the run record.
+     - ``runs/018-short-clock-tree.rst`` (clock report and offsets)
+   * - C34
+     - In shift mode the receive registers clock later than the core
+       registers, so every scan link from a core register to a receive
+       register is a hold path at the fast corner.
+     - minor
+     - The receive mux's clk input takes the earliest clk there is, and
+       shift-mode hold is repaired with both corners at the tree stage
+       and in ECO round 3. Lockup latches would be an RTL change and are
+       not built.
+     - ``runs/018-short-clock-tree.rst`` (hold in ``shift``)
+   * - C35
+     - The floor is derived for one gate level, while the latest group
+       sits behind three or four, and the repeater spacing of the plan
+       differs from the one of the floor.
+     - minor
+     - The floor is given as the floor of one gate level, with the cost
+       of each further level beside it, from the stage delays of the built
+       tree at one repeater spacing.
+     - ``runs/018-short-clock-tree.rst`` (tree stage trace)

@@ -406,38 +406,136 @@ raise the ratio, and keep the minimum spacing.
 Tree
 ~~~~
 
-``clk`` enters at the south pad and drives one ``sg13g2_buf_16`` beside the
-pad's core pin, so that the pad sees a single short load. A second one halfway
-to the middle of the die drives the far trunks. The tree builder then builds a
-tree below the root and below every clock gate, from ``sg13g2_buf_2`` leaf
-buffers and ``sg13g2_buf_4`` tree buffers, without dummy loads. Each leaf
-buffer drives at most eight clock pins, which is the kit's fanout limit.
+The ``clk`` tree is built by the clock tree stage itself
+(``flow/scripts/clock_tree.tcl``). The tree builder of the flow runs first,
+only to give every gate a net, and its buffers are removed. ``clk`` enters at
+the south pad and drives one ``sg13g2_buf_8`` beside the pad's core pin. A
+trunk of ``sg13g2_buf_16`` repeaters, one every 300 um at most, runs from
+there to a hub buffer at the middle of the gated registers, and the unit
+gates that hold gates of their own (ingest, accumulation, window, memory
+test and register file) stand beside the hub.
 
-The gates form the hierarchy of the specification, so the registers of one
-unit sit behind one to three gates. The registers behind fewer gates get a
-chain of delay cells at the entry of their group, placed below the gate that
-opens for them, so that the chain switches only when that gate is open. Groups
-within 0.25 ns of the latest group of their gate are left as they are, and
-hold repair covers the rest. The free registers are balanced the same way at
-the root. A gate on the root whose enable cannot spare its group's delay
-gets no chain in front of it, since that chain would switch in every cycle.
-Once the root is balanced, the gate's clock pin moves to the net of the free
-registers' tree that arrives when the gate needs its edge, the latest
-group's arrival less the gate's own delay to its registers: a net within
-500 um, up to 1 ns early or 0.25 ns late, with room under the fanout of
-eight, 100 um of wire counting as 0.25 ns of earliness. Repeaters left
-without loads go, and a group still more than 0.25 ns early takes a short
-chain, below its gate where the enable can spare it. A gate for which no
-net qualifies keeps the chain in front of it, as before. The clk inputs of
-the three clock muxes, which carry the test clock in shift mode and switch
-in every cycle of functional mode too, take a net of that tree the same way
-before any chain makes up the rest. On the tree of
-``runs/016-free-tree-taps.rst`` six of the seven such gates took a net,
-their groups ending between 0.06 ns early and 0.31 ns late against the
-latest group, and the transmitter's pending gate kept a chain of 3.3 ns.
-The SPI and half-rate muxes took a net, and the receive mux kept a chain of
-1.7 ns. Every timing repair after the tree stage times the enables at the
-moved pins.
+Insertion delay floor
+^^^^^^^^^^^^^^^^^^^^^
+
+The floor is the delay to the farthest ``clk`` register with one gate level,
+at the slow corner with placement parasitics, from the stage delays of the
+built tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Delay (ns)
+   * - pad input, ``clk`` to the pad's core pin
+     - ``sg13g2_IOPadIn``
+     - 0.43
+   * - pad buffer
+     - ``sg13g2_buf_8``
+     - 0.10
+   * - trunk, about 3.0 mm from the south pad to the north corners of the
+       2112 um core, in 300 um stages of 0.15 ns
+     - ``sg13g2_buf_16``
+     - 1.50
+   * - one gate driving one buffer beside it
+     - ``sg13g2_slgcp_1``
+     - 0.13
+   * - gate drive buffer
+     - ``sg13g2_buf_8``
+     - 0.15
+   * - leaf, eight clock pins within 350 um
+     - ``sg13g2_buf_4``
+     - 0.16
+   * - floor
+     -
+     - 2.47
+
+A tree that is balanced within the spread target puts every register near
+the farthest one, so this is also the floor of the mean. The specification's
+gating has up to four gate levels in series (accumulation unit, bank, bank
+control, group), and each extra level adds its gate and drive buffer, about
+0.3 ns, so the deepest groups sit near 3.4 ns. The bank logic is also spread
+further than the floor assumes: some groups' registers stand 900 um from
+their bank gate, and repeaters that land inside a macro are legalized into
+the street, which lengthens their runs. The extracted wires of the routed
+layout are faster than the placement estimate (0.89 times it on the tree of
+``runs/017-capture-chains.rst``), so the target of 3.5 ns for the routed mean
+is planned as 3.9 ns at the tree stage.
+
+Gates and levels
+^^^^^^^^^^^^^^^^
+
+A unit or bank gate stands at the middle of every register that it gates,
+its own gates' included. A gate below another gate stands beside its
+parent, so that the gate levels follow each other over wires of a few
+micrometres and each register sees one spread tree after its last gate. No
+gate moves further than 250 um from the driver of its enable, or than
+placement had it if that was further, since the enable must settle before
+the gate's clock edge. The gates are legalized before their trees are built.
+
+A gate output drives at most two gate clock pins beside it and one
+``sg13g2_buf_8``, about 20 fF, because the kit has one gate size and its
+output reaches 0.16 ns of transition at 23 fF at the slow corner. The
+buffer drives the rest, through ``sg13g2_buf_16`` buffers at most eight to
+a net where there are more than eight loads.
+
+Below a gate, the register clock pins and the clock pins of gates and muxes
+get separate trees. The registers are halved along the longer side into
+leaves of at most eight pins and 350 um, each with an ``sg13g2_buf_4``
+(``sg13g2_buf_8`` beyond 100 um) at its middle, and the leaves are grouped
+again by eight until at most eight groups remain. Each register group can
+then be delayed at its own leaves without moving the gates. Every wire run
+longer than 300 um gets ``sg13g2_buf_16`` repeaters.
+
+Balance
+^^^^^^^
+
+The balance of ``flow/scripts/clock_balance.tcl`` then brings every group
+within 0.25 ns of the latest group of its gate, level by level from the
+deepest gates up, and the root last. A group is delayed by a chain of delay
+cells below its gate where the gate's enable keeps 0.3 ns of setup slack,
+so that the chain switches only while the gate is open. Each chain ends on
+an ``sg13g2_buf_8``, because a delay cell's own edge is too slow for the
+clock-path limit. A gate on the root whose enable cannot spare the delay
+takes its clock from a net of the free registers' tree that arrives when
+the gate needs its edge, within 500 um, up to 1 ns early or 0.25 ns late.
+The clk inputs of the SPI and half-rate muxes, which carry the test clock
+in shift mode, take such a net in the same way before any chain makes up
+the rest. The receive mux's clk input hangs on the pad buffer itself,
+because the receive tree behind the mux is longer than the core tree, so
+the receive registers clock later than the core registers in shift mode and
+need no chain. Every timing repair after the tree stage times the enables
+at the moved pins.
+
+The registers that clock apart from the balanced groups on purpose are the
+divider and the ``clk_half`` branch (next paragraphs), the memory test
+sequencer behind its own gate, which is balanced only against its memory
+pins, and the reset and mode synchronizers. Their offsets are listed with
+the clock report of the release.
+
+Clock-path transition
+^^^^^^^^^^^^^^^^^^^^^
+
+The SDC of each mode limits the transition on clock paths to 0.20 ns
+(``set_max_transition -clock_path``). The slew of a clock edge adds to the
+clock-to-output of the register it clocks. At the slow corner the kit's
+``sg13g2_sdfrbpq_1`` takes 0.42 ns from an edge of 0.06 ns, the slew of a
+short leaf, and 0.48 ns from one of 0.20 ns (23 fF load), so the limit
+keeps the skew that slews add, which the balance does not see, to about
+65 ps. The limit cannot be tighter than the clock pads allow. The kit's
+``sg13g2_IOPadIn`` has 0.21 ns of fall time at its smallest characterized
+load (24 fF) at the slow corner, so each clock pad drives a single
+``sg13g2_buf_8`` beside its core pin, which keeps the pad's output near
+0.19 ns.
+
+The tree stage keeps every clock net below 0.15 ns with the placement
+estimate. After the tree is built and legalized, a repair pass makes the
+driver of each net over that larger, splits a net of an ``sg13g2_buf_16``
+in two, or puts a buffer beside a gate, logic cell or pad buffer that
+drives one, for up to five passes. ``scripts/clock_slew.tcl`` (``make
+clock-slew``) reads the slew at every pin of the clock tree at each corner
+and mode on the final layout and fails ``make signoff`` where one is over.
 
 The receive tree is not balanced against the others. The receive unit gate
 opens with the link clock, so its tree switches at 100 MHz in every load.
@@ -446,8 +544,10 @@ registers sit beside their pads over up to 1.2 mm, and on the routed layout of
 ``runs/015`` it drew 0.62 mW at idle in 69 buffers. The tree stage therefore
 rebuilds it from its sinks alone: the registers and word gates are bisected
 along the longer side into leaves of at most eight, each driven by an
-``sg13g2_buf_4`` at its middle, the leaves are grouped in fours under an
-``sg13g2_buf_8``, and those hang on one ``sg13g2_buf_8`` beside the gate.
+``sg13g2_buf_4`` at its middle (an ``sg13g2_buf_8`` where a pin is over
+100 um from it), the leaves are grouped in fours under an ``sg13g2_buf_8``
+(``sg13g2_buf_16`` over 100 um), and those hang on one ``sg13g2_buf_8``
+beside the gate, with repeaters on runs over 300 um.
 Registers and word gates take leaves and branches of their own. The
 sign-off wants each port register within 0.5 ns of the mean arrival of all
 registers of its clock, which for ``rx_clk`` is set by the 1,076 FIFO words
@@ -519,9 +619,13 @@ lands on a path whose slow setup cannot pay for it (section Hold repair).
 
 A delay chain at the root of the branch sets the lead with placement
 parasitics. Routing took 0.27 ns off it at the slow corner in ``runs/011``
-(1.031 ns at the tree, 0.760 ns routed), since the register tree's upper nets
-have twice the spacing and the branch has not, so the tree stage aims at
-1.15 ns. No delay cell is needed in the pin fields.
+(1.031 ns at the tree, 0.760 ns routed), when the branch still had the
+minimum spacing, and 0.13 ns on the tree of ``runs/017`` (1.045 ns at the
+tree, 0.919 ns routed), with the branch spaced like the other trees that
+switch with any traffic. The tree stage aims at 1.15 ns. The branch root
+and the band buffers are ``sg13g2_buf_16``, every run up the street and
+out to a macro over 300 um has repeaters, and no delay cell is needed in
+the pin fields.
 
 Hold repair
 ~~~~~~~~~~~

@@ -19,7 +19,7 @@ GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/config.mk
 # backend.mk feeds the stages from the clock tree on.
 CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/clock_structure.tcl flow/scripts/cts_post.tcl \
-  flow/scripts/clock_balance.tcl flow/scripts/clock_root.tcl \
+  flow/scripts/clock_balance.tcl flow/scripts/clock_root.tcl flow/scripts/clock_tree.tcl \
   flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl flow/scripts/input_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl

@@ -38,19 +38,25 @@ SCRIPTS_NETLIST = $(SCRIPTS_BUILD)/netlist.v
 SCRIPTS_CELLS = $(SCRIPTS_BUILD)/cells.v
 EXPECT_FAIL = scripts/expect_fail.sh
 
+# Clock path slew sessions, one for each corner and mode
+CLOCK_SLEW_SESSIONS = $(foreach corner,slow typ fast,$(foreach mode,func shift mbist,clock-slew-$(corner)-$(mode)))
+CLOCK_SLEW_ENV = CLOCK_SLEW_CORNER=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_LIBERTY="$(VIEWS_LIBS_$(1))" \
+  CLOCK_SLEW_SDC=flow/sdc/butterwort_$(2).sdc CLOCK_SLEW_RCX_RULES=$(VIEWS_RCX_RULES) CLOCK_SLEW_CAP_SCALE=$(VIEWS_CAP_$(1))
+
 .PHONY: own-scripts own-scripts-faults scan-shift-sim scan-shift-sim-fault xcheck-sim xcheck-sim-fault \
   xcheck-sim-netlist xcheck-sim-netlist-fault mbist-sim mbist-sim-fault gate-coverage gate-coverage-fault \
   power-ratios power-ratios-fault power-reports ir-map ir-map-fault ir-map-pictures tm2-spacing tm2-spacing-fault \
   keepout-gds keepout-gds-fault top-layer top-layer-fault scan-shift-sim-sdf scan-shift-sim-sdf-fault \
   mbist-sim-sdf mbist-sim-sdf-fault supply-pads supply-pads-fault clock-power idle-after-power \
-  idle-after-power-fault idle-after-clock-power
+  idle-after-power-fault idle-after-clock-power clock-slew clock-slew-fault $(CLOCK_SLEW_SESSIONS)
 
 own-scripts: scan-shift-sim xcheck-sim xcheck-sim-netlist mbist-sim gate-coverage power-ratios idle-after-power \
-  ir-map tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list
+  ir-map tm2-spacing keepout-gds top-layer scan-shift-sim-sdf mbist-sim-sdf supply-pads pad-list clock-slew
 
 own-scripts-faults: scan-shift-sim-fault xcheck-sim-fault xcheck-sim-netlist-fault mbist-sim-fault \
   gate-coverage-fault power-ratios-fault idle-after-power-fault ir-map-fault tm2-spacing-fault \
-  keepout-gds-fault top-layer-fault scan-shift-sim-sdf-fault mbist-sim-sdf-fault supply-pads-fault pad-list-fault
+  keepout-gds-fault top-layer-fault scan-shift-sim-sdf-fault mbist-sim-sdf-fault supply-pads-fault pad-list-fault \
+  clock-slew-fault
 
 # Netlist and cell models for simulation
 $(SCRIPTS_NETLIST): $(NETLIST_ODB) scripts/write_netlist.tcl
@@ -329,3 +335,32 @@ top-layer-fault:
 	python3 tests/cases/top_layer_route.py $(FINAL_DEF) $(SCRIPTS_BUILD)/faults/top_layer.def
 	$(EXPECT_FAIL) top-layer-fault $(SCRIPTS_BUILD)/faults/top_layer.log "shapes above Metal5" \
 	  python3 scripts/top_layer.py $(SCRIPTS_BUILD)/faults/top_layer.def
+
+# Clock path slew at every pin of the clock network, in each mode at each corner
+clock-slew:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(SCRIPTS_THREADS) --output-sync=target \
+	  $(CLOCK_SLEW_SESSIONS)
+
+$(CLOCK_SLEW_SESSIONS): clock-slew-%:
+	@mkdir -p $(SCRIPTS_BUILD)
+	env $(call CLOCK_SLEW_ENV,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) CLOCK_SLEW_ODB=$(FINAL_ODB) \
+	  CLOCK_SLEW_REPORT=$(SCRIPTS_BUILD)/clock_slew_$(subst -,_,$*).txt openroad -exit -no_splash scripts/clock_slew.tcl
+
+# Put the smallest buffer in place of a strong clock sink driver in a database copy, and expect the slow
+# functional session to report that buffer's pins over the limit
+# The fault session reads the final SPEF, because extraction of the copy would not join the smaller buffer's
+# pins to the routed wires.
+CLOCK_SLEW_FAULT = $(SCRIPTS_BUILD)/faults/weak_clock_buffer
+
+clock-slew-fault:
+	@mkdir -p $(SCRIPTS_BUILD)/faults
+	rm -f $(CLOCK_SLEW_FAULT).txt
+	FAULT_IN=$(FINAL_ODB) FAULT_OUT=$(CLOCK_SLEW_FAULT).odb FAULT_LIBERTY=$(SCRIPTS_STDCELL_LIB) \
+	  FAULT_EXPECT=$(CLOCK_SLEW_FAULT).expect openroad -no_splash -exit tests/cases/weak_clock_buffer.tcl
+	$(EXPECT_FAIL) clock-slew-fault $(SCRIPTS_BUILD)/faults/clock_slew.log "clock pins over the limit" \
+	  env $(call CLOCK_SLEW_ENV,slow,func) CLOCK_SLEW_ODB=$(CLOCK_SLEW_FAULT).odb CLOCK_SLEW_SPEF=$(FINAL_SPEF) \
+	  CLOCK_SLEW_REPORT=$(CLOCK_SLEW_FAULT).txt openroad -exit -no_splash scripts/clock_slew.tcl
+	@grep -q -f $(CLOCK_SLEW_FAULT).expect $(CLOCK_SLEW_FAULT).txt \
+	  || { echo "clock-slew-fault: FAIL, the report gives no pin of the weakened buffer over the limit"; exit 1; }
+	@echo "clock-slew-fault: the report gives the weakened buffer's pins over the limit"
+	rm -f $(CLOCK_SLEW_FAULT).odb

@@ -9,6 +9,9 @@ set_case_analysis 0 [get_ports mbist_en]
 
 source flow/sdc/butterwort_mission.sdc
 
+# Clock path slew, measured by scripts/clock_slew.tcl because OpenSTA's slew checks skip clock path limits
+set_max_transition -clock_path 0.20 [all_clocks]
+
 # Scan data pins behind the receive pads
 # scan_en is held low here, so no scan flop takes its scan data pin, though the kit's Liberty gives those pins
 # unconditional setup and hold checks. The chain heads take the receive pads there, behind the delay that

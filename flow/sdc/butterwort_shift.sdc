@@ -24,6 +24,9 @@ create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 -invert
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock path slew, measured by scripts/clock_slew.tcl because OpenSTA's slew checks skip clock path limits
+set_max_transition -clock_path 0.20 [all_clocks]
+
 source flow/sdc/butterwort_board.sdc
 
 # Scan inputs and outputs
