@@ -471,7 +471,7 @@ proc rebuild_tree {gate} {
     }
     foreach group [bisect $kind_leaves 4] {
       lassign [group_middle $group] x y
-      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_8 sg13g2_buf_16] \
+      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_8 sg13g2_buf_8] \
         clock_rebuilt_${name}_branch_[llength $branches] $x $y]
       foreach item $group { repeat_to [lindex $item 2] [output_net $buffer] $x $y [lindex $item 0] [lindex $item 1] }
       lappend branches [list $x $y [$buffer findITerm A]]

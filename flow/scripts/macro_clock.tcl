@@ -73,7 +73,7 @@ if {$memory_gate ne "NULL"} {
   }
   puts "macro clock: memory gate [$memory_gate getName] placed at the branch root"
 }
-set root_buffer [place_new macro_clock_root sg13g2_buf_16 $street_x $root_y]
+set root_buffer [place_new macro_clock_root sg13g2_buf_8 $street_x $root_y]
 [$root_buffer findITerm A] connect $tap_net
 set spine [new_net macro_clock_spine]
 [$root_buffer findITerm X] connect $spine
@@ -82,7 +82,7 @@ set spine [new_net macro_clock_spine]
 set north_band [expr {[ord::dbu_to_microns [$core yMax]] - 120.0}]
 dict for {group macros} $groups {
   set band_y [expr {$group eq "north" ? $north_band : [ord::dbu_to_microns [dict get $band_middle $group]]}]
-  set band_buffer [place_new macro_clock_$group sg13g2_buf_16 $street_x $band_y]
+  set band_buffer [place_new macro_clock_$group sg13g2_buf_8 $street_x $band_y]
   repeat_to [$band_buffer findITerm A] $spine [ord::microns_to_dbu $street_x] [ord::microns_to_dbu $root_y] \
     [ord::microns_to_dbu $street_x] [ord::microns_to_dbu $band_y]
   set band_net [new_net macro_clock_${group}_net]
