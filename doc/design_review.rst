@@ -14,7 +14,8 @@ from a third, of the quiet close (a close without a marker while every
 bank is empty, with the bin and FIFO pointer gates), and rows C23 to C28
 from a fourth, of the clock tree stage's late taps and rebuilt receive
 tree (section Tree of the floorplan), and rows C29 to C35 from a fifth, of
-the clock tree that the tree stage builds itself for release 1.1. Each row
+the clock tree that the tree stage builds itself for release 1.1 (section
+Rebuilt tree). Each row
 gives the failing
 case, its severity, the fix, and the bench run, model or flow run that
 covers it. Bench runs are named by their ``+test=`` argument.
@@ -473,11 +474,13 @@ covers it. Bench runs are named by their ``+test=`` argument.
        functional cycle, and the taps change shift-mode hold across the
        receive, SPI and half-rate domains.
      - minor
-     - Closed by the tree of release 1.1. The receive mux's clk input
-       hangs on the clk pad's buffer and takes no chain, since the receive
-       registers already clock later than the core registers in shift mode.
-       Shift-mode hold is repaired at the tree stage and in ECO round 3 and
-       judged at every corner. The gate on the test inputs is not built.
+     - Open on the default tree. In the rebuilt tree (``CLOCK_TREE =
+       rebuilt``) the receive mux's clk input hangs on the clk pad's buffer
+       and takes no chain, since the receive registers already clock later
+       than the core registers in shift mode, but the buffers that carry
+       clk to the three test inputs still draw 0.10 mW at idle at the tree
+       stage. Shift-mode hold is repaired in ECO round 3 and judged at
+       every corner. The gate on the test inputs is not built.
      - ``runs/016-free-tree-taps.rst`` (hold in ``shift``);
        ``runs/017-capture-chains.rst`` (round 3 at both corners, ``shift``
        hold met at every corner); ``runs/018-short-clock-tree.rst`` (clock
@@ -494,7 +497,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
        could clock up to 1 ns apart from the noise row's, and the lead
        would differ by that much between macros.
      - serious
-     - No fault on the built tree. Each band has its own repeated run
+     - No fault on the rebuilt tree. Each band has its own repeated run
        from the branch root and each macro its own buffer beside its pins,
        and the clock report reads the spread of the 40 macro clock pins.
        ``make sram-timing`` times every macro's paths at slow and fast.
@@ -516,11 +519,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
        shorter, because the trees behind the unit gates switch at partial
        load as at full load while the bank-level trees are cut.
      - serious
-     - Partly. The gates below a unit gate stand beside it, so the long
-       runs sit behind the deepest gate of each path and switch only with
-       that group, and the tree stage is judged with ``make clock-power``
-       and the ratios. The partial ratio of release 1.1 is given against
-       its target.
+     - Confirmed, open. The rebuilt tree reads 40.5% at partial load and
+       14.5% at idle at the tree stage, against 35.1% and 10.2% for the tree
+       of release 1.0, so it is not the default tree.
      - ``runs/018-short-clock-tree.rst`` (power ratios, clock power by
        branch)
    * - C32
@@ -529,7 +530,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
        over millimetres, beyond the 0.20 ns clock-path limit.
      - serious
      - Fixed. Leaves and branches take the larger cell where a pin is over
-       100 um away, every run over 300 um gets repeaters, and the slew
+       100 um away, every run over 600 um gets repeaters, and the slew
        repair pass covers the receive nets. ``make clock-slew`` reads every
        receive tree pin.
      - ``runs/018-short-clock-tree.rst`` (clock slew check)

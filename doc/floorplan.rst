@@ -406,11 +406,77 @@ raise the ratio, and keep the minimum spacing.
 Tree
 ~~~~
 
-The ``clk`` tree is built by the clock tree stage itself
-(``flow/scripts/clock_tree.tcl``). The tree builder of the flow runs first,
+``clk`` enters at the south pad and drives one ``sg13g2_buf_16`` beside the
+pad's core pin, so that the pad sees a single short load. A second one halfway
+to the middle of the die drives the far trunks. The tree builder then builds a
+tree below the root and below every clock gate, from ``sg13g2_buf_2`` leaf
+buffers and ``sg13g2_buf_4`` tree buffers, without dummy loads. Each leaf
+buffer drives at most eight clock pins, which is the kit's fanout limit.
+
+The gates form the hierarchy of the specification, so the registers of one
+unit sit behind one to three gates. The registers behind fewer gates get a
+chain of delay cells at the entry of their group, placed below the gate that
+opens for them, so that the chain switches only when that gate is open. Groups
+within 0.25 ns of the latest group of their gate are left as they are, and
+hold repair covers the rest. The free registers are balanced the same way at
+the root. A gate on the root whose enable cannot spare its group's delay
+gets no chain in front of it, since that chain would switch in every cycle.
+Once the root is balanced, the gate's clock pin moves to the net of the free
+registers' tree that arrives when the gate needs its edge, the latest
+group's arrival less the gate's own delay to its registers: a net within
+500 um, up to 1 ns early or 0.25 ns late, with room under the fanout of
+eight, 100 um of wire counting as 0.25 ns of earliness. Repeaters left
+without loads go, and a group still more than 0.25 ns early takes a short
+chain, below its gate where the enable can spare it. A gate for which no
+net qualifies keeps the chain in front of it, as before. The clk inputs of
+the three clock muxes, which carry the test clock in shift mode and switch
+in every cycle of functional mode too, take a net of that tree the same way
+before any chain makes up the rest. On the tree of
+``runs/016-free-tree-taps.rst`` six of the seven such gates took a net,
+their groups ending between 0.06 ns early and 0.31 ns late against the
+latest group, and the transmitter's pending gate kept a chain of 3.3 ns.
+The SPI and half-rate muxes took a net, and the receive mux kept a chain of
+1.7 ns. Every timing repair after the tree stage times the enables at the
+moved pins.
+
+The receive tree is not balanced against the others. The receive unit gate
+opens with the link clock, so its tree switches at 100 MHz in every load.
+The tree builder's H-tree for it spanned both port edges, whose capture
+registers sit beside their pads over up to 1.2 mm, and on the routed layout of
+``runs/015`` it drew 0.62 mW at idle in 69 buffers. The tree stage therefore
+rebuilds it from its sinks alone: the registers and word gates are bisected
+along the longer side into leaves of at most eight, each driven by an
+``sg13g2_buf_4`` at its middle, the leaves are grouped in fours under an
+``sg13g2_buf_8``, and those hang on one ``sg13g2_buf_8`` beside the gate.
+Registers and word gates take leaves and branches of their own. The
+sign-off wants each port register within 0.5 ns of the mean arrival of all
+registers of its clock, which for ``rx_clk`` is set by the 1,076 FIFO words
+behind their word gates. On the layout of ``runs/016`` the rebuilt tree put
+the capture registers 0.76 ns ahead of that mean, so the register branches
+now take a chain of the difference (0.77 ns at the tree stage, leaving
+0.08 ns), and the capture chains' hold sizing follows it. On the final
+layout of ``runs/017-capture-chains.rst`` the farthest capture register
+sits 0.28 ns from the mean at the slow corner. The capture
+registers still clock a little ahead of the FIFO words, and a few hold
+buffers on the capture outputs cost less than delay cells that switch at
+100 MHz in every load.
+
+The divider takes its own branch from the root buffer. The half-rate
+registers clock a clock-to-output, the mux and their own tree after the
+divider, so the divider's branch is delayed to put them beside the core
+registers instead of 1.3 ns after them.
+
+Rebuilt tree
+~~~~~~~~~~~~
+
+With ``CLOCK_TREE = rebuilt`` in ``flow/backend.mk`` the ``clk`` tree is built
+by the clock tree stage itself (``flow/scripts/clock_tree.tcl``), as the plan
+of release 1.1. It meets the clock-path limit but not yet the idle and
+partial ratios (``runs/018-short-clock-tree.rst``), so it is not the
+default. The tree builder of the flow runs first,
 only to give every gate a net, and its buffers are removed. ``clk`` enters at
 the south pad and drives one ``sg13g2_buf_8`` beside the pad's core pin. A
-trunk of ``sg13g2_buf_16`` repeaters, one every 300 um at most, runs from
+trunk of ``sg13g2_buf_16`` repeaters, one every 600 um at most, runs from
 there to a hub buffer at the middle of the gated registers, and the unit
 gates that hold gates of their own (ingest, accumulation, window, memory
 test and register file) stand beside the hub.
@@ -435,7 +501,7 @@ built tree:
      - ``sg13g2_buf_8``
      - 0.10
    * - trunk, about 3.0 mm from the south pad to the north corners of the
-       2112 um core, in 300 um stages of 0.15 ns
+       2112 um core, in 600 um stages of 0.30 ns
      - ``sg13g2_buf_16``
      - 1.50
    * - one gate driving one buffer beside it
@@ -486,7 +552,10 @@ leaves of at most eight pins and 350 um, each with an ``sg13g2_buf_4``
 (``sg13g2_buf_8`` beyond 100 um) at its middle, and the leaves are grouped
 again by eight until at most eight groups remain. Each register group can
 then be delayed at its own leaves without moving the gates. Every wire run
-longer than 300 um gets ``sg13g2_buf_16`` repeaters.
+longer than 600 um gets ``sg13g2_buf_16`` repeaters. A first build with a
+repeater every 300 um on every branch met the clock-path limit with margin,
+but took idle cell power to 18.0% and partial load to 43.7% of full load at
+the tree stage, so the tree now leaves long nets to the slew repair below.
 
 Balance
 ^^^^^^^
@@ -530,41 +599,19 @@ load (24 fF) at the slow corner, so each clock pad drives a single
 0.19 ns.
 
 The tree stage keeps every clock net below 0.15 ns with the placement
-estimate. After the tree is built and legalized, a repair pass makes the
-driver of each net over that larger, splits a net of an ``sg13g2_buf_16``
-in two, or puts a buffer beside a gate, logic cell or pad buffer that
-drives one, for up to five passes. ``scripts/clock_slew.tcl`` (``make
+estimate and propagated clocks. After the tree is built and legalized, and
+again after the balance, a repair pass makes the driver of each net over
+that larger, splits a net of an ``sg13g2_buf_16`` or of a pad buffer in two
+(a single far load takes a repeater halfway), or puts a buffer beside a
+gate or logic cell that drives one, for up to five passes. ``scripts/clock_slew.tcl`` (``make
 clock-slew``) reads the slew at every pin of the clock tree at each corner
 and mode on the final layout and fails ``make signoff`` where one is over.
+The tree of release 1.0 misses the limit on 383 pins at the slow corner of
+its final layout.
 
-The receive tree is not balanced against the others. The receive unit gate
-opens with the link clock, so its tree switches at 100 MHz in every load.
-The tree builder's H-tree for it spanned both port edges, whose capture
-registers sit beside their pads over up to 1.2 mm, and on the routed layout of
-``runs/015`` it drew 0.62 mW at idle in 69 buffers. The tree stage therefore
-rebuilds it from its sinks alone: the registers and word gates are bisected
-along the longer side into leaves of at most eight, each driven by an
-``sg13g2_buf_4`` at its middle (an ``sg13g2_buf_8`` where a pin is over
-100 um from it), the leaves are grouped in fours under an ``sg13g2_buf_8``
-(``sg13g2_buf_16`` over 100 um), and those hang on one ``sg13g2_buf_8``
-beside the gate, with repeaters on runs over 300 um.
-Registers and word gates take leaves and branches of their own. The
-sign-off wants each port register within 0.5 ns of the mean arrival of all
-registers of its clock, which for ``rx_clk`` is set by the 1,076 FIFO words
-behind their word gates. On the layout of ``runs/016`` the rebuilt tree put
-the capture registers 0.76 ns ahead of that mean, so the register branches
-now take a chain of the difference (0.77 ns at the tree stage, leaving
-0.08 ns), and the capture chains' hold sizing follows it. On the final
-layout of ``runs/017-capture-chains.rst`` the farthest capture register
-sits 0.28 ns from the mean at the slow corner. The capture
-registers still clock a little ahead of the FIFO words, and a few hold
-buffers on the capture outputs cost less than delay cells that switch at
-100 MHz in every load.
-
-The divider takes its own branch from the root buffer. The half-rate
-registers clock a clock-to-output, the mux and their own tree after the
-divider, so the divider's branch is delayed to put them beside the core
-registers instead of 1.3 ns after them.
+With the rebuilt tree, the receive tree's leaves take an ``sg13g2_buf_8``
+where a pin is over 100 um from the leaf buffer, every run over 600 um gets
+repeaters, and the receive mux's clk input hangs on the clk pad's buffer.
 
 Macro branch
 ~~~~~~~~~~~~
@@ -623,9 +670,9 @@ parasitics. Routing took 0.27 ns off it at the slow corner in ``runs/011``
 minimum spacing, and 0.13 ns on the tree of ``runs/017`` (1.045 ns at the
 tree, 0.919 ns routed), with the branch spaced like the other trees that
 switch with any traffic. The tree stage aims at 1.15 ns. The branch root
-and the band buffers are ``sg13g2_buf_16``, every run up the street and
-out to a macro over 300 um has repeaters, and no delay cell is needed in
-the pin fields.
+and the band buffers are ``sg13g2_buf_8``, no delay cell is needed in the
+pin fields, and with the rebuilt tree every run up the street and out to a
+macro over 600 um has repeaters.
 
 Hold repair
 ~~~~~~~~~~~

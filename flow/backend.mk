@@ -8,8 +8,13 @@
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
   -buf_list "sg13g2_buf_2 sg13g2_buf_4" -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 \
   -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
-export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_post.tcl
+# The tree of release 1.0 is the default. CLOCK_TREE = rebuilt takes the tree that the tree stage builds itself
+# (flow/scripts/clock_tree.tcl, runs/018), which meets the clock-path transition limit but not yet the idle and
+# partial power ratios. Set it here rather than on the command line, so that the stage stamps follow it.
+CLOCK_TREE = release-1.0
+CTS_SCRIPTS = $(if $(filter rebuilt,$(CLOCK_TREE)),_rebuilt)
+export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_pre$(CTS_SCRIPTS).tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_post$(CTS_SCRIPTS).tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(FLOW_ROOT)/sdc/butterwort_flow.sdc
 

@@ -20,6 +20,8 @@ DETAIL_PLACE_INPUTS = flow/config.mk
 # backend.mk feeds the stages from the clock tree on.
 CTS_INPUTS = flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/clock_structure.tcl flow/scripts/cts_post.tcl \
   flow/scripts/clock_balance.tcl flow/scripts/clock_root.tcl flow/scripts/clock_tree.tcl \
+  flow/scripts/cts_pre_rebuilt.tcl flow/scripts/cts_post_rebuilt.tcl flow/scripts/clock_balance_rebuilt.tcl \
+  flow/scripts/clock_structure_rebuilt.tcl flow/scripts/macro_clock_rebuilt.tcl \
   flow/scripts/macro_clock.tcl flow/scripts/receive_hold.tcl flow/scripts/input_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/backend.mk flow/scripts/grt_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = flow/backend.mk flow/scripts/fill_cells.tcl flow/scripts/antennas_route.tcl

@@ -249,3 +249,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.807
+   * - ``018-short-clock-tree``
+     - tree stage of four rebuilt ``clk`` trees (placement parasitics, slow): mean insertion 3.74 to 4.42 ns against 6.70 ns for release 1.0; the trees that meet the 0.20 ns clock-path limit read idle 14.5% to 18.0% and partial 40.5% to 43.7%, so release 1.0's tree stays the default
+     - -0.12 (tree stage, attempt C)
+     - -0.12
+     - +0.06 (tree stage, attempt C)
+     - not routed
+     - not routed
+     -

@@ -103,9 +103,6 @@ proc insert_delay {iterm delay {pins ""}} {
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 20000)}]
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  # End the chain on a buffer, since a delay cell's edge is too slow for the clock-path limit
-  if {$delay < 0.6 * [lindex $::delay_steps end]} return
-  set delay [expr {$delay - 0.10}]
   foreach {cell step} $::delay_steps {
     while {$delay >= ($cell eq [lindex $::delay_steps end-1] ? 0.6 : 1.0) * $step} {
       incr ::delay_count
@@ -114,9 +111,6 @@ proc insert_delay {iterm delay {pins ""}} {
       set delay [expr {$delay - $step}]
     }
   }
-  incr ::delay_count
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
 }
 
 # Delay a group at its entry, or below its gate where the enable can spare it
@@ -420,14 +414,6 @@ proc group_middle {group} {
   }
   return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
-# Take the larger cell for a group whose farthest pin is over 100 um from its buffer
-# The capture registers sit beside their pads along a whole die edge, and a leaf of eight of them on an
-# sg13g2_buf_4 read 0.196 ns of slew at the slow corner, at the clock-path limit before routing.
-proc reach_cell {group x y small large} {
-  set far 0
-  foreach item $group { set far [expr {max($far, abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y))}] }
-  return [expr {$far > [ord::microns_to_dbu 100] ? $large : $small}]
-}
 proc rebuild_tree {gate} {
   set top_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -463,24 +449,22 @@ proc rebuild_tree {gate} {
     set kind_leaves {}
     foreach group [bisect $kind_items 8] {
       lassign [group_middle $group] x y
-      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_4 sg13g2_buf_8] \
-        clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
-      foreach item $group { repeat_to [lindex $item 2] [output_net $buffer] $x $y [lindex $item 0] [lindex $item 1] }
+      set buffer [new_clock_buffer sg13g2_buf_4 clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
+      foreach item $group { [lindex $item 2] connect [output_net $buffer] }
       lappend leaves [list $x $y [$buffer findITerm A]]
       lappend kind_leaves [list $x $y [$buffer findITerm A]]
     }
     foreach group [bisect $kind_leaves 4] {
       lassign [group_middle $group] x y
-      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_8 sg13g2_buf_8] \
-        clock_rebuilt_${name}_branch_[llength $branches] $x $y]
-      foreach item $group { repeat_to [lindex $item 2] [output_net $buffer] $x $y [lindex $item 0] [lindex $item 1] }
-      lappend branches [list $x $y [$buffer findITerm A]]
+      set buffer [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_branch_[llength $branches] $x $y]
+      foreach item $group { [lindex $item 2] connect [output_net $buffer] }
+      lappend branches [$buffer findITerm A]
       if {$kind eq "register"} { lappend ::register_branches [$buffer findITerm A] }
     }
   }
   lassign [$gate getLocation] x y
   set root [new_clock_buffer sg13g2_buf_8 clock_rebuilt_${name}_root [expr {$x + 10000}] $y]
-  foreach item $branches { repeat_to [lindex $item 2] [output_net $root] [expr {$x + 10000}] $y [lindex $item 0] [lindex $item 1] }
+  foreach iterm $branches { $iterm connect [output_net $root] }
   [$root findITerm A] connect $top_net
   global_connect
   puts "clock balance: tree of [$gate getName] rebuilt, [llength $sinks] sinks on [llength $leaves] leaves,\
@@ -490,16 +474,12 @@ set ::register_branches {}
 foreach inst [$block getInsts] {
   if {[string match "*u_clock_reset.u_gate_rx.*" [$inst getName]] && [is_gate $inst]} { rebuild_tree $inst }
 }
-# Estimate the rebuilt nets before any buffer goes in, since the resizer's update stops on destroyed nets
-estimate_parasitics -placement
 
 # Shorten the long leaf wires and split the wide nets
 set split 0
 set branched 0
 foreach root $roots {
   foreach net [tree_nets $root] {
-    # The rebuilt clk tree sizes its own leaves
-    if {[string match "clock_tree_net_*" [$net getName]]} continue
     incr split [split_far_loads $net [ord::microns_to_dbu 150]]
     incr branched [split_wide_net $net]
   }
@@ -616,11 +596,10 @@ puts [format "clock balance: half-rate registers %.3f ns after the core register
 lassign [$divider getLocation] x y
 $divider_clock disconnect
 set root_buffer [clock_root_buffer]
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_divider]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clock_divider]
 $branch_buffer setLocation [expr {$x - 10000}] $y
 $branch_buffer setPlacementStatus PLACED
-lassign [pin_location [$root_buffer findITerm X]] root_x root_y
-repeat_to [$branch_buffer findITerm A] [[$root_buffer findITerm X] getNet] $root_x $root_y [expr {$x - 10000}] $y
+[$branch_buffer findITerm A] connect [[$root_buffer findITerm X] getNet]
 set branch_net [odb::dbNet_create $block clock_divider_net]
 [$branch_buffer findITerm X] connect $branch_net
 $divider_clock connect $branch_net

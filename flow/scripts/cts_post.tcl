@@ -4,20 +4,34 @@ set scripts [file dirname [info script]]
 source $scripts/pad_nets.tcl
 source $scripts/clock_root.tcl
 
-# Rebuild the clk tree from its sinks
-source $scripts/clock_tree.tcl
-detailed_placement
-repair_clock_slew 0.15
+# Buffer the trunk from the clock pad
+# The tree builder leaves the wire from the root buffer at the pad to the first buffers of its trees
+# unbuffered, over a millimetre to the middle of the die, so a second large buffer halves it.
+set root_buffer [clock_root_buffer]
+lassign [$root_buffer getLocation] root_x root_y
+set far {}
+set sum_x 0
+set sum_y 0
+foreach iterm [[[$root_buffer findITerm X] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  if {abs($x - $root_x) + abs($y - $root_y) < [ord::microns_to_dbu 400]} continue
+  lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  incr sum_x $x
+  incr sum_y $y
+}
+if {[llength $far]} {
+  set trunk_x [ord::dbu_to_microns [expr {($root_x + $sum_x / [llength $far]) / 2}]]
+  set trunk_y [ord::dbu_to_microns [expr {($root_y + $sum_y / [llength $far]) / 2}]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [list $trunk_x $trunk_y] \
+    -buffer_name clock_trunk -net_name clock_trunk
+}
+puts [format "clock structure: trunk buffer at (%.1f, %.1f) drives %d far loads of the root" $trunk_x $trunk_y \
+  [llength $far]]
 
 # Balance the gated trees and hang the macros on their early branch
 source $scripts/clock_balance.tcl
 source $scripts/macro_clock.tcl
-
-# Repair the slew again on the legalized tree, twice, since legalization can move a repair's own buffers
-foreach pass {1 2} {
-  detailed_placement
-  repair_clock_slew 0.15
-}
 detailed_placement
 
 # Space the clock wires that switch in every cycle

@@ -102,15 +102,15 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 # Strengthen the clock buffers that leave a slow clock pin
-# The constraints hold every pin of the clock tree to 200 ps of slew at the slow corner, so each driver of a
-# register clock pin over 180 ps there takes the next larger buffer. The tree stage keeps the tree's own nets
-# below 150 ps with the placement estimate.
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which is about 240 ps at the slow
+# one. The tree is built of small buffers, and a leaf buffer whose pins sit far apart leaves some pins over it,
+# so each driver of a clock pin over 210 ps at the slow corner takes the next larger buffer.
 if {"clock" in $repairs} {
-  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
   set resized {}
   foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= 0.18} continue
+    if {$slew <= 0.21} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [[sta::sta_to_db_pin $driver] getInst]
       set master [[$inst getMaster] getName]

@@ -83,8 +83,7 @@ set north_band [expr {[ord::dbu_to_microns [$core yMax]] - 120.0}]
 dict for {group macros} $groups {
   set band_y [expr {$group eq "north" ? $north_band : [ord::dbu_to_microns [dict get $band_middle $group]]}]
   set band_buffer [place_new macro_clock_$group sg13g2_buf_8 $street_x $band_y]
-  repeat_to [$band_buffer findITerm A] $spine [ord::microns_to_dbu $street_x] [ord::microns_to_dbu $root_y] \
-    [ord::microns_to_dbu $street_x] [ord::microns_to_dbu $band_y]
+  [$band_buffer findITerm A] connect $spine
   set band_net [new_net macro_clock_${group}_net]
   [$band_buffer findITerm X] connect $band_net
   foreach macro $macros {
@@ -95,8 +94,7 @@ dict for {group macros} $groups {
     set outward [expr {[$macro getOrient] eq "MX" ? 16.0 : -20.0}]
     set name $short_name([$macro getName])
     set local_buffer [place_new macro_clock_$name sg13g2_buf_4 $pin_x [expr {$pin_y + $outward}]]
-    repeat_to [$local_buffer findITerm A] $band_net [ord::microns_to_dbu $street_x] [ord::microns_to_dbu $band_y] \
-      [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu [expr {$pin_y + $outward}]]
+    [$local_buffer findITerm A] connect $band_net
     set local_net [new_net macro_clock_${name}_net]
     [$local_buffer findITerm X] connect $local_net
     foreach pin $pins { $pin connect $local_net }

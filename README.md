@@ -26,7 +26,10 @@ score, 25 of 30 against a bar of 26, with five survivors that change
 nothing at the chip's pins. The other is `routing:top_layer`, a tool row:
 the check counts the bond pads' own TopMetal2 pins as signal wires. The
 power ratios hold on the final netlist with the final parasitics: idle
-12.4%, idle after traffic 13.9% and partial load 38.2% of 19.29 mW.
+12.4%, idle after traffic 13.9% and partial load 38.2% of 19.29 mW. Since
+the clock-path transition limit of release 1.1 was added, the own checks of
+`make signoff` also fail on that layout: 383 clock tree pins are over
+0.20 ns at the slow corner.
 
 **Release 1.0** is the hand-off of the layout of
 `runs/017-capture-chains.rst`, built from commit 1312ac8 (the later commits
@@ -36,6 +39,27 @@ not signed off: `signoff run --release` on the same layout ends in SIGNOFF
 FAIL on the same two rows, which the release bars do not let stay open,
 and passes the other 28 groups, its comparison with `runs/signoff.csv`
 included.
+
+**Release 1.1**, a short clock tree with power margin (insertion delay at
+most 3.5 ns, spread at most 0.6 ns, a clock-path transition limit of
+0.20 ns, idle at most 12% and partial load at most 35% of full load), has
+not been reached. The constraints of every mode now limit clock-path
+transition to 0.20 ns, which `make clock-slew` checks at every clock tree
+pin, and the tree stage can build the `clk` tree itself
+(`runs/018-short-clock-tree.rst`). Three such trees were built and a
+fourth tried. None meets the transition limit and the power ratios
+together: the trees that keep every clock tree pin under 0.20 ns at the
+slow corner read 14.5% to 18.0% at idle and 40.5% to 43.7% at partial load
+at the tree stage, against 10.2% and 35.1% for the tree of release 1.0
+there, and the shortest tree that kept the power of release 1.0 (3.83 ns)
+left 313 pins over the limit. The flow at the head of `main` therefore
+keeps the tree of release 1.0 by default, and `CLOCK_TREE = rebuilt` in
+`flow/backend.mk` selects the rebuilt tree. With the default, `make
+signoff` fails the new transition check on the tree of release 1.0 (383
+pins over at the slow corner). Release 1.0 is rebuilt from its own commit
+as before: clone the repository, check out commit 439e009 (its flow inputs
+are those of 1312ac8) and run `make signoff NUM_CORES=8` with an empty
+build folder.
 
 The RTL was frozen at commit 9e39ab8 and changed under the freeze three
 times: twice with a power table as the reason, and once to correct the
@@ -85,6 +109,7 @@ another run come from it.
 | Insertion delay of the `clk` registers at slow | much shorter than 5.0 ns | **5.94 ns** mean (5.98 ns in `runs/016-free-tree-taps.rst`), 2.58 ns at fast | `runs/017-capture-chains.rst` |
 | Macro clock lead, from the SRAM's pin timing | about 0.9 ns at slow, SRAM pins met at both corners | 0.919 ns at slow, 0.394 ns at fast (`make clock-report`); SRAM pins met, worst setup +0.169 ns at slow, worst hold +0.034 ns at fast (`make sram-timing`) | `runs/017-capture-chains.rst` |
 | Clock pin slew at typical | at most 150 ps | 140 ps | `runs/017-capture-chains.rst` |
+| Clock-path transition at every clock tree pin, every mode (release 1.1) | at most 0.20 ns at slow, `make clock-slew` | **not met**: 383 pins over at slow on the layout of release 1.0 (worst 1.45 ns), 202 at typical, 61 at fast | `runs/018-short-clock-tree.rst` |
 | Detailed routing | no violation, no overflow | 0 violations in sign-off's router check, no overflow at global route | `runs/017-capture-chains.rst` |
 | Signal layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5 (`make top-layer`) | `runs/017-capture-chains.rst` |
 | DRC with density | clean | clean, density included (3 of 3 items) | `runs/017-capture-chains.rst` |
@@ -110,8 +135,8 @@ another run come from it.
 Closed:
 
 - Specification, interface, floorplan, pad list, integration notes and the
-  review table in `doc/`, with the revised clock plan and four reviews of
-  it (rows C1 to C28).
+  review table in `doc/`, with the revised clock plan and five reviews of
+  it (rows C1 to C35).
 - Python reference model and Murphi models of the bank protocol and
   pipeline (`model/`); every bench log compares clean with the log checker.
 - Full-size RTL of every unit with the pad ring, and unit tests; the bank's
@@ -156,6 +181,10 @@ Closed:
   or fanout miss, DRC with density and LVS clean.
 - The macro lead is set from the routed SRAM pin timing (`make
   sram-timing`), every SRAM pin met at both corners.
+- The clock-path transition limit in every mode's SDC and its check,
+  `make clock-slew`, which reads every clock tree pin at each corner and
+  mode and fails on a database whose strongest register clock buffer is
+  swapped for the smallest one (`make clock-slew-fault`).
 - Hand-off: views (`make views`), power reports for idle, partial and full
   load by group and unit, the IR map of each rail (`runs/power/`), and scan
   and memory test simulations with the layout's delays.
@@ -185,11 +214,26 @@ Open:
 - Hold at the fast corner has 8 ps to spare in `func`, `mbist` and
   `shift`, on the path from the window engine's `word_valid` to the
   transmitter's `pending_toggle`.
-- The insertion delay is 5.9 ns at the slow corner, longer than the 5.0 ns
-  that the clock plan set out to cut. A gate per macro row (review row C15)
-  and a gate on the test inputs of the clock muxes (row C27) were not built.
-  36 clock pins read over 150 ps of slew at the slow corner (worst 207 ps);
-  the sign-off judges clock slew at typical, where the worst is 140 ps.
+- Release 1.1 is open on every clock target (`runs/018-short-clock-tree.rst`,
+  figures at the tree stage, slow corner, placement parasitics):
+  - insertion delay 5.94 ns on the final layout of release 1.0 (6.70 ns at
+    its tree stage); the rebuilt trees reach 3.83 to 4.42 ns at the tree
+    stage, against a target of 3.5 ns on the final layout;
+  - spread of the bank registers 0.87 to 1.07 ns in the rebuilt trees, and
+    the free registers, the divider and the memory test sequencer farther
+    out, against 0.6 ns;
+  - clock-path transition: the limit of 0.20 ns is set in every mode's SDC
+    and checked by `make clock-slew`; the tree of release 1.0 misses it on
+    383 pins at the slow corner of its final layout (worst 1.45 ns), and
+    the rebuilt tree of attempt C meets it at the tree stage;
+  - idle and partial load: 12.4% and 38.2% on release 1.0 against 12% and
+    35%; the rebuilt trees that meet the transition limit read 14.5% and
+    40.5% at the tree stage, over the specification's 40% for partial load;
+  - routed ECO cells: not measured on a rebuilt tree; the tree stage of
+    attempt C repairs hold with 1,416 buffers.
+  A gate per macro row (review row C15) and a gate on the test inputs of the
+  clock muxes (row C27) were not built. On the default tree 36 register
+  clock pins read over 150 ps of slew at the slow corner (worst 207 ps).
 - The delay-annotated simulations run in Icarus, which reads the timing
   checks of the cell models but does not evaluate them, and state-dependent
   delays are left out (`runs/010-clock-rebuild.rst` lists what was not
@@ -210,6 +254,7 @@ Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make gds` | the back end through the routed ECO to the sealed and filled GDS |
 | `make clock-report` | insertion delay, skew and the macro lead at each corner |
+| `make clock-slew` | the slew at every clock tree pin against the SDC's clock-path limit, at each corner and mode (one of the own checks) |
 | `make sram-timing` | setup and hold at each SRAM's pin groups at the slow and fast corners |
 | `make timing-final` | routed timing in every mode at the slow and fast corners |
 | `make views` | the hand-off views (GDS, LEF, netlist, pad list, SDC per mode, SPEF and Liberty per corner) |
