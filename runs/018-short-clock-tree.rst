@@ -54,8 +54,8 @@ Every figure of this table is from the tree stage's database with
 placement parasitics at the slow corner in the ``func`` constraints: the
 insertion delay and spread from ``make clock-report``, the slew from ``make
 clock-slew`` with the placement estimate (``CLOCK_SLEW_ESTIMATE_RC``), the
-power from ``make power-ratios`` on the same database. Rows A and D are
-read on databases of the tree scripts alone, before the tree stage's timing
+power from ``make power-ratios`` on the same database. Rows A, D and E
+are read on databases of the tree scripts alone, before the tree stage's timing
 repair, and row A's slew on its variant with the lower gates beside the
 unit gates. On release 1.0 the
 tree stage read 10.2% and 35.1% where the final layout reads 12.4% and
@@ -101,6 +101,13 @@ tree stage read 10.2% and 35.1% where the final layout reads 12.4% and
      - 14.5%
      - 40.5%
      - 19.00
+   * - E: tree of release 1.0 with the slew repair of C (not built)
+     - 6.18
+     - 2.05
+     - 5 (the receive and SPI pads, which have no buffer in this tree)
+     - 15.3%
+     - 41.5%
+     - 18.10
    * - D: as C with the repair at 0.19 ns (not built)
      - 3.74
      - 0.97
@@ -125,6 +132,11 @@ draw 1.86 mW at idle against 0.87 mW in attempt A: the trunk 0.55 mW, the
 free registers' tree 0.53 mW, the receive tree 0.68 mW and the buffers to
 the mux test inputs 0.10 mW (``make clock-power``). Attempt D, a looser
 repair, saves little of it.
+
+Attempt E shows that the cost is the limit's and not the rebuilt
+structure's: the slew repair alone, applied to the tree of release 1.0,
+takes its idle ratio from 10.2% to 15.3% at the tree stage and upsets its
+macro lead (0.29 ns), because the repair runs after the lead is set.
 
 The power of the trees that switch at idle, not the insertion delay, is what
 keeps the release from closing: a tree that meets the clock-path limit at

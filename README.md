@@ -46,10 +46,11 @@ most 3.5 ns, spread at most 0.6 ns, a clock-path transition limit of
 not been reached. The constraints of every mode now limit clock-path
 transition to 0.20 ns, which `make clock-slew` checks at every clock tree
 pin, and the tree stage can build the `clk` tree itself
-(`runs/018-short-clock-tree.rst`). Three such trees were built and a
-fourth tried. None meets the transition limit and the power ratios
+(`runs/018-short-clock-tree.rst`). Three such trees were built, and two
+more tried at the tree stage, one of them the tree of release 1.0 with the
+same slew repair. None meets the transition limit and the power ratios
 together: the trees that keep every clock tree pin under 0.20 ns at the
-slow corner read 14.5% to 18.0% at idle and 40.5% to 43.7% at partial load
+slow corner read 13.8% to 18.0% at idle and 39.5% to 43.7% at partial load
 at the tree stage, against 10.2% and 35.1% for the tree of release 1.0
 there, and the shortest tree that kept the power of release 1.0 (3.83 ns)
 left 313 pins over the limit. The flow at the head of `main` therefore
