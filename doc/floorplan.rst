@@ -485,8 +485,9 @@ Insertion delay floor
 ^^^^^^^^^^^^^^^^^^^^^
 
 The floor is the delay to the farthest ``clk`` register with one gate level,
-at the slow corner with placement parasitics, from the stage delays of the
-built tree:
+at the slow corner with placement parasitics. Its stage delays are read on
+the latest path of the built tree (attempt C of
+``runs/018-short-clock-tree.rst``, tree stage):
 
 .. list-table::
    :header-rows: 1
@@ -497,37 +498,38 @@ built tree:
    * - pad input, ``clk`` to the pad's core pin
      - ``sg13g2_IOPadIn``
      - 0.43
-   * - pad buffer
+   * - pad buffer and its first 500 um
      - ``sg13g2_buf_8``
-     - 0.10
-   * - trunk, about 3.0 mm from the south pad to the north corners of the
-       2112 um core, in 600 um stages of 0.30 ns
+     - 0.22
+   * - trunk, the other 2.5 mm of the 3.0 mm from the south pad to the north
+       corners of the 2112 um core, in 600 um stages of 0.19 ns
      - ``sg13g2_buf_16``
-     - 1.50
-   * - one gate driving one buffer beside it
+     - 0.76
+   * - one gate, clock pin to the input of the buffer beside it
      - ``sg13g2_slgcp_1``
-     - 0.13
+     - 0.19
    * - gate drive buffer
      - ``sg13g2_buf_8``
-     - 0.15
+     - 0.14
    * - leaf, eight clock pins within 350 um
      - ``sg13g2_buf_4``
-     - 0.16
+     - 0.21
    * - floor
      -
-     - 2.47
+     - 1.95
 
 A tree that is balanced within the spread target puts every register near
 the farthest one, so this is also the floor of the mean. The specification's
 gating has up to four gate levels in series (accumulation unit, bank, bank
-control, group), and each extra level adds its gate and drive buffer, about
-0.3 ns, so the deepest groups sit near 3.4 ns. The bank logic is also spread
-further than the floor assumes: some groups' registers stand 900 um from
-their bank gate, and repeaters that land inside a macro are legalized into
-the street, which lengthens their runs. The extracted wires of the routed
-layout are faster than the placement estimate (0.89 times it on the tree of
-``runs/017-capture-chains.rst``), so the target of 3.5 ns for the routed mean
-is planned as 3.9 ns at the tree stage.
+control, group), and each extra level adds its gate, its drive buffer and
+the buffer that spreads its loads, 0.45 to 0.62 ns on the built tree. The
+bank logic is also spread further than the floor assumes: the latest group
+of the built tree, the forward registers of noise bank 1, stands 1.2 mm
+south of its bank gate, and repeaters that land inside a macro are
+legalized into the street, which lengthens their runs. The extracted wires
+of the routed layout are faster than the placement estimate (0.89 times it
+on the tree of ``runs/017-capture-chains.rst``), so the target of 3.5 ns
+for the routed mean is planned as 3.9 ns at the tree stage.
 
 Gates and levels
 ^^^^^^^^^^^^^^^^

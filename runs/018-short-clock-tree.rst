@@ -171,6 +171,15 @@ The tree stage now repairs hold with 1,416 buffers where release 1.0 used
 115, since the shorter tree leaves the bank groups closer together and the
 repair reaches its margin instead of stopping on the receive hold misses.
 
+Weakness found
+--------------
+
+On the latest path of attempt C the slew repair stacked five
+``sg13g2_buf_8`` in series on the trunk, all at one spot, about 0.5 ns of
+its 4.42 ns: a net whose slew a buffer beside its driver cannot change gets
+one more such buffer in each of the five passes. The repair needs to stop
+on such a net or split its wire instead.
+
 Not checked
 -----------
 
