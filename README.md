@@ -32,9 +32,9 @@ the clock-path transition limit of release 1.1 was added, the own checks of
 0.20 ns at the slow corner.
 
 **Release 1.0** is the hand-off of the layout of
-`runs/017-capture-chains.rst`, built from commit 1312ac8 (the later commits
-change no flow input), its record landed at commit 75decbc, and this
-README matches that run's record. It is
+`runs/017-capture-chains.rst`, built from commit 1312ac8 (the commits up to
+439e009 change no flow input), and its record landed at commit 75decbc. The
+figures of this README are that run's unless a row names another. It is
 not signed off: `signoff run --release` on the same layout ends in SIGNOFF
 FAIL on the same two rows, which the release bars do not let stay open,
 and passes the other 28 groups, its comparison with `runs/signoff.csv`
