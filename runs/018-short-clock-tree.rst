@@ -171,6 +171,61 @@ The tree stage now repairs hold with 1,416 buffers where release 1.0 used
 115, since the shorter tree leaves the bank groups closer together and the
 repair reaches its margin instead of stopping on the receive hold misses.
 
+Routed layout of attempt C
+--------------------------
+
+The clean ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of commit
+bd3756b (fresh clone, empty build folder, no step by hand) reached the
+sealed and filled GDS in 2 h 43 min: 2 min to placement, 7 min for the
+clock tree, 6 min for global route, 52 min for detailed route, 80 min for
+the five ECO rounds and 15 min for finishing, seal ring and fill (release
+1.0: 2.8, 5.4, 7.0, 39.4, 102 and 14 min), with tree stage experiments of
+4 to 8 threads running beside it. The ECO rounds added 57, 13, 27,
+18 and 9 cells, 124 in all (release 1.0: 488). The figures below are read
+on its final layout with the project's scripts, outside the run's build
+folder, while its ``signoff run`` went on; that run's result is not part of
+this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Attempt C, final layout
+     - Target of release 1.1
+   * - mean insertion of the ``clk`` registers, slow (``make clock-report``)
+     - 5.94 ns
+     - 4.22 ns
+     - at most 3.5 ns
+   * - spread of the bank registers, slow
+     - 1.13 ns
+     - 1.41 ns
+     - at most 0.6 ns
+   * - macro lead, slow and fast
+     - 0.919 ns, 0.394 ns
+     - 1.108 ns, 0.516 ns
+     - from the SRAM timing
+   * - clock tree pins over 0.20 ns (``make clock-slew``), slow, typical, fast
+     - 383, 202, 61
+     - 35, 13, 8 (worst 0.55 ns)
+     - none at slow
+   * - idle and partial load, share of full load (``make power-ratios``)
+     - 12.4%, 38.2% of 19.29 mW
+     - 16.1%, 42.7% of 21.75 mW
+     - at most 12% and 35%
+   * - cells added by the routed ECO rounds
+     - 488
+     - 124
+     - at most 150
+
+The routed layout confirms the tree stage's reading: the ratios are over
+the specification's own limits (15% and 40%), and routing leaves 35 pins
+over the transition limit at the slow corner, on nets between the tree's
+own buffers that the ECO rounds do not repair (worst ``clock_tree_451/A``,
+0.55 ns, behind a long routed run). The trees that switch in every cycle
+draw 2.37 mW at idle there (trunk 0.76 mW, free registers' tree 0.74 mW,
+receive tree 0.77 mW, buffers to the mux test inputs 0.13 mW).
+
 Weakness found
 --------------
 
@@ -183,7 +238,8 @@ on such a net or split its wire instead.
 Not checked
 -----------
 
-No layout of this record was taken through ``signoff run``. The default
+No layout of this record was taken through ``signoff run`` within this
+record, so ``routing:top_layer`` was not tried again on a new layout. The default
 flow at this commit differs from release 1.0 only by the clock-path limit in
 the SDC of each mode and the selection in ``flow/backend.mk``; its layout
 was not rebuilt here. The power figures are the tree stage's, with

@@ -230,8 +230,11 @@ Open:
   - idle and partial load: 12.4% and 38.2% on release 1.0 against 12% and
     35%; the rebuilt trees that meet the transition limit read 14.5% and
     40.5% at the tree stage, over the specification's 40% for partial load;
-  - routed ECO cells: not measured on a rebuilt tree; the tree stage of
-    attempt C repairs hold with 1,416 buffers.
+  - on the final layout of a clean build of attempt C: mean insertion
+    4.22 ns, 35 clock tree pins over 0.20 ns at slow (worst 0.55 ns), idle
+    16.1% and partial 42.7% of 21.75 mW, and 124 cells added by the routed
+    ECO rounds (release 1.0: 488), its tree stage having repaired hold with
+    1,416 buffers.
   A gate per macro row (review row C15) and a gate on the test inputs of the
   clock muxes (row C27) were not built. On the default tree 36 register
   clock pins read over 150 ps of slew at the slow corner (worst 207 ps).
