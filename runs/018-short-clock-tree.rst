@@ -183,8 +183,18 @@ the five ECO rounds and 15 min for finishing, seal ring and fill (release
 4 to 8 threads running beside it. The ECO rounds added 57, 13, 27,
 18 and 9 cells, 124 in all (release 1.0: 488). The figures below are read
 on its final layout with the project's scripts, outside the run's build
-folder, while its ``signoff run`` went on; that run's result is not part of
-this record.
+folder, while its ``signoff run`` went on.
+
+That ``signoff run`` ended in SIGNOFF FAIL with 26 groups passing, slack
+among them (setup and hold met in every mode and corner), and clocks,
+macros, power, IR, LVS and DRC with density. It failed ``electrical`` on
+two data pins of bank 3's SRAM at the slow corner, ``B_DIN[24]`` at
+0.612 ns and ``B_BIST_MEN`` at 0.598 ns against 0.595 ns, in every mode,
+and left the two rows of ``signoff/pending`` open (``routing:top_layer``,
+tried again on this layout, still counts the bond pads' own pins). It was
+run with ``--record`` in the build's own clone, and that record is not
+committed, since the layout is not a release. The own checks of its ``make
+signoff`` had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +248,11 @@ on such a net or split its wire instead.
 Not checked
 -----------
 
-No layout of this record was taken through ``signoff run`` within this
-record, so ``routing:top_layer`` was not tried again on a new layout. The default
+The own checks of the clean build of attempt C (scan, memory test,
+four-state and netlist simulations, IR map, clock slew on the run's own
+build) had not ended when this record was written; the clock slew and power
+ratios above come from separate runs of the same scripts on its final
+layout. The default
 flow at this commit differs from release 1.0 only by the clock-path limit in
 the SDC of each mode and the selection in ``flow/backend.mk``; its layout
 was not rebuilt here. The power figures are the tree stage's, with

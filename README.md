@@ -234,7 +234,11 @@ Open:
     4.22 ns, 35 clock tree pins over 0.20 ns at slow (worst 0.55 ns), idle
     16.1% and partial 42.7% of 21.75 mW, and 124 cells added by the routed
     ECO rounds (release 1.0: 488), its tree stage having repaired hold with
-    1,416 buffers.
+    1,416 buffers. Its `signoff run` ended SIGNOFF FAIL with 26 groups
+    passing, setup and hold among them: `electrical` failed on the slew of
+    two data pins of bank 3's SRAM (0.612 ns against 0.595 ns at slow), and
+    the two rows of `signoff/pending` stayed open, `routing:top_layer`
+    tried again on this layout.
   A gate per macro row (review row C15) and a gate on the test inputs of the
   clock muxes (row C27) were not built. On the default tree 36 register
   clock pins read over 150 ps of slew at the slow corner (worst 207 ps).
