@@ -8,10 +8,13 @@
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
   -buf_list "sg13g2_buf_2 sg13g2_buf_4" -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 \
   -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
-# The tree of release 1.0 is the default. CLOCK_TREE = rebuilt takes the tree that the tree stage builds itself
-# (flow/scripts/clock_tree.tcl, runs/018), which meets the clock-path transition limit but not yet the idle and
-# partial power ratios. Set it here rather than on the command line, so that the stage stamps follow it.
-CLOCK_TREE = release-1.0
+# Release 1.1 takes the tree that the tree stage builds itself (flow/scripts/clock_tree.tcl, runs/018) without
+# its slew repair pass: the pass meets the clock-path transition limit of 0.20 ns but takes the idle and
+# partial power ratios over release 1.0's (attempts B to E in runs/018). CLOCK_TREE = release-1.0 takes the
+# tree of release 1.0, and CLOCK_SLEW_REPAIR a slew in ns above which the pass makes a clock net's driver
+# larger. Set them here rather than on the command line, so that the stage stamps follow them.
+CLOCK_TREE = rebuilt
+export CLOCK_SLEW_REPAIR = none
 CTS_SCRIPTS = $(if $(filter rebuilt,$(CLOCK_TREE)),_rebuilt)
 export PRE_CTS_TCL = $(FLOW_ROOT)/scripts/cts_pre$(CTS_SCRIPTS).tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/scripts/cts_post$(CTS_SCRIPTS).tcl

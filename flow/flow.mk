@@ -118,7 +118,7 @@ eco: route
 	  $(call ECO_ROUND,2,func,fast,5_4_eco_1.odb,5_4_eco_2.odb,half hold) && \
 	  $(call ECO_ROUND,3,shift,both,5_4_eco_2.odb,5_4_eco_3.odb,hold) && \
 	  $(call ECO_ROUND,4,func,both,5_4_eco_3.odb,5_4_eco_4.odb,clock receive weak design heavy resize setup hold) && \
-	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design sized cap heavy_first setup heavy hold) && \
+	  $(call ECO_ROUND,5,func,slow,5_4_eco_4.odb,6_1_fill.odb,weak design sized cap macro heavy_first setup heavy hold) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc)
 
 final: eco

@@ -210,7 +210,7 @@ def table(headers, rows, align):
 
 
 def commit():
-    """The checkout's commit, and whether tracked files differ from it."""
+    """The checkout's commit, and the tracked files that differ from it."""
     try:
         found = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, timeout=30)
         changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
@@ -219,7 +219,10 @@ def commit():
         return None
     if found.returncode != 0:
         return None
-    return found.stdout.strip() + (" with local changes" if changed.stdout.strip() else "")
+    paths = sorted(line[3:].strip() for line in changed.stdout.splitlines() if line.strip())
+    if not paths:
+        return found.stdout.strip()
+    return found.stdout.strip() + " with changes to " + ", ".join(f"``{path}``" for path in paths)
 
 
 def fill(text):

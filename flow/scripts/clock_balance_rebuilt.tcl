@@ -103,7 +103,9 @@ proc insert_delay {iterm delay {pins ""}} {
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20000)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 20000)}]
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  # End the chain on a buffer, since a delay cell's edge is too slow for the clock-path limit
+  # End the chain on an sg13g2_buf_4, since a delay cell's edge is too slow for the clock-path limit; an
+  # sg13g2_buf_8 at the end of each of the 77 chains cost idle power where a chain sits on a tree that
+  # switches in every cycle (attempt F of runs/018)
   if {$delay < 0.6 * [lindex $::delay_steps end]} return
   set delay [expr {$delay - 0.10}]
   foreach {cell step} $::delay_steps {
@@ -115,7 +117,7 @@ proc insert_delay {iterm delay {pins ""}} {
     }
   }
   incr ::delay_count
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
     -buffer_name clock_delay_$::delay_count -net_name clock_delay_net_$::delay_count
 }
 
@@ -326,7 +328,7 @@ proc split_far_loads {net reach} {
 
 # Keep every clock net to the kit's fanout of eight
 # The tree builder's top level can drive sixteen branch buffers. Such loads are sorted along x and each run
-# of eight gets a buffer of its own.
+# of eight gets an sg13g2_buf_4 of its own.
 proc split_wide_net {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -349,7 +351,7 @@ proc split_wide_net {net} {
     set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
     incr ::delay_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
       -location $location -buffer_name clock_branch_$::delay_count -net_name clock_branch_net_$::delay_count
     incr added
   }
@@ -386,9 +388,9 @@ foreach mux {u_mux_rx u_mux_spi u_mux_half} {
 # tree builder's H-tree for it spans the two port edges, whose capture registers sit beside their pads 800 um
 # apart, and the far-load split then hung them on 59 leaf buffers: 0.62 mW at idle on the routed layout of
 # runs/015. The tree is not balanced against any other, so it is rebuilt from its sinks alone: the sinks are
-# bisected along the longer side into leaves of at most eight, each driven by an sg13g2_buf_4 at its middle,
-# the leaves in fours into branches under an sg13g2_buf_8, and the branches hang on one sg13g2_buf_8 beside
-# the gate.
+# bisected along the longer side into leaves of at most eight, each driven by an sg13g2_buf_2 at its middle
+# (an sg13g2_buf_4 where a pin is over 100 um from it), the leaves in fours into branches under an
+# sg13g2_buf_4 (an sg13g2_buf_8 over 100 um), and the branches hang on one sg13g2_buf_8 beside the gate.
 proc bisect {items size} {
   set count [llength $items]
   set parts [expr {($count + $size - 1) / $size}]
@@ -463,7 +465,7 @@ proc rebuild_tree {gate} {
     set kind_leaves {}
     foreach group [bisect $kind_items 8] {
       lassign [group_middle $group] x y
-      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_4 sg13g2_buf_8] \
+      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_2 sg13g2_buf_4] \
         clock_rebuilt_${name}_leaf_[llength $leaves] $x $y]
       foreach item $group { repeat_to [lindex $item 2] [output_net $buffer] $x $y [lindex $item 0] [lindex $item 1] }
       lappend leaves [list $x $y [$buffer findITerm A]]
@@ -471,7 +473,7 @@ proc rebuild_tree {gate} {
     }
     foreach group [bisect $kind_leaves 4] {
       lassign [group_middle $group] x y
-      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_8 sg13g2_buf_8] \
+      set buffer [new_clock_buffer [reach_cell $group $x $y sg13g2_buf_4 sg13g2_buf_8] \
         clock_rebuilt_${name}_branch_[llength $branches] $x $y]
       foreach item $group { repeat_to [lindex $item 2] [output_net $buffer] $x $y [lindex $item 0] [lindex $item 1] }
       lappend branches [list $x $y [$buffer findITerm A]]

@@ -101,14 +101,17 @@ proc halve {items size {reach 0}} {
 }
 
 # Size a buffer by the reach of its loads
-# A leaf of eight clock pins within 150 um is a light load for an sg13g2_buf_4, and anything wider takes an
-# sg13g2_buf_8. The trunk, the free registers' tree and the receive tree switch in every cycle, and on the
-# tree of runs/018 an sg13g2_buf_16 in every such place took idle power to 18% of full load, so the repair
-# pass below makes a buffer larger only where its net is over the limit.
+# A leaf of eight clock pins within 150 um takes an sg13g2_buf_2, a net up to 400 um an sg13g2_buf_4 and
+# anything wider an sg13g2_buf_8, and the repeaters of long runs are sg13g2_buf_8. With one size larger in
+# each place (sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16, attempt F of runs/018) the tree stage read idle 13.0%
+# and partial 38.1% of 17.51 mW, against 10.2% and 35.1% for the tree of release 1.0 there; these sizes read
+# 11.2% and 36.3% of 15.66 mW, with 179 clock tree pins over the 0.20 ns limit against 168. The trunk, the free
+# registers' tree and the receive tree switch in every cycle, and on the tree of runs/018 an sg13g2_buf_16 in
+# every such place took idle power to 18% of full load.
 proc tree_cell {reach} {
-  if {$reach < 100.0} { return sg13g2_buf_4 }
-  if {$reach < 400.0} { return sg13g2_buf_8 }
-  return sg13g2_buf_16
+  if {$reach < 150.0} { return sg13g2_buf_2 }
+  if {$reach < 400.0} { return sg13g2_buf_4 }
+  return sg13g2_buf_8
 }
 
 proc tree_buffer {master x y} {
@@ -306,16 +309,15 @@ proc repair_clock_slew {limit} {
 }
 
 # Drive a far pin through repeaters on the straight line from its driver
-# The clock-path transition limit of 0.20 ns holds on every pin of the tree at the slow corner, and a clock
-# wire of 500 um behind an sg13g2_buf_16 already reads over 0.4 ns there, so no run of wire is left longer
-# than 250 um.
+# A run of wire longer than 600 um gets evenly spaced sg13g2_buf_8 repeaters. With sg13g2_buf_16 every 300 um
+# (attempt B of runs/018) every run met the clock-path limit of 0.20 ns, and the tree read 18.0% at idle.
 proc repeat_to {iterm net from_x from_y to_x to_y} {
   set length [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
   set count [expr {int($length / 600.0)}]
   for {set step $count} {$step >= 1} {incr step -1} {
     set x [expr {$from_x + ($to_x - $from_x) * $step / ($count + 1)}]
     set y [expr {$from_y + ($to_y - $from_y) * $step / ($count + 1)}]
-    set repeater [tree_buffer sg13g2_buf_16 $x $y]
+    set repeater [tree_buffer sg13g2_buf_8 $x $y]
     $iterm connect [tree_output $repeater]
     set iterm [$repeater findITerm A]
   }

@@ -5,9 +5,14 @@ source $scripts/pad_nets.tcl
 source $scripts/clock_root.tcl
 
 # Rebuild the clk tree from its sinks
+# CLOCK_SLEW_REPAIR (flow/backend.mk) is the slew in ns above which the repair pass makes a clock net's driver
+# larger, or 'none' for no repair pass.
 source $scripts/clock_tree.tcl
+proc clock_slew_repair {} {
+  if {$::env(CLOCK_SLEW_REPAIR) ne "none"} { repair_clock_slew $::env(CLOCK_SLEW_REPAIR) }
+}
 detailed_placement
-repair_clock_slew 0.15
+clock_slew_repair
 
 # Balance the gated trees and hang the macros on their early branch
 source $scripts/clock_balance_rebuilt.tcl
@@ -16,7 +21,7 @@ source $scripts/macro_clock_rebuilt.tcl
 # Repair the slew again on the legalized tree, twice, since legalization can move a repair's own buffers
 foreach pass {1 2} {
   detailed_placement
-  repair_clock_slew 0.15
+  clock_slew_repair
 }
 detailed_placement
 

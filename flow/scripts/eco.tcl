@@ -5,7 +5,7 @@
 #   ECO_INPUT, ECO_OUTPUT  databases under RESULTS_DIR
 #   ECO_SDC                the mode's constraints, as sign-off reads them
 #   CORNERS                the corners of the round: slow, fast, or slow fast
-#   ECO_REPAIR             any of clock, receive, weak, design, cap, heavy_first, setup, heavy, resize, delay,
+#   ECO_REPAIR             any of clock, receive, weak, design, cap, macro, heavy_first, setup, heavy, resize, delay,
 #                          hold, half
 #   ECO_NAME               the round's name in reports and file names
 # A round with both corners repairs hold with the slow corner's setup slack in view, so that no hold buffer
@@ -52,6 +52,11 @@ proc eco_report {eco when} {
   report_worst_slack -min
   report_tns -max
   report_tns -min
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 if {$::env(ECO_STEP) eq "extract"} {
@@ -102,15 +107,15 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 # Strengthen the clock buffers that leave a slow clock pin
-# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which is about 240 ps at the slow
-# one. The tree is built of small buffers, and a leaf buffer whose pins sit far apart leaves some pins over it,
-# so each driver of a clock pin over 210 ps at the slow corner takes the next larger buffer.
+# The constraints hold every pin of the clock tree to 200 ps of slew at the slow corner. A leaf buffer whose
+# pins sit far apart leaves some pins over it once routed, so each driver of a register clock pin over 180 ps
+# at the slow corner takes the next larger buffer, up to sg13g2_buf_8.
 if {"clock" in $repairs} {
   set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
   set resized {}
   foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= 0.21} continue
+    if {$slew <= 0.18} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [[sta::sta_to_db_pin $driver] getInst]
       set master [[$inst getMaster] getName]
@@ -250,6 +255,33 @@ if {"cap" in $repairs} {
     dict set split [$net getName] 1
   }
   puts "eco $eco: [dict size $split] nets within 5% of their capacitance limit split by a buffer"
+}
+# Split the long nets into the SRAMs' inputs
+# The SRAM's inputs allow 0.595 ns of slew at the slow corner. On the final layout of runs/018 (attempt C) an
+# sg13g2_and2_1 about 900 um from bank 3's SRAM drove its B_DIN[24] at 0.612 ns at sign-off, and an
+# sg13g2_nor2b_1 its B_BIST_MEN at 0.598 ns, after round 5's repair_design had left both. Each SRAM input over
+# 0.48 ns at this round's extraction, the margin of 20% that repair_design is given, gets an sg13g2_buf_4 halfway
+# between its driver and the macro pin. On that layout's sign-off parasitics the rule picks 11 pins.
+if {"macro" in $repairs} {
+  set split_macro 0
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_2P_*" *] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.48} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_centre $iterm] pin_x pin_y
+    lassign [pin_centre $driver] driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($pin_x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($pin_y + $driver_y) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] -buffer_name eco_macro \
+      -net_name eco_macro_net
+    puts [format "eco %s: %s at %.3f ns given a buffer at (%.1f, %.1f)" $eco [get_full_name $pin] $slew $x $y]
+    incr split_macro
+  }
+  puts "eco $eco: $split_macro SRAM inputs over 0.48 ns given a buffer"
 }
 # Drive the slow nets of the failing paths from a buffer beside their driver
 # repair_timing cannot rebuffer some long nets of small gates (RSZ-0075), and their slew then takes most of a
