@@ -432,7 +432,11 @@ foreach entry [lreverse $gates] {
 
 # Legalize the gates before their trees are built around them
 # A cluster of gates in a full channel moves by up to 200 um when it is legalized, and the buffers beside each
-# gate must stand where the gate ends up.
+# gate must stand where the gate ends up. Each gate keeps six sites free on either side for the rest of the
+# stage: on the first build of release 1.1 the gates of banks 1 and 3 stood side by side, twelve gates and ten
+# of their buffers within 40 by 25 um, and global routing failed there after the repair at global route
+# (GRT-0116, one horizontal track over on one cell).
+set_placement_padding -masters sg13g2_slgcp_1 -left 6 -right 6
 detailed_placement
 
 # Build each gate's tree, deepest first
