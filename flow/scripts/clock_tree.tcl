@@ -101,14 +101,21 @@ proc halve {items size {reach 0}} {
 }
 
 # Size a buffer by the reach of its loads
-# A leaf of eight clock pins within 150 um takes an sg13g2_buf_2, a net up to 400 um an sg13g2_buf_4 and
-# anything wider an sg13g2_buf_8, and the repeaters of long runs are sg13g2_buf_8. With one size larger in
-# each place (sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16, attempt F of runs/018) the tree stage read idle 13.0%
-# and partial 38.1% of 17.51 mW, against 10.2% and 35.1% for the tree of release 1.0 there; these sizes read
-# 11.2% and 36.3% of 15.66 mW, with 179 clock tree pins over the 0.20 ns limit against 168. The trunk, the free
-# registers' tree and the receive tree switch in every cycle, and on the tree of runs/018 an sg13g2_buf_16 in
-# every such place took idle power to 18% of full load.
+# Below the unit gates and at the root, where the trees switch with any traffic or in every cycle (trunk, free
+# registers, the traffic gates' trees), a leaf of eight clock pins within 150 um takes an sg13g2_buf_2, a net up
+# to 400 um an sg13g2_buf_4 and anything wider an sg13g2_buf_8. Below the gates of the second level and deeper,
+# whose trees switch at partial load less than 40% as often as at full load, a buffer is one size larger
+# (sg13g2_buf_4 within 100 um, sg13g2_buf_8 to 400 um, sg13g2_buf_16 beyond), which shortens the latest
+# groups that every other group is balanced to. At the tree stage of release 1.1 (runs/019) the larger sizes
+# everywhere read idle 13.0% and partial 38.1% of 17.51 mW, the smaller ones everywhere 11.2% and 36.3% of
+# 15.66 mW with a mean insertion of 3.90 ns, and this split 10.6% and 35.6% of 16.48 mW with 3.79 ns.
+set ::tree_strong 0
 proc tree_cell {reach} {
+  if {$::tree_strong} {
+    if {$reach < 100.0} { return sg13g2_buf_4 }
+    if {$reach < 400.0} { return sg13g2_buf_8 }
+    return sg13g2_buf_16
+  }
   if {$reach < 150.0} { return sg13g2_buf_2 }
   if {$reach < 400.0} { return sg13g2_buf_4 }
   return sg13g2_buf_8
@@ -445,8 +452,10 @@ foreach entry $gates {
   if {![dict exists $sinks_of [$gate getName]]} continue
   set sinks [dict get $sinks_of [$gate getName]]
   if {![llength $sinks]} continue
+  set ::tree_strong [expr {[lindex $entry 1] >= 2}]
   build_tree [$gate findITerm GCLK] $sinks
 }
+set ::tree_strong 0
 
 # Clock the receive mux's test input from the pad's buffer
 # In shift mode the receive registers clock through the receive mux and their own tree, which is longer than
