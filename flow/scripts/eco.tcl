@@ -125,6 +125,40 @@ if {"clock" in $repairs} {
     }
   }
   puts "eco $eco: [llength $resized] clock buffers driving slow clock pins made larger"
+  # A driver that is already the largest buffer of the list, or no buffer, keeps its near pins, and the pins
+  # more than 100 um from it take an sg13g2_buf_4 at their middle. On the final layout of the first full build
+  # of release 1.1 (runs/019) an sg13g2_buf_8 leaf drove two of its four registers 253 um away, which read
+  # 0.26 ns of slew at the slow corner and 0.208 ns at the typical one, against sign-off's 150 ps there.
+  set split_nets {}
+  set far_reach [ord::microns_to_dbu 100]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.18} continue
+    set sta_net [get_nets -of_objects $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $split_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $resized} continue
+    dict set split_nets [$net getName] 1
+    lassign [pin_centre $driver] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      lassign [pin_centre [sta::sta_to_db_pin $load]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_reach} continue
+      lappend far $load
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {![llength $far]} continue
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far -location [list $x $y] -buffer_name eco_clock \
+      -net_name eco_clock_net
+    puts [format "eco %s: %d far clock pins of %s (%.3f ns) given a buffer at (%.1f, %.1f)" $eco [llength $far] \
+      [$net getName] $slew $x $y]
+  }
 }
 # Shorten the receive capture chains that miss setup
 # The tree stage sizes each capture register's data chain for hold in both functional and shift mode, but
