@@ -361,9 +361,12 @@ covers it. Bench runs are named by their ``+test=`` argument.
        at its tap from the stages ahead of each macro enable would serve
        partial load, an RTL change under the locked bench. The fifth
        review estimates 0.10 to 0.15 mW at partial load for the two or
-       three rows without traffic.
-     - ``make power-ratios``; ``runs/018-short-clock-tree.rst`` (partial
-       ratio of release 1.1)
+       three rows without traffic, 0.6 to 0.9 points of the partial ratio
+       of release 1.1 (37.8% of 19.56 mW on its final layout): worth its few cells, but short of the
+       35% target on its own. It needs the bench, coverage and mutants run
+       again on the changed RTL, which release 1.1 did not take on.
+     - ``make power-ratios``; ``runs/019-release-1-1.rst`` (partial ratio
+       of release 1.1)
    * - C16
      - Idle after traffic must be measured on its own, since the idle run
        starts from reset with the timer never aligned. After traffic the
@@ -474,17 +477,19 @@ covers it. Bench runs are named by their ``+test=`` argument.
        functional cycle, and the taps change shift-mode hold across the
        receive, SPI and half-rate domains.
      - minor
-     - Open on the default tree. In the rebuilt tree (``CLOCK_TREE =
-       rebuilt``) the receive mux's clk input hangs on the clk pad's buffer
-       and takes no chain, since the receive registers already clock later
-       than the core registers in shift mode, but the buffers that carry
-       clk to the three test inputs still draw 0.10 mW at idle at the tree
-       stage. Shift-mode hold is repaired in ECO round 3 and judged at
-       every corner. The gate on the test inputs is not built.
+     - Closed in release 1.1. The rebuilt tree, the default since release
+       1.1, hangs the receive mux's clk input on the clk pad's buffer with
+       no chain, since the receive registers already clock later than the
+       core registers in shift mode. The buffers that carry clk to the
+       three test inputs draw 0.028 mW at idle at the tree stage of release
+       1.1 (0.17% of full load, read at the tree stage; not split by branch on the final layout), which is all that a gate on
+       the test inputs could save, so that gate is not worth its cells and
+       is not built. Shift-mode hold is repaired in ECO round 3 and judged
+       at every corner.
      - ``runs/016-free-tree-taps.rst`` (hold in ``shift``);
        ``runs/017-capture-chains.rst`` (round 3 at both corners, ``shift``
-       hold met at every corner); ``runs/018-short-clock-tree.rst`` (clock
-       balance log, test input branch of ``make clock-power``)
+       hold met at every corner); ``runs/019-release-1-1.rst`` (test input
+       branch of ``make clock-power``, ``shift`` hold in the sign-off)
    * - C28
      - The timer's phase gate, open in every cycle after traffic, might
        keep its chain because the change picks gates by enable slack.
@@ -501,7 +506,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
        from the branch root and each macro its own buffer beside its pins,
        and the clock report reads the spread of the 40 macro clock pins.
        ``make sram-timing`` times every macro's paths at slow and fast.
-     - ``runs/018-short-clock-tree.rst`` (clock report, SRAM timing)
+     - ``runs/018-short-clock-tree.rst``, ``runs/019-release-1-1.rst``
+       (clock report, SRAM timing)
    * - C30
      - The lead of 0.9 ns does not balance read against issue on the SRAM
        table of runs/011, and the plan says both that the macro branch is
@@ -512,28 +518,38 @@ covers it. Bench runs are named by their ``+test=`` argument.
        the macro branch section is corrected. The lead stays aimed at
        1.15 ns at the tree stage. The table is of runs/011 before its ECO,
        and the sign-off of release 1.0 met every macro path with 0.919 ns.
-       The routed lead and every macro path are read again on release 1.1.
-     - ``runs/018-short-clock-tree.rst`` (SRAM timing, slack group)
+       On release 1.1 the routed lead is 1.248 ns at slow and every macro
+       path is met in the sign-off's slack group.
+     - ``runs/019-release-1-1.rst`` (clock report, SRAM timing, slack
+       group)
    * - C31
      - The partial ratio budget does not close when the gated trees get
        shorter, because the trees behind the unit gates switch at partial
        load as at full load while the bank-level trees are cut.
      - serious
-     - Confirmed, open. The rebuilt tree reads 40.5% at partial load and
-       14.5% at idle at the tree stage, against 35.1% and 10.2% for the tree
-       of release 1.0, so it is not the default tree.
-     - ``runs/018-short-clock-tree.rst`` (power ratios, clock power by
-       branch)
+     - Confirmed. The rebuilt tree with the slew repair (attempt C) read
+       40.5% at partial load and 14.5% at idle at the tree stage, against
+       35.1% and 10.2% for the tree of release 1.0. Release 1.1 sizes the
+       buffers of the trees below the unit gates, which switch at partial
+       load as at full load, one step smaller than those below the second
+       gate level, and drops the repair pass: 35.1% and 10.3% at the tree
+       stage, 37.8% and 12.4% on the final layout, against the
+       specification's 40% and 15%. The 35% target of release 1.1 stays
+       open.
+     - ``runs/018-short-clock-tree.rst``, ``runs/019-release-1-1.rst``
+       (power ratios, clock power by branch)
    * - C32
      - The rebuilt receive tree drives a whole die edge of capture
        registers from leaves of ``sg13g2_buf_4`` and one ``sg13g2_buf_8``
        over millimetres, beyond the 0.20 ns clock-path limit.
      - serious
-     - Fixed. Leaves and branches take the larger cell where a pin is over
-       100 um away, every run over 600 um gets repeaters, and the slew
-       repair pass covers the receive nets. ``make clock-slew`` reads every
-       receive tree pin.
-     - ``runs/018-short-clock-tree.rst`` (clock slew check)
+     - Open in release 1.1. Leaves and branches take the larger cell where
+       a pin is over 100 um away and every run over 600 um gets repeaters,
+       but the slew repair pass that covered the receive nets is off, since
+       it took the power ratios over the specification's limits. ``make
+       clock-slew`` reads every receive tree pin and lists those over.
+     - ``runs/018-short-clock-tree.rst``, ``runs/019-release-1-1.rst``
+       (clock slew check)
    * - C33
      - The spread target is undefined for registers offset on purpose
        (divider, memory test sequencer, synchronizers), and a tolerance
@@ -542,7 +558,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The spread is read over the functional ``clk`` registers, and the
        registers outside 0.6 ns are listed by group with their reason in
        the run record.
-     - ``runs/018-short-clock-tree.rst`` (clock report and offsets)
+     - ``runs/019-release-1-1.rst`` (clock report and offsets)
    * - C34
      - In shift mode the receive registers clock later than the core
        registers, so every scan link from a core register to a receive
@@ -552,7 +568,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
        shift-mode hold is repaired with both corners at the tree stage
        and in ECO round 3. Lockup latches would be an RTL change and are
        not built.
-     - ``runs/018-short-clock-tree.rst`` (hold in ``shift``)
+     - ``runs/019-release-1-1.rst`` (hold in ``shift`` in the sign-off)
    * - C35
      - The floor is derived for one gate level, while the latest group
        sits behind three or four, and the repeater spacing of the plan
@@ -561,4 +577,5 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The floor is given as the floor of one gate level, with the cost
        of each further level beside it, from the stage delays of the built
        tree at one repeater spacing.
-     - ``runs/018-short-clock-tree.rst`` (tree stage trace)
+     - ``runs/018-short-clock-tree.rst`` (tree stage trace); the floorplan's
+       Rebuilt tree section (trace of release 1.1's tree stage)

@@ -469,17 +469,18 @@ registers instead of 1.3 ns after them.
 Rebuilt tree
 ~~~~~~~~~~~~
 
-With ``CLOCK_TREE = rebuilt`` in ``flow/backend.mk`` the ``clk`` tree is built
-by the clock tree stage itself (``flow/scripts/clock_tree.tcl``), as the plan
-of release 1.1. It meets the clock-path limit but not yet the idle and
-partial ratios (``runs/018-short-clock-tree.rst``), so it is not the
-default. The tree builder of the flow runs first,
-only to give every gate a net, and its buffers are removed. ``clk`` enters at
-the south pad and drives one ``sg13g2_buf_8`` beside the pad's core pin. A
-trunk of ``sg13g2_buf_16`` repeaters, one every 600 um at most, runs from
-there to a hub buffer at the middle of the gated registers, and the unit
-gates that hold gates of their own (ingest, accumulation, window, memory
-test and register file) stand beside the hub.
+Release 1.1 takes the ``clk`` tree that the clock tree stage builds itself
+(``flow/scripts/clock_tree.tcl``, ``CLOCK_TREE = rebuilt`` in
+``flow/backend.mk``, the default). ``CLOCK_TREE = release-1.0`` takes the
+tree of release 1.0 (section Tree). The tree builder of the flow runs
+first, only to give every gate a net, and its buffers are removed. ``clk``
+enters at the south pad and drives one ``sg13g2_buf_8`` beside the pad's
+core pin. A trunk of ``sg13g2_buf_8`` repeaters, one every 600 um at most,
+runs from there to an ``sg13g2_buf_16`` hub at the middle of the gated
+registers, and the unit gates that hold gates of their own (ingest,
+accumulation, window, memory test and register file) stand beside the hub.
+Buffer sizes and the slew repair pass were chosen against the power ratios
+in ``runs/018-short-clock-tree.rst`` and ``runs/019-release-1-1.rst``.
 
 Insertion delay floor
 ^^^^^^^^^^^^^^^^^^^^^
@@ -531,6 +532,17 @@ of the routed layout are faster than the placement estimate (0.89 times it
 on the tree of ``runs/017-capture-chains.rst``), so the target of 3.5 ns
 for the routed mean is planned as 3.9 ns at the tree stage.
 
+On the tree of release 1.1 (tree stage, ``runs/019-release-1-1.rst``) the
+pad, its buffer and a trunk of ``sg13g2_buf_8`` repeaters reach the hub's
+``sg13g2_buf_16`` at 1.02 ns and the unit gates at 1.20 ns, 0.08 ns later
+than the floor's stages. The latest group without a chain, the forward
+registers of noise bank 1, clocks at 4.01 ns: its bank gate at 2.20 ns,
+its forward gate at 2.84 ns, and then 1.17 ns of buffers and wire to
+registers 1.1 mm south of that gate, which stands within reach of its
+enable's driver in the north row. Runs of this kind below the lower gates,
+not the trunk, keep the mean over the 3.5 ns target, since the balance
+brings the other groups of a gate within 0.25 ns of its latest one.
+
 Gates and levels
 ^^^^^^^^^^^^^^^^
 
@@ -545,19 +557,31 @@ the gate's clock edge. The gates are legalized before their trees are built.
 A gate output drives at most two gate clock pins beside it and one
 ``sg13g2_buf_8``, about 20 fF, because the kit has one gate size and its
 output reaches 0.16 ns of transition at 23 fF at the slow corner. The
-buffer drives the rest, through ``sg13g2_buf_16`` buffers at most eight to
-a net where there are more than eight loads.
+buffer drives the rest, through further buffers at most eight to a net
+where there are more than eight loads.
 
 Below a gate, the register clock pins and the clock pins of gates and muxes
 get separate trees. The registers are halved along the longer side into
-leaves of at most eight pins and 350 um, each with an ``sg13g2_buf_4``
-(``sg13g2_buf_8`` beyond 100 um) at its middle, and the leaves are grouped
-again by eight until at most eight groups remain. Each register group can
-then be delayed at its own leaves without moving the gates. Every wire run
-longer than 600 um gets ``sg13g2_buf_16`` repeaters. A first build with a
-repeater every 300 um on every branch met the clock-path limit with margin,
-but took idle cell power to 18.0% and partial load to 43.7% of full load at
-the tree stage, so the tree now leaves long nets to the slew repair below.
+leaves of at most eight pins and 350 um, and the leaves are grouped again
+by eight until at most eight groups remain. Each buffer is sized by the
+reach of its loads and by how often its tree switches. At the root and
+below the unit gates, whose trees run in every cycle or with any traffic,
+it is an ``sg13g2_buf_2`` within 150 um, an ``sg13g2_buf_4`` to 400 um and
+an ``sg13g2_buf_8`` beyond. Below the gates of the second level and deeper,
+whose trees switch at partial load less than 40% as often as at full load,
+it is one size larger (``sg13g2_buf_4`` within 100 um, ``sg13g2_buf_8`` to
+400 um, ``sg13g2_buf_16`` beyond); those trees hold the latest groups, to
+which every other group is balanced. Each register group can then be
+delayed at its own leaves without moving the gates. Every wire run longer
+than 600 um gets ``sg13g2_buf_8`` repeaters. A first build with
+``sg13g2_buf_16`` repeaters every 300 um on every branch met the clock-path
+limit with margin, but took idle cell power to 18.0% and partial load to
+43.7% of full load at the tree stage. The larger sizes everywhere read
+13.0% and 38.1% (3.42 ns), the smaller ones everywhere 11.2% and 36.3%
+(3.90 ns), and this split 10.6% and 35.6% (3.79 ns), all at the tree stage
+(``runs/019-release-1-1.rst``). Each gate keeps six sites free on either
+side at the tree stage, since the gates of two banks beside each other
+left one gcell that global routing could not clear.
 
 Balance
 ^^^^^^^
@@ -567,7 +591,7 @@ within 0.25 ns of the latest group of its gate, level by level from the
 deepest gates up, and the root last. A group is delayed by a chain of delay
 cells below its gate where the gate's enable keeps 0.3 ns of setup slack,
 so that the chain switches only while the gate is open. Each chain ends on
-an ``sg13g2_buf_8``, because a delay cell's own edge is too slow for the
+an ``sg13g2_buf_4``, because a delay cell's own edge is too slow for the
 clock-path limit. A gate on the root whose enable cannot spare the delay
 takes its clock from a net of the free registers' tree that arrives when
 the gate needs its edge, within 500 um, up to 1 ns early or 0.25 ns late.
@@ -600,19 +624,25 @@ load (24 fF) at the slow corner, so each clock pad drives a single
 ``sg13g2_buf_8`` beside its core pin, which keeps the pad's output near
 0.19 ns.
 
-The tree stage keeps every clock net below 0.15 ns with the placement
-estimate and propagated clocks. After the tree is built and legalized, and
-again after the balance, a repair pass makes the driver of each net over
-that larger, splits a net of an ``sg13g2_buf_16`` or of a pad buffer in two
-(a single far load takes a repeater halfway), or puts a buffer beside a
-gate or logic cell that drives one, for up to five passes. ``scripts/clock_slew.tcl`` (``make
+A slew repair pass (``CLOCK_SLEW_REPAIR`` in ``flow/backend.mk``, in ns)
+can keep every clock net below a slew with the placement estimate and
+propagated clocks: after the tree is built and legalized, and again after
+the balance, it makes the driver of each net over that larger, splits a net
+of an ``sg13g2_buf_16`` or of a pad buffer in two (a single far load takes
+a repeater halfway), or puts a buffer beside a gate or logic cell that
+drives one, for up to five passes. At 0.15 ns it met the limit at the tree
+stage and took the idle and partial ratios over the specification's 15% and
+40% once routed (attempt C of ``runs/018-short-clock-tree.rst``), so release
+1.1 runs without it (``none``) and misses the limit on the pins that its
+smaller buffers leave over. ``scripts/clock_slew.tcl`` (``make
 clock-slew``) reads the slew at every pin of the clock tree at each corner
 and mode on the final layout and fails ``make signoff`` where one is over.
 The tree of release 1.0 misses the limit on 383 pins at the slow corner of
 its final layout.
 
-With the rebuilt tree, the receive tree's leaves take an ``sg13g2_buf_8``
-where a pin is over 100 um from the leaf buffer, every run over 600 um gets
+With the rebuilt tree the receive tree's leaves take an ``sg13g2_buf_2``
+(``sg13g2_buf_4`` where a pin is over 100 um from the leaf buffer), its
+branches an ``sg13g2_buf_4`` (``sg13g2_buf_8``), every run over 600 um gets
 repeaters, and the receive mux's clk input hangs on the clk pad's buffer.
 
 Macro branch

@@ -57,7 +57,7 @@ define run_step
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts global-route route eco final gds layout-picture clock-report \
+.PHONY: synth floorplan global-place place cts global-route route eco final gds layout-picture clock-report clock-groups \
   timing-final timing-cts ci-place \
   check-placed check-floorplan check-floorplan-fault timing-place
 
@@ -162,6 +162,11 @@ clock-report: cts
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
 	    CORNERS=$$corner CHECK_ODB=$(CLOCK_ODB) TIMING_SDC=flow/sdc/butterwort_func.sdc || exit 1; \
 	done
+
+# Print the earliest and latest clk arrival of every register group at the slow corner
+clock-groups: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_slow \
+	  CORNERS=slow CHECK_ODB=$(CLOCK_ODB) TIMING_SDC=flow/sdc/butterwort_func.sdc
 
 check-placed: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \

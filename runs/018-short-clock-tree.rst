@@ -5,7 +5,9 @@ This record holds the rebuild of the ``clk`` tree for release 1.1: a tree
 that the tree stage builds itself, a clock-path transition limit of
 0.20 ns in every mode with a check of its own, and three attempts to meet
 that limit together with the power ratios. None of the attempts meets
-every target of release 1.1 at once, so release 1.0 stays the release.
+every target of release 1.1 at once, so release 1.0 stayed the release
+at the end of this record; ``runs/019-release-1-1.rst`` takes the rebuilt
+structure without the repair pass as release 1.1.
 
 Cause
 -----

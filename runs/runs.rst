@@ -257,3 +257,11 @@ the standard-cell area without fill.
      - not routed
      - not routed
      -
+   * - ``019-release-1-1``
+     - ``make signoff`` from a clean checkout of commit 60e8514 (release 1.1, the tree that the tree stage builds), sealed and filled GDS, whole sign-off SIGNOFF OPEN (27 groups pass; open: mutants, top layer); ``signoff run --release`` FAIL on those two rows only; power ratios pass: idle 12.4%, partial 37.8%, idle after traffic 14.0% of 19.56 mW; mean insertion 3.557 ns at slow; 125 clock tree pins over 0.20 ns at slow; 138 cells from the ECO rounds
+     - +0.146 (recovery +0.656)
+     - 0
+     - +0.078 (fast, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.791
