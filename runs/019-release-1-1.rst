@@ -205,7 +205,7 @@ the first full build above:
 
 The tree stage repaired hold with 1,109 buffers, and global route
 with 303. The ECO rounds added 88, 13, 7, 9 and 21 cells, 138 in all
-(release 1.0: 488), of them 74 hold buffers in the first three rounds, two buffers for the far pins of one leaf in round 1 and ten for slow SRAM inputs in round 5.
+(release 1.0: 488), of them 74 hold buffers in the first three rounds, one buffer for the two far pins of one leaf in round 1 and ten for slow SRAM inputs in round 5.
 
 Sign-off
 ^^^^^^^^
