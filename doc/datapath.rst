@@ -265,10 +265,15 @@ opens while a command input or one of these registers is set. A close whose
 closing and leaving bins are both empty runs on the control gate alone, so a
 bank without hits sees five control edges per bin and no bank edge.
 
-Every gate in these units is also open while reset is asserted, so that a
-simulation whose reset net starts low still resets every flop. Each unit
+Every gate in these units is also open while reset is asserted. Each unit
 takes this from a local flop that reset sets and the first edge after it
-clears, which keeps the reset tree out of its gate enable paths. The edge
+clears, which keeps the reset tree out of its gate enable paths. An
+accumulation bank's flop sits behind the control gate that it opens, so a
+two-state simulation whose synchronized reset nets start low, and so never
+fall, can leave that flop at 0 and the bank's sums at their start values. A
+two-state simulation must give the synchronized reset nets a falling edge:
+run ``clk`` and ``rx_clk`` with ``rst_n`` high for at least ten ``clk``
+cycles before the first reset. The edge
 that this flop lets through after reset loads only values derived from the
 reset state, and the period counter and the window settings repeat their
 gate condition so that they do not load on that edge. The flop, and a

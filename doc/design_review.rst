@@ -260,7 +260,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - The chain length of about 676 flops does not match the chains of
        the netlist.
      - minor
-     - The floorplan gives 798 or 799 flops a chain, 6,391 in all, which
+     - The floorplan gives the stitch's rule, 802 flops in chains 0 to 6
+       and 801 in chain 7, 6,415 in all on the release 1.1 layout, which
        the scan simulation counts on the final netlist. The 5,414 flops of
        the sizing table belong to the first synthesis.
      - ``make scan-shift-sim``

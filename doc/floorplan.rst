@@ -763,8 +763,10 @@ the shift constraints disable those D checks.
 Scan
 ----
 
-Eight chains are stitched by placement after global placement, each 798 or
-799 flops long. Chain n starts at ``rx_a_data[n]`` and ends in a mux at the
+Eight chains are stitched by placement after global placement. The stitch
+gives each chain ceil(flops / 8) flops and the last one the rest: on the
+release 1.1 layout (``runs/019-release-1-1.rst``), 6,415 scan flops in
+chains 0 to 6 of 802 and chain 7 of 801. Chain n starts at ``rx_a_data[n]`` and ends in a mux at the
 ``tx_data[n]`` pad that selects the chain in test mode. The divider flop and
 the ten BIST_EN flops stay plain flops outside the chains, and no chain ends
 on a synchronizer's first stage.

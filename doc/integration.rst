@@ -142,10 +142,14 @@ Power-up and reset
      - at the next frame
    * - ``CTRL.restart``
      - one write
-     - after the 512-cycle clear that follows it
+     - within 600 core cycles after the 32nd edge of the write
    * - ``mbist_en`` falling
-     - none
+     - high for at least 3 core cycles; a shorter request may be ignored
      - within 600 core cycles after ``mbist_en`` falls
+
+A restart written while ``STATUS.ready`` is low, in one of these clears or
+during the memory test, is taken when that clear ends and adds a second
+clear, so ready returns within 1,200 core cycles.
 
 A reset in operation follows the same steps and cuts off the trigger words
 still in flight, as the interface specification states. A new ``WINDOW``
@@ -285,7 +289,7 @@ outputs in the last 10 ns before the next one, as the shift constraints
 assume. ``tx_clk`` toggles at half the shift clock, and ``tx_busy`` changes
 during shift but is not a scan output.
 
-.. list-table:: Chains in the final database of the routed ECO run
+.. list-table:: Chains of the release 1.1 layout (``runs/019-release-1-1.rst``)
    :header-rows: 1
 
    * - Chains
@@ -295,17 +299,17 @@ during shift but is not a scan output.
    * - 0 to 6
      - ``rx_a_data[0]`` to ``rx_a_data[6]``
      - ``tx_data[0]`` to ``tx_data[6]``
-     - 799
+     - 802
    * - 7
      - ``rx_a_data[7]``
      - ``tx_data[7]``
-     - 798
+     - 801
 
-That is 6,391 scan flops. A bit shifted in at ``rx_a_data[n]`` appears at
+That is 6,415 scan flops. A bit shifted in at ``rx_a_data[n]`` appears at
 ``tx_data[n]`` after as many shift cycles as the chain has flops, so load
 chain 7 with one leading pad bit. The stitch orders the flops in a snake
 over 16 horizontal bands of the core, from its south edge up, and gives
-chain 0 the first 799 of them, so chain 0 holds the southernmost flops and
+chain 0 the first 802 of them, so chain 0 holds the southernmost flops and
 chain 7 the northernmost. The flop order of each chain is found in the
 netlist view by following the ``SCD`` pins from its ``rx_a_data`` pad. The divider flop and the ten flops that drive the SRAMs'
 ``BIST_EN`` pins are not in the chains, and the SRAMs are covered by the

@@ -182,7 +182,15 @@ masked or not, and the aligning record is judged by the mask like any other.
 
 A record shows in its counter within 14 core cycles after the ``rx_clk``
 edge that samples its second beat, unless it waits in the merge for a bank
-credit (see Flow control).
+credit (see Flow control). A record waits for a bank credit only while its
+layer receives more than 19 hits per bin. It is then judged when it leaves
+the merge, against the bin that is current then, and shows in its counter
+within 70 core cycles after that ``rx_clk`` edge. At most 36 records wait
+ahead of it in the two FIFOs and the merge, so its bank issues at most 37
+hits before its credit is free, 8 that are already in flight included. With
+the window commands of at most three closes between them that takes at most
+49 cycles, and the credit's way back, the send and the count take at most 10
+more.
 
 Flow control
 ~~~~~~~~~~~~
@@ -300,7 +308,8 @@ visited counts towards the next period. The scan of a memory that took no
 hit and holds no mask in that period is skipped, and so is the scan of a
 memory whose previous scan is still running. A scan takes at least 512 core
 cycles. ``NOISE_LIMIT`` and ``CTRL.mask_en`` apply from the next hit or scan
-after the write has taken effect. The count saturates only after 32767 hits
+after the write has taken effect. A write during a scan applies to the words
+that the scan has not yet visited. The count saturates only after 32767 hits
 on one pad in one rate period.
 
 Trigger port
@@ -483,7 +492,8 @@ apply after a core reset. A memory test keeps every register.
      - RO
      - 0
      - [0] ``ready``: reset and SRAM clear done. [1] ``aligned``. [2]
-       ``mbist_done``. [3] ``mbist_fail``. [4] ``tx_busy``.
+       ``mbist_done``. [3] ``mbist_fail``. [4] ``tx_busy``: the level of
+       the ``tx_busy`` pin.
    * - 0x11
      - ``MBIST_RESULT``
      - RO
@@ -525,22 +535,31 @@ Resets and restarts
        ``WINDOW`` is applied.
      - registers, counters, noise counts and masks
    * - ``mbist_en`` falling
-     - none (see Memory test)
+     - high for at least 3 core cycles; a shorter request may be ignored
      - queues, sums, flags, alignment, then all ten SRAMs (512 cycles)
      - registers, counters, ``MBIST_RESULT``, the applied ``WINDOW``
 
-``STATUS.ready`` and ``tx_busy`` show the end of each clear. The chip is
-ready within 600 core cycles (5.3 us) after ``rst_n`` rises or ``mbist_en``
-falls. ``BIN`` keeps its last value until the timer aligns again.
+``STATUS.ready`` and ``tx_busy`` show the end of each clear. Unless a
+restart was written while ``STATUS.ready`` was low, the chip is ready within
+600 core cycles (5.3 us) after ``rst_n`` rises or ``mbist_en`` falls, and
+within 600 core cycles after the 32nd edge of a ``CTRL.restart`` write.
+``BIN`` keeps its last value until the timer aligns again.
 
-A restart takes effect, and ``STATUS.ready`` falls, within 12 core cycles
-after the 32nd edge of the ``CTRL`` write. Every bin that closes before then
-gets its word, and no bin closes after it until the timer aligns again. A
-record whose second beat reaches the pins more than 10 core cycles before
-the restart takes effect is judged as usual, unless it waits in the merge
-for a bank credit. A record that arrives later may be discarded, and one that
-arrives after the restart has taken effect is discarded, in both cases
-without a count.
+A restart written while ``STATUS.ready`` is high takes effect, and
+``STATUS.ready`` falls, within 12 core cycles after the 32nd edge of the
+``CTRL`` write. Every bin that closes before then gets its word, and no bin
+closes after it until the timer aligns again. A record whose second beat
+reaches the pins more than 10 core cycles before the restart takes effect is
+judged as usual, unless it waits in the merge for a bank credit. A record
+that arrives later may be discarded, and one that arrives after the restart
+has taken effect is discarded, in both cases without a count.
+
+A restart written while ``STATUS.ready`` is low (in the clear after a reset,
+during the memory test or in another restart's clear) is kept and takes
+effect when the clear that follows ends. ``STATUS.ready`` is then high for
+one core cycle, in which ``tx_busy`` may fall for one ``tx_clk`` cycle, and
+returns after a second clear, within 1,200 core cycles after ``rst_n``
+rises, ``mbist_en`` falls or the 32nd edge of the earlier restart's write.
 
 A core reset clears the trigger transmitter at once and can cut a word
 short after its first or second beat. The word of a bin that closed less
@@ -554,9 +573,14 @@ When ``mbist_en`` rises, ``STATUS.ready`` falls within 6 core cycles and
 the bin timer stops, so no bin closes until the timer aligns again after
 the test. A word that is already being sent completes. While ``mbist_en``
 is high the chip runs a March C- test of all ten SRAMs in parallel through
-their BIST ports. Records that arrive during the test are discarded without
-a count. ``STATUS.mbist_done`` rises within 5,200 core cycles after
-``mbist_en`` rises, and ``MBIST_RESULT`` then holds the failing macros.
+their BIST ports. ``mbist_en`` must stay high for at least 3 core cycles,
+since a shorter request may be ignored. A record whose second beat reaches
+the pins more than 10 core cycles before ``mbist_en`` rises is judged as
+usual, unless it waits in the merge for a bank credit, and a later one may
+be discarded without a count. Records that arrive during the test are
+discarded without a count. ``STATUS.mbist_done`` rises within 5,200 core
+cycles after ``mbist_en`` rises, or after ``rst_n`` rises while ``mbist_en``
+is high, and ``MBIST_RESULT`` then holds the failing macros.
 ``STATUS.mbist_done``, ``STATUS.mbist_fail`` and ``MBIST_RESULT`` keep their
 values after ``mbist_en`` falls, until the next test starts, which clears
 them, or until a core reset.

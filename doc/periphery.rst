@@ -102,7 +102,10 @@ them. The window ends within five core cycles after ``rst_n`` rises.
 The minimum reset length of 100 ns gives at least eleven ``clk`` and ten
 ``rx_clk`` edges. Every unit-level gate enable resets to one, and the
 register-group gates in the register file open while their reset is low, so
-every register also takes its reset value on a clock edge. After ``rst_n``
+the registers also see clock edges during reset. A two-state simulation
+resets every register only if the synchronized reset nets fall: run ``clk``
+and ``rx_clk`` with ``rst_n`` high for at least ten ``clk`` cycles before
+the first reset. After ``rst_n``
 rises, ``rst_clk_n`` follows within three core cycles, ``rst_rx_n`` within
 three ``rx_clk`` cycles and ``rst_half_n`` four core cycles after
 ``rst_clk_n``.

@@ -52,9 +52,9 @@ module accum_bank
   } entry_t;
 
   // Open every gate during reset
-  // A simulation whose reset net starts low resets the flops only on clock edges, which the gates must pass.
-  // The enables take this from a local flop, which keeps the reset tree out of them. It falls on the first
-  // edge after reset, and every group that this edge still loads takes values derived from its reset state.
+  // The enables take this from a local flop, which keeps the reset tree out of them and falls on the first
+  // edge after reset. Every group that this edge still loads takes values derived from its reset state. The
+  // flop sits behind the control gate that it opens, so a two-state simulation needs a falling reset edge.
   logic resetting;
 
   // Gate the control group
