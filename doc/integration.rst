@@ -149,7 +149,8 @@ Power-up and reset
 
 A restart written while ``STATUS.ready`` is low, in one of these clears or
 during the memory test, is taken when that clear ends and adds a second
-clear, so ready returns within 1,200 core cycles.
+clear, so ready returns within 1,200 core cycles (interface specification,
+section Resets and restarts).
 
 A reset in operation follows the same steps and cuts off the trigger words
 still in flight, as the interface specification states. A new ``WINDOW``

@@ -554,12 +554,14 @@ judged as usual, unless it waits in the merge for a bank credit. A record
 that arrives later may be discarded, and one that arrives after the restart
 has taken effect is discarded, in both cases without a count.
 
-A restart written while ``STATUS.ready`` is low (in the clear after a reset,
-during the memory test or in another restart's clear) is kept and takes
-effect when the clear that follows ends. ``STATUS.ready`` is then high for
-one core cycle, in which ``tx_busy`` may fall for one ``tx_clk`` cycle, and
-returns after a second clear, within 1,200 core cycles after ``rst_n``
-rises, ``mbist_en`` falls or the 32nd edge of the earlier restart's write.
+A restart written while ``STATUS.ready`` is low is kept. One written while
+an earlier restart drains the datapath, before that restart's clear starts,
+is taken with it. Any other (in the clear after a reset, during the memory
+test or in a restart's clear) takes effect when the clear that follows ends.
+``STATUS.ready`` is then high for one core cycle, in which ``tx_busy`` may
+fall for one ``tx_clk`` cycle, and returns after a second clear, within
+1,200 core cycles after ``rst_n`` rises, ``mbist_en`` falls or the 32nd edge
+of the earlier restart's write.
 
 A core reset clears the trigger transmitter at once and can cut a word
 short after its first or second beat. The word of a bin that closed less
