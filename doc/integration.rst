@@ -19,9 +19,9 @@ is timed from 1.08 to 1.32 V and from 3.0 to 3.6 V. Connect every pad of a
 supply, because each side carries at least one of each. The outputs
 (``tx_data``, ``tx_clk``, ``tx_busy`` and ``spi_miso``) are 30 mA pads sized
 for 8 pF of board load. On the bench's full-load workload the chip takes
-57.7 mW at the typical corner, pads included (19.3 mW of standard cells,
-25.4 mW of macros and 13.0 mW of pads), on the final layout of
-``runs/017-capture-chains.rst``.
+58.0 mW at the typical corner, pads included (19.6 mW of standard cells,
+25.4 mW of macros and 13.0 mW of pads), on the layout of release 1.1
+(``runs/019-release-1-1.rst``, ``runs/power/full.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,8 @@ Timing at the pins
 Every output drives 8 pF, the inputs are driven with sharp edges, and the
 slacks carry the 5% derates and the clock uncertainty of the constraints.
 The figures were measured by ``make views`` on the final database of
-``runs/017-capture-chains.rst``, with the views' own extraction.
+release 1.1, rebuilt by ``make gds`` from its commit in
+``runs/020-release-1-1-views.rst``, with the views' own extraction.
 
 .. list-table:: Slack against the port budgets, slow / typical / fast (ns)
    :header-rows: 1
@@ -173,20 +174,20 @@ The figures were measured by ``make views`` on the final database of
      - Hold slack
    * - ``rx_*_data``, ``rx_*_frame``
      - change 1.0 to 4.0 ns after rising ``rx_clk``
-     - 3.331 / 4.282 / 4.786
-     - 1.323 / 1.201 / 1.159
+     - 3.661 / 4.480 / 4.934
+     - 1.020 / 0.997 / 1.000
    * - ``tx_data``, ``tx_busy``
      - valid 7.0 ns before rising ``tx_clk``
-     - 0.260 / 0.796 / 1.115
-     - 6.769 / 7.249 / 7.551
+     - 0.576 / 0.953 / 1.192
+     - 7.072 / 7.438 / 7.670
    * - ``spi_cs_n``, ``spi_mosi``
      - change 0 to 45 ns after rising ``spi_sck``
-     - 46.909 / 49.853 / 51.499
-     - 1.143 / 0.620 / 0.344
+     - 50.191 / 51.887 / 52.858
+     - 1.485 / 0.760 / 0.393
    * - ``spi_miso``
      - valid 45 ns before rising ``spi_sck``
-     - 3.585 / 5.933 / 7.097
-     - 4.691 / 2.681 / 1.763
+     - 3.715 / 6.012 / 7.151
+     - 4.590 / 2.623 / 1.723
 
 The trigger beats and ``tx_busy`` change on the rising ``clk`` edge on
 which ``tx_clk`` falls, and both paths run through the same pad type, so
@@ -199,14 +200,14 @@ they leave the chip together. Sample them on the rising edge of ``tx_clk``.
      - ``tx_clk`` falls
      - Beats and ``tx_busy`` change
    * - slow
-     - 10.654 to 11.803
-     - 9.663 to 12.444
+     - 8.257 to 9.133
+     - 7.426 to 9.398
    * - typical
-     - 6.436 to 7.134
-     - 5.800 to 7.678
+     - 4.889 to 5.410
+     - 4.351 to 5.762
    * - fast
-     - 4.316 to 4.787
-     - 3.871 to 5.177
+     - 3.226 to 3.571
+     - 2.851 to 3.875
 
 Front-end senders
 -----------------
@@ -356,7 +357,8 @@ when the flow's results, its script or its constraints have changed. To
 write the views of a finished run without starting its flow, leave the
 layout step out and name its results folder, for example ``make views
 VIEWS_LAYOUT= VIEWS_RESULTS=/path/to/results VIEWS_DIR=/path/to/views``.
-The whole set takes about two minutes.
+The whole set took four minutes on the layout of
+``runs/020-release-1-1-views.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -478,8 +478,9 @@ Weaknesses and next steps
 Not checked
 -----------
 
-- ``make views`` (the hand-off views) was not run on this layout; the
-  views of release 1.0 are not those of release 1.1.
+- ``make views`` (the hand-off views) was not run in this build; the
+  views of release 1.1 were built later on a rebuild of the same commit
+  (``runs/020-release-1-1-views.rst``).
 - The offsets were read with ``make clock-groups`` (added with this
   record, ``CLOCK_ODB=6_final.odb``) on the final layout outside the
   build's own clone, with the kit's extraction rules as ``make

@@ -265,3 +265,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.791
+   * - ``020-release-1-1-views``
+     - ``make gds`` from a clean checkout of commit 60e8514 (release 1.1 rebuilt: same ECO cells, ``signoff run --release`` FAIL on the two pending rows only with its record 19 of 19), then ``make views``: LEF, pad list and Liberty checks pass, both fault cases caught; trigger port 2.2 to 3.0 ns earlier at slow than release 1.0, its setup slack +0.576 ns at slow
+     - +0.146
+     - 0
+     - +0.078 (fast, ``shift``)
+     - 0 at global route
+     - 0 router violations, DRC clean
+     - 0.791

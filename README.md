@@ -35,8 +35,11 @@ so `make signoff` exits with an error.
 **Release 1.1** is the hand-off of the layout of
 `runs/019-release-1-1.rst`, built by a clean `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` of commit 60e8514, whose `runs/signoff.csv`,
-power reports, IR map and layout picture landed with its run record. The
-figures of this README are that run's unless a row names
+power reports, IR map and layout picture landed with its run record. Its
+hand-off views and the integration notes' timing at the pins come from
+`make views` on a rebuild of the same commit by `make gds`
+(`runs/020-release-1-1-views.rst`), whose `signoff run --release` read
+every recorded figure again (record 19 of 19). The figures of this README are that run's unless a row names
 another. Its `clk` tree is built by the tree stage itself: a trunk to a
 hub, the gates beside their parents, and buffers sized by how often their
 tree switches. Against release 1.0 the mean insertion delay of the `clk`
@@ -192,9 +195,16 @@ Closed:
   and mode and fails on a database whose strongest register clock buffer is
   swapped for the smallest one (`make clock-slew-fault`). The limit itself
   is not met (below).
-- Hand-off: views (`make views`), power reports for idle, partial and full
-  load by group and unit, the IR map of each rail (`runs/power/`), and scan
-  and memory test simulations with the layout's delays.
+- Hand-off: the views of release 1.1 (`make views` on its layout, rebuilt
+  by `make gds` from commit 60e8514 in `runs/020-release-1-1-views.rst`,
+  with the same ECO cells and slacks as the release build): GDS, LEF,
+  netlist, pad list, the SDC of each mode and the SPEF and Liberty of each
+  corner. The LEF, pad list and Liberty checks pass (74 of 74 pads, 58
+  pins, 92 arcs, every output with an arc), and both fault cases are
+  caught. The integration notes' timing at the pins comes from these views.
+  Also power reports for idle, partial and full load by group and unit, the
+  IR map of each rail (`runs/power/`), and scan and memory test
+  simulations with the layout's delays.
 
 Open:
 
@@ -214,7 +224,8 @@ Open:
   and `make ci` runs the group with it open.
 - `routing:top_layer` is a tool row: the check counts the chip's ports,
   which are the bond pads' own TopMetal2 pins (54 nets, every one a pad's
-  pin). It was tried again on this layout and still fails on them. `make
+  pin). It was tried again on this layout and on its rebuild of
+  `runs/020-release-1-1-views.rst` and still fails on them. `make
   top-layer` stands in and finds every signal wire on Metal1 to Metal5.
 - The release bars cannot pass while these two rows are open: `signoff
   run --release` on the layouts of releases 1.0 and 1.1 fails on them
