@@ -144,6 +144,17 @@ the hit.
    * - credit returned
      - 8
 
+The two ports share one check stage, and an accepted record stays in it
+until its bank has a credit. While a layer receives more than 19 hits per
+bin, records of every layer therefore wait in the FIFOs and the merge behind
+that layer's records for their credits. At most 36 records wait ahead of a
+record in the two FIFOs and the merge, so no bank issues more than 37 hits,
+8 that are already in flight included, before the record leaves the check
+stage. With the window commands of at most three closes between them that
+takes at most 49 cycles, and the credit's way back, the send and the count
+take at most 10 more. The interface's bound of 70 core cycles (Record
+checks) rests on these figures; no simulation has measured it.
+
 Noise bank and scan
 -------------------
 

@@ -181,16 +181,11 @@ Every record that passes the tag window is counted in the noise filter,
 masked or not, and the aligning record is judged by the mask like any other.
 
 A record shows in its counter within 14 core cycles after the ``rx_clk``
-edge that samples its second beat, unless it waits in the merge for a bank
-credit (see Flow control). A record waits for a bank credit only while its
-layer receives more than 19 hits per bin. It is then judged when it leaves
-the merge, against the bin that is current then, and shows in its counter
-within 70 core cycles after that ``rx_clk`` edge. At most 36 records wait
-ahead of it in the two FIFOs and the merge, so its bank issues at most 37
-hits before its credit is free, 8 that are already in flight included. With
-the window commands of at most three closes between them that takes at most
-49 cycles, and the credit's way back, the send and the count take at most 10
-more.
+edge that samples its second beat, unless a layer receives more than 19 hits
+per bin. Then a record of any layer can wait in the FIFOs and the merge
+behind that layer's records for their bank credits (see Flow control). It is
+judged when it leaves the merge, against the bin that is current then, and
+shows in its counter within 70 core cycles after that edge.
 
 Flow control
 ~~~~~~~~~~~~
@@ -550,9 +545,10 @@ A restart written while ``STATUS.ready`` is high takes effect, and
 ``CTRL`` write. Every bin that closes before then gets its word, and no bin
 closes after it until the timer aligns again. A record whose second beat
 reaches the pins more than 10 core cycles before the restart takes effect is
-judged as usual, unless it waits in the merge for a bank credit. A record
-that arrives later may be discarded, and one that arrives after the restart
-has taken effect is discarded, in both cases without a count.
+judged as usual, unless it waits behind a layer that receives more than 19
+hits per bin (see Record checks). A record that arrives later may be
+discarded, and one that arrives after the restart has taken effect is
+discarded, in both cases without a count.
 
 A restart written while ``STATUS.ready`` is low is kept. One written while
 an earlier restart drains the datapath, before that restart's clear starts,
@@ -578,14 +574,15 @@ is high the chip runs a March C- test of all ten SRAMs in parallel through
 their BIST ports. ``mbist_en`` must stay high for at least 3 core cycles,
 since a shorter request may be ignored. A record whose second beat reaches
 the pins more than 10 core cycles before ``mbist_en`` rises is judged as
-usual, unless it waits in the merge for a bank credit, and a later one may
-be discarded without a count. Records that arrive during the test are
-discarded without a count. ``STATUS.mbist_done`` rises within 5,200 core
-cycles after ``mbist_en`` rises, or after ``rst_n`` rises while ``mbist_en``
-is high, and ``MBIST_RESULT`` then holds the failing macros.
-``STATUS.mbist_done``, ``STATUS.mbist_fail`` and ``MBIST_RESULT`` keep their
-values after ``mbist_en`` falls, until the next test starts, which clears
-them, or until a core reset.
+usual, unless it waits behind a layer that receives more than 19 hits per
+bin (see Record checks), and a later one may be discarded without a count.
+Records that arrive during the test are discarded without a count.
+``STATUS.mbist_done`` rises within 5,200 core cycles after ``mbist_en``
+rises, or after ``rst_n`` rises while ``mbist_en`` is high, and
+``MBIST_RESULT`` then holds the failing macros. ``STATUS.mbist_done``,
+``STATUS.mbist_fail`` and ``MBIST_RESULT`` keep their values after
+``mbist_en`` falls, until the next test starts, which clears them, or until
+a core reset.
 
 Lowering ``mbist_en`` returns to functional use through the clear in the
 table above. It keeps the applied ``WINDOW``, so a ``WINDOW`` written since

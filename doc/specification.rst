@@ -473,11 +473,12 @@ power.
 Open points
 -----------
 
-* The reset net also feeds two group gate enables in ``reg_file`` (the
-  write and read handshakes), so that a simulation whose reset net starts
-  low still resets every flop. The reset tree must therefore be timed to
-  those gate enables as well as to the reset pins. Every other unit drives
-  its gate enables in reset from a local flop instead.
+* The reset net also feeds two group gate enables in ``reg_file`` (the write
+  and read handshakes), so that a simulation whose reset net starts low
+  still resets the flops behind those two gates. The reset tree must
+  therefore be timed to those gate enables as well as to the reset pins.
+  Every other unit drives its gate enables in reset from a local flop
+  instead.
 * The two assertions in ``accum_bank`` reach Yosys as ``$check`` cells. A
   netlist written for timing must drop them first (``chformal -remove``),
   since OpenSTA cannot read the ``assert`` statements that they become.

@@ -250,12 +250,13 @@ Open:
   puts it at 0.10 to 0.15 mW at partial load, 0.6 to 0.9 points of the
   ratio, and it needs an RTL change with the bench, coverage and mutants
   run again.
-- The chip bench starts every run with `rst_n` low from time zero, which
-  the interface's rule for two-state simulations (ten `clk` cycles with
-  `rst_n` high before the first reset) does not allow for. Its runs pass
-  from Verilator's zero start values and, in the sign-off's gate-level
-  runs, from three random starts and from all ones, but a start with an
-  accumulation bank's local reset flop at 0 is not among them.
+- The chip bench starts every run with `rst_n` low from time zero, which the
+  rule for two-state simulations in the datapath chapter (Clock gating) and
+  the periphery chapter (Resets), ten `clk` cycles with `rst_n` high before
+  the first reset, does not allow for. Its runs pass from Verilator's zero
+  start values and, in the sign-off's gate-level runs, from three random
+  starts and from all ones, but a start with an accumulation bank's local
+  reset flop at 0 is not among them.
 - The delay-annotated simulations run in Icarus, which reads the timing
   checks of the cell models but does not evaluate them, and state-dependent
   delays are left out (`runs/010-clock-rebuild.rst` lists what was not
