@@ -43,6 +43,14 @@ sdc = ["flow/sdc/butterwort_shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/butterwort_mbist.sdc"]
 
+# A second bench of the chip at its pins, from the chip bench's model and drivers: every pad one address bit
+# away from a masked noisy pad must be counted
+[[extra_bench]]
+top = "noise_address_tb"
+files = ["tb/butterwort_tb_pkg.sv", "tb/rx_sender.sv", "tb/trigger_monitor.sv", "tb/spi_master.sv",
+  "tb/noise_address_tb.sv"]
+plusargs = ["+test=noise_address"]
+
 # Output pads into the board
 [[timing.macro_pin]]
 name = ["pad_e*_tx_*/pad", "pad_s12_spi_miso/pad"]

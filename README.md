@@ -154,6 +154,14 @@ Closed:
   thirteen runs pass; seven faults of the quiet close are each caught, and
   `tests/unit/run_gate_rules.sh` passes 6 of 6 on `idle`, `quiet` and
   `partial`. `idle_after` measures idle after traffic outside the bench.
+- A second bench of the chip at its pins, `tb/noise_address_tb.sv`, whose
+  one run the sign-off's coverage and mutant checks run beside the twelve
+  (so `make ci` runs it): it masks one noisy pad in each noise memory and
+  then sends every pad one bit of layer, chip or pad away from it, each of
+  whose records must count. It catches noise banks that drop pad bit 5
+  from the hit address, which the twelve runs pass (Butterwort-HDT test plan,
+  section Noise address bench). The bench check and `make bench` do not
+  run it.
 - Constraints by mode, floorplan, pad ring with every core supply pad
   strapped to its ring by straps of at most 28 um, power grid, macro
   placement, scan stitching, and the placed-design checks in CI.
