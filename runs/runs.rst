@@ -273,3 +273,11 @@ the standard-cell area without fill.
      - 0 at global route
      - 0 router violations, DRC clean
      - 0.791
+   * - ``021-clock-path-slew-items``
+     - ``make gds`` from a clean checkout of commit 1668c79 (release 1.1 rebuilt, databases equal to ``020`` bit for bit), then ``make clock-slew``: the nine ``electrical:slew`` items break the SDC's clock-path limit of 0.20 ns, 125 pins over at slow in ``func`` (112 without antenna diodes), 37 at typical, 16 at fast; worst ``clock_tree_38/A`` 0.984 ns
+     - +0.146 (release 1.1)
+     - 0
+     - +0.078 (release 1.1)
+     - 0 at global route
+     - 0 router violations, DRC clean (release 1.1)
+     - 0.791

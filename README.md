@@ -22,7 +22,10 @@ layout-picture`).
 rebuilds the chip, and its whole `signoff run` ends in **SIGNOFF OPEN**:
 27 groups pass, setup, hold, slew, capacitance, clock arrival, DRC
 with density, LVS, equivalence and the gate-level runs among them, and the
-only two that do not are the rows of `signoff/pending`. One is the mutant
+only two that do not are the rows of `signoff/pending`. The electrical
+group passes there without judging the SDC's clock-path limit of 0.20 ns,
+which all nine of its slew items, one for each mode and corner, break:
+they are listed under Known issues below. One is the mutant
 score, 25 of 30 against a bar of 26, with five survivors that change
 nothing at the chip's pins. The other is `routing:top_layer`, a tool row:
 the check counts the bond pads' own TopMetal2 pins as signal wires. The
@@ -104,7 +107,7 @@ figures of both releases side by side in `runs/019-release-1-1.rst`.
 | Keep-out | 6% of the core, northeast, no cells, no Metal1 to Metal5 | 6.00%, 0 Metal1 to Metal5 shapes in the final GDS, fill included (`make keepout-gds`) | `runs/019-release-1-1.rst` |
 | Setup at slow, 0.25 ns uncertainty, 5% OCV | at least 0 | +0.146 ns in `func` and `mbist` (+0.169 ns in release 1.0), at the enable of bank 3's bank gate; reset recovery +0.656 ns; +0.953 ns at typical and +1.192 ns at fast; +19.18 ns in `shift` | `runs/019-release-1-1.rst` |
 | Hold at slow, typical and fast | at least 0, no worse than release 1.0 at fast (+0.008 ns) | `func` and `mbist` +0.136, +0.111, +0.079 ns; `shift` +0.136, +0.111, +0.078 ns (release 1.0: +0.008 ns at fast) | `runs/019-release-1-1.rst` |
-| Slew, capacitance and fanout limits | none over | none over in any mode or corner; worst SRAM output 46.6 fF at fast against 64 fF | `runs/019-release-1-1.rst` |
+| Slew, capacitance and fanout limits | none over | **not met**: the nine `electrical:slew` items break the SDC's clock-path limit, 125 clock tree pins over 0.20 ns at slow in `func` (Known issues); no pin over Liberty's limits or the SDC's other limits in any mode or corner; worst SRAM output 46.6 fF at fast against 64 fF | `runs/019-release-1-1.rst`, `runs/021-clock-path-slew-items.rst` |
 | Clock arrival at port registers | within 0.5 ns of the clock's mean | `rx_clk` 0.363 ns at slow (0.276 ns in release 1.0), 0.212 ns at typical, 0.117 ns at fast | `runs/019-release-1-1.rst` |
 | Mean insertion delay of the `clk` registers at slow (release 1.1) | at most 3.5 ns | **3.557 ns** mean (`make clock-report`; 5.94 ns in release 1.0), 2.292 ns at typical, 1.556 ns at fast; the sign-off's clock arrival figure reads 3.450 ns at slow | `runs/019-release-1-1.rst` |
 | Spread of the `clk` registers at slow, the macro lead aside (release 1.1) | at most 0.6 ns, or each larger offset listed as deliberate skew | **not met**: 1.99 ns over all `clk` registers, 0.92 ns without the divider and 26 synchronizer and FIFO pointer registers (listed), 0.90 ns over the bank registers (release 1.0: 2.02 ns) | `runs/019-release-1-1.rst` |
@@ -194,7 +197,9 @@ Closed:
   over 0.48 ns of slew.
 - Every group of the sign-off passes but the two rows of
   `signoff/pending`: setup +0.146 ns at slow, hold at least +0.078 ns in every
-  mode and corner, no slew, capacitance or fanout miss, clock pin slew at
+  mode and corner, no capacitance or fanout miss and no slew over
+  Liberty's limits (the SDC's clock-path limit is missed, see Known
+  issues), clock pin slew at
   most 114 ps at typical, DRC with density and LVS clean.
 - The macro lead is set from the routed SRAM pin timing (`make
   sram-timing`), every SRAM pin met at both corners.
@@ -251,7 +256,8 @@ Open:
     0.98 ns, a buffer input behind a long run of the noise bank 1 forward
     gate's tree), 37 at typical and 16 at fast (release 1.0: 383, 202 and
     61); the slew repair pass that met the limit at the tree stage took the
-    power ratios over the specification's limits (`runs/018`, attempt C);
+    power ratios over the specification's limits (`runs/018`, attempt C).
+    These are the nine items under Known issues;
   - idle 12.4% from reset and 14.0% after traffic against 12%, and partial
     load 37.8% against 35%.
 - A gate per macro row (review row C15) is not built: the fifth review
@@ -269,6 +275,39 @@ Open:
   checks of the cell models but does not evaluate them, and state-dependent
   delays are left out (`runs/010-clock-rebuild.rst` lists what was not
   annotated).
+
+### Known issues
+
+The SDC of every mode limits the transition on clock paths to 0.20 ns
+(`set_max_transition -clock_path`), and the layout of release 1.1 breaks
+that limit in every mode and corner. The electrical group of the sign-off
+installed here (1.6d) passes these items, so they are not rows of
+`signoff/pending`; they are listed by the names of the sign-off's items.
+The figures come from `make clock-slew` on the layout of release 1.1,
+rebuilt from commit 1668c79 with the same databases bit for bit
+(`runs/021-clock-path-slew-items.rst`). The check reads every clock tree
+pin inside the chip, antenna diode pins included, which the sign-off's
+electrical group sets aside; the count without them is given too.
+
+| Item | Pins over 0.20 ns (without antenna diode pins) | Two worst pins, rise |
+|---|---|---|
+| `butterwort:electrical:slew/func/slow_1p08V_125C` | 125 (112) | `clock_tree_38/A` 0.984 ns, `clock_tree_441/A` 0.571 ns |
+| `butterwort:electrical:slew/shift/slow_1p08V_125C` | 124 (111) | `clock_tree_38/A` 0.984 ns, `clock_tree_441/A` 0.571 ns |
+| `butterwort:electrical:slew/mbist/slow_1p08V_125C` | 125 (112) | `clock_tree_38/A` 0.984 ns, `clock_tree_441/A` 0.571 ns |
+| `butterwort:electrical:slew/func/typ_1p20V_25C` | 37 (35) | `clock_tree_38/A` 0.810 ns, `clock_tree_441/A` 0.491 ns |
+| `butterwort:electrical:slew/shift/typ_1p20V_25C` | 36 (34) | `clock_tree_38/A` 0.810 ns, `clock_tree_441/A` 0.491 ns |
+| `butterwort:electrical:slew/mbist/typ_1p20V_25C` | 37 (35) | `clock_tree_38/A` 0.810 ns, `clock_tree_441/A` 0.491 ns |
+| `butterwort:electrical:slew/func/fast_1p32V_m40C` | 16 (15) | `clock_tree_38/A` 0.677 ns, `clock_tree_441/A` 0.420 ns |
+| `butterwort:electrical:slew/shift/fast_1p32V_m40C` | 15 (14) | `clock_tree_38/A` 0.677 ns, `clock_tree_441/A` 0.420 ns |
+| `butterwort:electrical:slew/mbist/fast_1p32V_m40C` | 16 (15) | `clock_tree_38/A` 0.677 ns, `clock_tree_441/A` 0.420 ns |
+
+At slow in `func` the pins over are 101 buffer and delay cell inputs, 13
+antenna diodes, 8 clock gate inputs, 2 clock mux inputs and 1 register
+clock pin (0.278 ns). `clock_tree_38` is an `sg13g2_buf_8` at the end of a
+long run of the noise bank 1 forward gate's tree. The limit is not eased
+and `make clock-slew` stays a failing check of `make signoff`; the slew
+repair pass that met it at the tree stage took the power ratios over the
+specification's limits (`runs/018-short-clock-tree.rst`, attempt C).
 
 ## Using the repository
 
