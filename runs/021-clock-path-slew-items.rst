@@ -119,6 +119,16 @@ figures at slow equal those of ``runs/019-release-1-1.rst`` (125 at slow in
 ``func`` and ``mbist``, 124 in ``shift``, 37 at typical and 16 at fast in
 ``func``).
 
+Routing group
+-------------
+
+The tool row ``routing:top_layer`` was tried again on the rebuild with
+``signoff run signoff/butterwort.toml --only routing`` (signoff 1.6d, 4
+jobs): 54 nets above Metal5, every one a chip port on its bond pad's
+TopMetal2 pin (``clk``, ``mbist_en``, ``rst_n``, ``rx_a_data[0]`` and the
+rest), so the row stays pending as a tool row; the other 5 of its 6 items
+pass, wire length 2.962 m.
+
 Not checked
 -----------
 

@@ -237,8 +237,9 @@ Open:
   and `make ci` runs the group with it open.
 - `routing:top_layer` is a tool row: the check counts the chip's ports,
   which are the bond pads' own TopMetal2 pins (54 nets, every one a pad's
-  pin). It was tried again on this layout and on its rebuild of
-  `runs/020-release-1-1-views.rst` and still fails on them. `make
+  pin). It was tried again on this layout and on its rebuilds of
+  `runs/020-release-1-1-views.rst` and `runs/021-clock-path-slew-items.rst`
+  and still fails on them. `make
   top-layer` stands in and finds every signal wire on Metal1 to Metal5.
 - The release bars cannot pass while these two rows are open: `signoff
   run --release` on the layouts of releases 1.0 and 1.1 fails on them
