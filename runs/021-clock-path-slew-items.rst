@@ -127,7 +127,10 @@ The tool row ``routing:top_layer`` was tried again on the rebuild with
 jobs): 54 nets above Metal5, every one a chip port on its bond pad's
 TopMetal2 pin (``clk``, ``mbist_en``, ``rst_n``, ``rx_a_data[0]`` and the
 rest), so the row stays pending as a tool row; the other 5 of its 6 items
-pass, wire length 2.962 m.
+pass, wire length 2.962 m. ``make top-layer`` on the rebuild, which
+stands in for the item, passes: 74 bond pads, 45,881 nets and 54 signal
+ports read, every signal wire on Metal1 to Metal5 and every port pin above
+it on a bond pad.
 
 Not checked
 -----------
